@@ -1,0 +1,104 @@
+.. ===========================================================================
+.. verification.rst   Gummite-DDE test plan
+.. ===========================================================================
+
+=========================
+Gummite-DDE test plan
+=========================
+
+1. Approach
+===========
+
+The top-level testbench drives the ports of `gummite_dde` and checks every
+output beat against the bit-exact Python reference model in `model/`. The
+model is written from the specification (*Gummite-DDE specification* and
+*Gummite-DDE interface*), and writes the expected results of each case into
+`tests/cases/`. The testbench is written from the same documents by an
+author who wrote no RTL. It reads the case files with `$readmemh`, keeps no
+state of its own design beyond what the documents state, and ends each run
+with the line `BENCH PASS` or `BENCH FAIL`.
+
+2. Case files
+=============
+
+Each case `NAME` has three files in `tests/cases/`, all written by
+`model/make_cases.py`.
+
+=====================  =======================================================
+File                   Contents
+=====================  =======================================================
+NAME_in.hex            input beats, one 68-bit word per line (17 hex digits)
+NAME_out.hex           expected output beats, same word format
+NAME_info.hex          counts, one 32-bit word per line (8 hex digits)
+=====================  =======================================================
+
+A beat word is `{control[1:0], tuser, tlast, tdata[63:0]}`. With `control`
+zero the word is a beat. A word with `control = 2'b11` is a reset marker:
+the testbench finishes sending the beats before it, waits a number of cycles
+given in its data bits 31:0, pulses `rst_n` low for 4 cycles and goes on
+from the next word. A word with `control = 2'b10` ends the file. The output
+file carries the reset marker at the matching place. Output beats expected
+before a reset marker may be cut short by the reset: the testbench checks
+that those it receives are a prefix of them, in order.
+
+The info file holds, in order: the number of input beats, the number of
+output beats, the number of `frame_error` pulses, and the number of frames
+that close normally.
+
+3. Workload scene
+=================
+
+The workload is generated inside the testbench, from the formula below,
+which the model also uses. For frame `f`, line `y` and column `x`::
+
+    h0    = (x * 0x9E3779B1 + y * 0x85EBCA77 + f * 0xC2B2AE3D) mod 2^32
+    h1    = ((h0 ^ (h0 >> 15)) * 0x2C1B3C6D) mod 2^32
+    h2    = h1 ^ (h1 >> 12)
+    noise = (h2 & 511) - 256
+    level = 6000 + 5 * x + 3 * y
+    hot   = 22000 if (x - 620 - 40 * f)^2 + (y - 520)^2 < 150^2
+    hot   = 36000 if (x - 1400)^2 + (y - 1100)^2 < 90^2          (else 0)
+    p     = min(max(level + hot + noise, 0), 65535)
+
+The first hot disc moves 40 columns a frame. The frame is 1920x1536 with the
+reset configuration and no configuration packet. The model writes the
+expected CRC-32 (IEEE 802.3, reflected, initial value and final XOR
+0xFFFFFFFF) of each output line, over its pixels in order as 16-bit
+little-endian values, into `workload_crc.hex`, one 32-bit word a line for
+frame 0 and then frame 1.
+
+4. Runs
+=======
+
+The runs are given in the following table. All runs together must finish
+in under 40 seconds in Verilator.
+
+==========================  ===================================================
+Run                         Checks
+==========================  ===================================================
+test=workload               two 1920x1536 frames back to back, source always
+                            valid, sink always ready; line CRCs against the
+                            model; latency bound of 24 on every beat of band 0
+                            of frame 0; frame period against the
+                            specification; prints FIGURE frame_rate_fps and
+                            FIGURE latency_cycles
+test=config                 configuration packets between frames, clamping,
+                            range and gain changes, unknown index
+test=surplus                more lines than configured, a keyless beat between
+                            frames: dropped, `frame_error` pulses, no register
+                            change (review fault 1)
+test=abort                  early TUSER in band 2, then two complete frames
+                            (review fault 2)
+test=flat                   flat field, low and span change between frames:
+                            no detail (review fault 4)
+test=plateau0               plateau 0 gives the identity curve (review fault 5)
+test=geometry               width not a multiple of 96, the smallest legal
+                            frame, a change of size
+test=lines                  a short line, a long line, a lost TLAST: damaged
+                            frames close abnormally
+test=reset                  reset in mid-frame, a beat offered in the first
+                            cycle after reset, reset geometry afterwards
+                            (review fault 3)
+test=backpressure           random `m_axis_tready` and random gaps in
+                            `s_axis_tvalid`
+==========================  ===================================================
