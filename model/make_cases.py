@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# make_cases.py   Testbench cases and workload line checksums
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+import time
+import zlib
+
+# The model uses no BLAS, so its thread pool is kept to one thread.
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import numpy as np
+
+import gummite_model as gm
+
+HEADER = "// written by model/make_cases.py"
+
+
+# ----------------------------------------------------------------------------
+# Scenes
+# ----------------------------------------------------------------------------
+
+def hashed_noise(x, y, f):
+    mask = np.uint64(0xFFFF_FFFF)
+    h0 = (x * np.uint64(0x9E3779B1) + y * np.uint64(0x85EBCA77)
+          + np.uint64(f) * np.uint64(0xC2B2AE3D)) & mask
+    h1 = ((h0 ^ (h0 >> np.uint64(15))) * np.uint64(0x2C1B3C6D)) & mask
+    h2 = h1 ^ (h1 >> np.uint64(12))
+    return (h2 & np.uint64(511)).astype(np.int64) - 256
+
+
+def _coordinates(width, height):
+    x = np.arange(width, dtype=np.uint64)[None, :]
+    y = np.arange(height, dtype=np.uint64)[:, None]
+    return x, y, x.astype(np.int64), y.astype(np.int64)
+
+
+def workload_scene(f, width=1920, height=1536):
+    x, y, xi, yi = _coordinates(width, height)
+    noise = hashed_noise(x, y, f)
+    level = 6000 + 5 * xi + 3 * yi
+    first = (xi - 620 - 40 * f) ** 2 + (yi - 520) ** 2 < 150 ** 2
+    second = (xi - 1400) ** 2 + (yi - 1100) ** 2 < 90 ** 2
+    hot = np.where(first, 22000, np.where(second, 36000, 0))
+    return np.clip(level + hot + noise, 0, 65535)
+
+
+def test_scene(f, width, height):
+    x, y, xi, yi = _coordinates(width, height)
+    noise = hashed_noise(x, y, f + 1000)
+    level = 3000 + (40000 * xi) // width + (12000 * yi) // height
+    texture = 900 * (((xi // 3) + (yi // 5)) & 1)
+    radius = max(min(width, height) // 3, 1)
+    first = (xi - width // 3 - 5 * f) ** 2 + (yi - height // 2) ** 2 < radius ** 2
+    second = (xi - 3 * width // 4) ** 2 + (yi - height // 4) ** 2 < (radius // 2) ** 2
+    hot = np.where(first, 18000, np.where(second, 30000, 0))
+    return np.clip(level + texture + hot + 4 * noise, 0, 65535)
+
+
+def flat_scene(width, height, value):
+    return np.full((height, width), value, dtype=np.int64)
+
+
+# ----------------------------------------------------------------------------
+# Stream builder
+# ----------------------------------------------------------------------------
+
+class Stream:
+    def __init__(self):
+        self.parts = []
+
+    def words(self, control, tuser, tlast, data):
+        self.parts.append(gm.Words.from_lists(control, tuser, tlast, data))
+
+    def beat(self, data, tuser=0, tlast=0):
+        self.words([0], [tuser], [tlast], [data])
+
+    def packet(self, *writes, **registers):
+        entries = list(writes)
+        entries += [(gm.REGISTER_NAMES.index(name), value) for name, value in registers.items()]
+        self.beat(gm.KEY, tuser=1, tlast=1)
+        for number, (index, value) in enumerate(entries):
+            self.beat((index << 56) | value, tlast=int(number == len(entries) - 1))
+
+    def frame(self, image, short=(), long=(), lost_tlast=(), lines=None, stop=None):
+        height, width = image.shape
+        rows = [image[y] for y in range(height if lines is None else lines)]
+        data, tlast = [], []
+        for y, row in enumerate(rows):
+            beats = gm.pack_pixels(row.reshape(-1, 4))
+            if y in short:
+                beats = beats[:-1]
+            if y in long:
+                beats = np.append(beats, beats[-1] ^ np.uint64(0x0101_0101_0101_0101))
+            ends = np.zeros(len(beats), dtype=bool)
+            ends[-1] = y not in lost_tlast
+            data.append(beats)
+            tlast.append(ends)
+        data = np.concatenate(data)
+        tlast = np.concatenate(tlast)
+        if stop is not None:
+            data, tlast = data[:stop], tlast[:stop]
+        tuser = np.zeros(len(data), dtype=bool)
+        tuser[0] = True
+        self.words(np.zeros(len(data)), tuser, tlast, data)
+
+    def reset(self, wait):
+        self.words([gm.CONTROL_RESET], [0], [0], [wait])
+
+    def build(self):
+        self.words([gm.CONTROL_END], [0], [0], [0])
+        return gm.Words.concatenate(self.parts)
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_config():
+    s = Stream()
+    w, h = 200, 120
+    s.packet(width=w, height=h, low=2000, span=40000, gate=100, gain=40, plateau=3000)
+    s.frame(test_scene(0, w, h))
+    s.frame(test_scene(1, w, h))
+
+    # range and gain change, unknown indices, value bits 55:32 ignored
+    s.packet((0, (0xAB_CDEF << 32) | w), (9, 1234), (0x7F, 0xFFFF_FFFF),
+             low=10000, span=30000, gain=8, gate=0)
+    s.frame(test_scene(2, w, h))
+
+    # an open packet ended by a second key, then clamping at every limit
+    s.beat(gm.KEY, tuser=1, tlast=1)
+    s.beat((5 << 56) | 100)
+    s.packet((0, 203), (2, 0x0001_2345), (3, 0), (5, 0x1FF), (6, 0xFFFF_FFFF),
+             (4, (0x55 << 32) | 32))
+    s.frame(test_scene(3, w, h))
+
+    s.packet(low=1000, span=60000, gate=0x0001_0000, gain=100)
+    s.packet(gain=16)
+    s.frame(test_scene(4, w, h))
+    s.frame(test_scene(5, w, h))
+    return s.build()
+
+
+def case_surplus():
+    s = Stream()
+    w, h = 200, 100
+    s.packet(width=w, height=h, low=0, span=65535, gate=48, gain=32, plateau=4000)
+    s.frame(test_scene(0, w, h + 12))
+
+    # keyless register beats between frames
+    s.beat((0 << 56) | 64, tlast=1)
+    s.beat((1 << 56) | 50)
+    s.frame(test_scene(1, w, h + 3))
+
+    s.packet(height=90)
+    s.beat((1 << 56) | 60, tlast=1)
+    s.frame(test_scene(2, w, 90))
+    s.frame(test_scene(3, w, 90))
+    return s.build()
+
+
+def case_abort():
+    s = Stream()
+    w, h = 136, 300
+    s.packet(width=w, height=h, low=1000, span=50000, gate=64, gain=40, plateau=6000)
+    s.frame(test_scene(0, w, h))
+    s.frame(test_scene(1, w, h), stop=230 * (w // 4) + 10)
+    s.frame(test_scene(2, w, h))
+    s.frame(test_scene(3, w, h))
+    return s.build()
+
+
+def case_flat():
+    s = Stream()
+    w, h = 296, 48
+    s.packet(width=w, height=h, low=4000, span=20000, gate=0, gain=255)
+    s.frame(flat_scene(w, h, 9000))
+    s.packet(low=0, span=65535)
+    s.frame(flat_scene(w, h, 9000))
+    s.packet(low=20000, span=5000)
+    s.frame(flat_scene(w, h, 9000))
+
+    # range positions 3.1 and 3.9 of the full range
+    s.packet(low=0, span=65535)
+    s.frame(flat_scene(w, h, 29022))
+    s.frame(flat_scene(w, h, 29022))
+    s.frame(flat_scene(w, h, 36512))
+    s.frame(flat_scene(w, h, 36512))
+
+    # both levels side by side, far enough apart for cells 0 and 5 up to stay pure
+    s.packet(width=584, height=32)
+    split = np.where(np.arange(584) < 288, 29022, 36512)
+    split = np.broadcast_to(split, (32, 584))
+    s.frame(split)
+    s.frame(split)
+    return s.build()
+
+
+def case_plateau0():
+    s = Stream()
+    w, h = 200, 120
+    s.packet(width=w, height=h, low=2000, span=45000, gate=32, gain=40, plateau=0)
+    s.frame(test_scene(0, w, h))
+    s.packet(plateau=300)
+    s.frame(test_scene(1, w, h))
+    s.frame(test_scene(2, w, h))
+    return s.build()
+
+
+def case_geometry():
+    s = Stream()
+    s.packet(width=200, height=120, low=0, span=65535, gate=32, gain=32, plateau=5000)
+    s.frame(test_scene(0, 200, 120))
+    s.frame(test_scene(1, 200, 120))
+    s.packet(height=116)
+    s.frame(test_scene(2, 200, 116))
+    s.frame(test_scene(3, 200, 116))
+    s.packet(width=204)
+    s.frame(test_scene(4, 204, 116))
+
+    # smallest legal frame, from values below the limits
+    s.packet(width=5, height=0)
+    for f in range(5, 8):
+        s.frame(test_scene(f, 8, 2))
+
+    s.packet(width=1920, height=8)
+    s.frame(test_scene(8, 1920, 8))
+    s.frame(test_scene(9, 1920, 8))
+    s.packet(width=8, height=1536)
+    s.frame(test_scene(10, 8, 1536))
+    s.frame(test_scene(11, 8, 1536))
+    return s.build()
+
+
+def case_lines():
+    s = Stream()
+    w, h = 160, 120
+    s.packet(width=w, height=h, low=500, span=55000, gate=64, gain=36, plateau=3000)
+    s.frame(test_scene(0, w, h))
+    s.frame(test_scene(1, w, h), short=(10, h - 1))
+    s.frame(test_scene(2, w, h))
+    s.frame(test_scene(3, w, h), long=(50,))
+    s.frame(test_scene(4, w, h), lost_tlast=(30,))
+    s.frame(test_scene(5, w, h))
+
+    # lost lines, closed by the key of a packet that shortens the frame
+    s.frame(test_scene(6, w, h), lines=90)
+    s.packet(height=90)
+    s.frame(test_scene(7, w, 90))
+    s.frame(test_scene(8, w, 90))
+    return s.build()
+
+
+def case_reset():
+    s = Stream()
+    w, h = 200, 120
+    s.packet(width=w, height=h, low=1000, span=50000, gate=40, gain=48, plateau=2000)
+    s.frame(test_scene(0, w, h))
+    s.frame(test_scene(1, w, h), stop=60 * (w // 4) + 7)
+    s.reset(3)
+
+    # reset geometry, then only the height shortened
+    s.frame(test_scene(2, 1920, 2))
+    s.packet(height=16)
+    s.frame(test_scene(3, 1920, 16))
+    s.frame(test_scene(4, 1920, 16))
+
+    s.reset(2000)
+    s.packet(width=w, height=h)
+    s.frame(test_scene(5, w, h))
+    return s.build()
+
+
+def case_backpressure():
+    s = Stream()
+    w, h = 232, 104
+    s.packet(width=w, height=h, low=1500, span=48000, gate=50, gain=28, plateau=2500)
+    s.frame(test_scene(0, w, h))
+    s.packet(gain=64)
+    s.frame(test_scene(1, w, h))
+    s.packet(gate=10, gain=20)
+    s.frame(test_scene(2, w, h))
+    return s.build()
+
+
+CASES = {
+    "config":       case_config,
+    "surplus":      case_surplus,
+    "abort":        case_abort,
+    "flat":         case_flat,
+    "plateau0":     case_plateau0,
+    "geometry":     case_geometry,
+    "lines":        case_lines,
+    "reset":        case_reset,
+    "backpressure": case_backpressure,
+}
+
+
+# ----------------------------------------------------------------------------
+# Workload
+# ----------------------------------------------------------------------------
+
+def workload_words(frames=2):
+    parts = []
+    for f in range(frames):
+        image = workload_scene(f)
+        data = gm.pack_pixels(image.reshape(-1, 4))
+        tuser = np.zeros(len(data), dtype=bool)
+        tuser[0] = True
+        tlast = np.zeros(len(data), dtype=bool)
+        tlast[image.shape[1] // 4 - 1::image.shape[1] // 4] = True
+        parts.append(gm.Words(np.zeros(len(data), dtype=np.uint8), tuser, tlast, data))
+    parts.append(gm.Words.from_lists([gm.CONTROL_END], [0], [0], [0]))
+    return gm.Words.concatenate(parts)
+
+
+def workload_crc(result, width=1920):
+    beats = result.words.select(result.words.control == gm.CONTROL_BEAT)
+    pixels = gm.unpack_pixels(beats.data).astype("<u2").reshape(-1, width)
+    return [zlib.crc32(line.tobytes()) for line in pixels]
+
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join([HEADER] + lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--range-vertices", type=int, default=8)
+    parser.add_argument("--only", nargs="*", help="case names, workload included")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    names = args.only or list(CASES) + ["workload"]
+
+    for name in names:
+        start = time.perf_counter()
+        if name == "workload":
+            result = gm.StreamModel(args.range_vertices).run(workload_words())
+            crc = workload_crc(result)
+            write_lines(os.path.join(args.out, "workload_crc.hex"), [f"{c:08x}" for c in crc])
+            summary = f"{len(crc)} line checksums, {result.normal_closes} frames"
+        else:
+            words = CASES[name]()
+            result = gm.StreamModel(args.range_vertices).run(words)
+            counts = (result.input_beats, result.output_beats, result.frame_errors,
+                      result.normal_closes)
+            write_lines(os.path.join(args.out, f"{name}_in.hex"), words.lines())
+            write_lines(os.path.join(args.out, f"{name}_out.hex"), result.words.lines())
+            write_lines(os.path.join(args.out, f"{name}_info.hex"), [f"{c:08x}" for c in counts])
+            summary = "beats {} in, {} out, {} frame errors, {} normal closes".format(*counts)
+        print(f"{name:<13} {summary}  ({time.perf_counter() - start:.2f} s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
