@@ -83,7 +83,8 @@ data                     abnormally and ends any open packet.
 TUSER, no TLAST          Frame start. Closes any open frame abnormally, ends any
                          open packet, and opens a frame. Its pixels are line 0.
 No TUSER, packet open    Register write: index in bits 63:56, value in bits 31:0.
-                         Unknown indices are ignored. TLAST ends the packet.
+                         Unknown indices are ignored. A beat with TLAST writes
+                         its register and then ends the packet.
 No TUSER, frame open     Pixel beat of the current line. TLAST ends the line.
 No TUSER, nothing open   Dropped with a `frame_error` pulse. Registers do not
                          change.
@@ -99,7 +100,9 @@ frame start.
 --------------------
 
 A line ends at the beat that carries TLAST. A line whose length is not the
-configured width marks the frame as damaged. Pixels beyond the configured
+configured width marks the frame as damaged. A lost TLAST therefore joins
+two lines into one long line, and the frame ends one line later than sent,
+normally at the next TUSER beat, which closes it abnormally. Pixels beyond the configured
 width add nothing to the grid, and are sliced at the last column. A frame
 is open from its TUSER beat until the TLAST beat of line `H - 1`, where `H`
 is the configured height.
@@ -118,7 +121,7 @@ each of their beats is dropped with a `frame_error` pulse and no register
 changes.
 
 3.3 Output stream
-=================
+-----------------
 
 The output carries one beat for every pixel beat of the input, in order,
 with the input beat's TUSER and TLAST. Configuration beats and dropped beats
@@ -193,8 +196,9 @@ the clear and is then taken normally. After reset no grid and no curve
 exist, so the base is the pixel and the curve is the identity, and each
 output pixel equals its input pixel until a first frame has completed.
 
-A reset in mid-traffic discards every beat in flight. Output beats that were
-not transferred before reset are lost.
+A reset in mid-traffic discards every beat in flight and any open frame or
+packet, without a `frame_error` pulse. Output beats that were not
+transferred before reset are lost.
 
 7. Errors
 =========

@@ -155,7 +155,11 @@ The `R` blurred values of spatial vertex `(X, j)` form one slice word, value
 banks. Each vertex then adds `Wt >> 10` to histogram bin `b >> 10`.
 
 A flat area whose pixels all have one value `V` gives `v = V` at every
-vertex that it touches, and `b = V` after the blur, so it produces no detail.
+vertex that it gives weight to, and `b = V` after the blur. The weight floor
+of section 4.2 can leave an outer vertex of a narrow last cell column or row
+empty, at its own level, so a flat frame is sliced exactly to `V` wherever
+all four spatial corners of the pixel carry weight. At 1920x1536 every
+vertex does, and a flat frame shows no detail.
 
 4.4 Tone builder
 ----------------
@@ -189,7 +193,8 @@ exactly when all four corners hold `V`.
 
 The base is the pixel itself (`base = p`) until a first frame has completed
 after reset, and in every frame whose width or height differs from those of
-the frame that built the grid.
+the frame that built the grid. The curve still applies, so such a frame
+gives `curve(p)`.
 
 4.6 Enhance
 -----------
