@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# tools.mk   Command lines of the synthesis, layout, simulation and proof tools
+# ----------------------------------------------------------------------------
+
+THREADS        ?= 8
+
+SYNTH_VERSION   = gatesyn --version
+PNR_VERSION     = laypnr --version
+SIM_VERSION     = poppy --version
+EQUIV_VERSION   = eqcheck --version
+
+# Synthesis: the script reads SYNTH_* and the kit's variables from the environment
+SYNTH           = SYNTH_THREADS=$(THREADS) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+SYNTH_REF       = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+                  $(addprefix -G,$(PARAMETERS)) --threads $(THREADS)
+SYNTH_REF_SCAN  = $(SYNTH_REF) --remove-port scan_out
+
+# Layout: PNR STAGE.tcl LOG
+PNR             = laypnr -threads $(THREADS) -no_splash -exit
+PNR_LOG         = -log
+
+# Layout pictures and independent timing use the open tools
+VIEWER          = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Simulation and equivalence
+SIM             = poppy sim
+EQUIV           = eqcheck --config
