@@ -138,8 +138,21 @@ module tone_builder (
   assign zero_write = (state == TONE_KNOTS) & (phase == 4'd0) & ~bin_count[6];
   assign bin_next   = (tone_clear | zero_write) ? 22'd0 : write_sum;
 
+  // One gate serves all bins: it opens only for an update, a clear or the
+  // zeroing read, so the bins hold still through the pixel flow.
+  logic bin_clock;
+  logic bin_gate_enable;
+
+  assign bin_gate_enable = rst | tone_clear | write_valid | zero_write;
+
+  clock_gate u_bin_gate (
+    .clk         (clk),
+    .enable      (bin_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bin_clock)
+  );
+
   for (genvar k = 0; k < BINS; k++) begin : g_bin
-    logic        bin_clock;
     logic        bin_enable;
     logic [21:0] value;
 
@@ -147,15 +160,10 @@ module tone_builder (
                       | (write_valid & (write_bin == 6'(k)))
                       | (zero_write & (bin_count[5:0] == 6'(k)));
 
-    clock_gate u_bin_gate (
-      .clk         (clk),
-      .enable      (bin_enable),
-      .test_enable (scan_en),
-      .gated_clk   (bin_clock)
-    );
-
     always_ff @(posedge bin_clock) begin
-      value <= bin_next;
+      if (bin_enable) begin
+        value <= bin_next;
+      end
     end
 
     assign bin_value[k] = value;
@@ -294,19 +302,22 @@ module tone_builder (
   // Back curve
   // --------------------------------------------------------------------------
 
+  logic knot_clock;
+
+  clock_gate u_knot_gate (
+    .clk         (clk),
+    .enable      (rst | knot_write),
+    .test_enable (scan_en),
+    .gated_clk   (knot_clock)
+  );
+
   for (genvar k = 0; k < BINS; k++) begin : g_back_knot
-    logic        knot_clock;
     logic [15:0] knot;
 
-    clock_gate u_knot_gate (
-      .clk         (clk),
-      .enable      (rst | (knot_write & (knot_index == 6'(k)))),
-      .test_enable (scan_en),
-      .gated_clk   (knot_clock)
-    );
-
     always_ff @(posedge knot_clock) begin
-      knot <= divider_quotient;
+      if (rst | (knot_write & (knot_index == 6'(k)))) begin
+        knot <= divider_quotient;
+      end
     end
 
     assign back_knot[k] = knot;
