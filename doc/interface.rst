@@ -60,8 +60,8 @@ Index  Register         Width  Legal range          Reset       Clamping of valu
 
 The value `u` is the beat's bits 31:0, read as unsigned. At frame start the
 effective span becomes `min(span, 65535 - low)`, and the range scale is
-computed from it (see *Gummite-DDE specification*, section 4.1). A packet
-that writes the span starts a divide of 27 cycles, and a frame start waits
+computed from it (see *Gummite-DDE specification*, section 4.1). A write of
+the low or the span starts a divide of 27 cycles, and a frame start waits
 for it to end.
 
 3. Beats on the input

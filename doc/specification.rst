@@ -307,8 +307,14 @@ parallel from the same coordinates and does not limit latency.
 The head takes one pixel per cycle, less one cycle per finisher access. At
 1920x1536 the finisher makes 1,105 accesses per frame, so a frame takes
 2,950,225 cycles of pixel flow, which is 339 frames/s at 1.0 GHz against the
-required 240. The frame-start hold-off of section 6.4 adds to this when
-frames arrive back to back.
+required 240.
+
+With frames back to back, rows 0 to `NY - 3` are finished inside the frame,
+and the last two rows during the frame-start hold-off. From the frame-start
+handshake to the handshake of its last beat a frame then takes
+`4 * (beats - 1) + 65 * (NY - 2)` cycles, 2,950,091 at 1920x1536. The
+hold-off of section 6.4 follows, so the frame period is 2,953,955 cycles,
+338.5 frames/s.
 
 6.4 Frame-start hold-off
 ------------------------
@@ -316,9 +322,16 @@ frames arrive back to back.
 The grid and curve of a frame apply from the next frame start. A frame-start
 beat waits at the input until the finisher has taken the last two rows, the
 tone builder has built the curve and the front and back buffers have swapped.
-At 1920x1536 and `R = 8` this takes at most the hold-off figure given in
-section 11, counted from the handshake of the last beat of the frame.
-Vertical blanking of at least that length avoids the hold-off.
+Counted from the handshake of the frame's last beat, the hold-off is::
+
+    T_row  = 16 * NX * ceil(R/2) + 2 * R + 21    (+1 when NX is even)
+    T_tone = 1,094
+    hold-off = 10 + (2 * T_row - 2) + T_tone
+
+The 10 cycles cover the serializer's last pixel, the two row starts, the
+tone start, the swap and the registered TREADY. At 1920x1536 and `R = 8`
+(`T_row` = 1,381) the hold-off is 3,864 cycles. Vertical blanking of at
+least that length avoids it.
 
 7. Units
 ========
@@ -414,12 +427,14 @@ for a slice bank. The static drop limit is 2% of the supply on each rail.
 11. Figures
 ===========
 
-The figures below are filled in from the runs named in the README.
+The figures below come from the runs named in the README.
 
 ===================================  ==========================================
 Figure                               Value
 ===================================  ==========================================
-Frame-start hold-off, 1920x1536      to be measured on the RTL
+Latency, input to output handshake   23 cycles
+Frame-start hold-off, 1920x1536      3,864 cycles
+Frame period, back to back           2,953,955 cycles (338.5 frames/s)
 Outline (die), 54% utilization       to be fixed at RTL freeze
-RANGE_VERTICES                       8 (trial netlist)
+RANGE_VERTICES                       8
 ===================================  ==========================================

@@ -27,8 +27,8 @@ module gummite_dde_tb;
   localparam int DRAIN_CYCLES         = 512;
 
   // Frame-start hold-off at full size, in cycles from the last beat's
-  // handshake. It is checked for equality once it is set above zero.
-  localparam int SPEC_HOLDOFF_CYCLES  = 0;
+  // handshake, as the specification's section 6.4 derives it
+  localparam int SPEC_HOLDOFF_CYCLES  = 3864;
 
   // --------------------------------------------------------------------------
   // Workload geometry
