@@ -66,27 +66,27 @@ module grid_finisher #(
   // Declarations
   // --------------------------------------------------------------------------
 
-  logic             control_clock;
-  logic             buffer_clock;
-  logic             word_clock;
-  logic             prior_clock;
+  logic                   control_clock;
+  logic                   buffer_clock;
+  logic                   word_clock;
+  logic                   prior_clock;
 
   // row queue and row context
-  logic [1:0][4:0]  queue_index;
-  logic [1:0]       queue_slot;
-  logic [1:0]       queue_count;
-  logic [1:0]       rows_pending;
-  logic             last_read_loaded;
-  logic             row_active;
-  logic             row_begin;
-  logic             row_parity;
-  logic             row_splat_slot;
-  logic             row_back_slot;
-  logic [4:0]       row_columns;
-  logic [3:0]       row_last_pair;
-  logic [6:0]       row_base;
-  logic [3:0]       head_half_y;
-  logic [6:0]       head_base;
+  logic [1:0][4:0]        queue_index;
+  logic [1:0]             queue_slot;
+  logic [1:0]             queue_count;
+  logic [1:0]             rows_pending;
+  logic                   last_read_loaded;
+  logic                   row_active;
+  logic                   row_begin;
+  logic                   row_parity;
+  logic                   row_splat_slot;
+  logic                   row_back_slot;
+  logic [4:0]             row_columns;
+  logic [3:0]             row_last_pair;
+  logic [6:0]             row_base;
+  logic [3:0]             head_half_y;
+  logic [6:0]             head_base;
 
   // reads and divider rounds
   logic [3:0]             round_pair;
@@ -127,18 +127,18 @@ module grid_finisher #(
   logic [4:0]             columns_done;
 
   // blur window: two finished columns and the two being filled
-  logic [15:0]      prior_even_value [R];
-  logic [R-1:0]     prior_even_empty;
-  logic [15:0]      prior_odd_value [R];
-  logic [R-1:0]     prior_odd_empty;
-  logic [13:0]      prior_odd_amount [R];
-  logic [15:0]      current_even_value [R];
-  logic [R-1:0]     current_even_empty;
-  logic [13:0]      current_even_amount [R];
-  logic [15:0]      current_odd_value [R];
-  logic [R-1:0]     current_odd_empty;
-  logic [13:0]      current_odd_amount [R];
-  logic             window_shift;
+  logic [15:0]            prior_even_value [R];
+  logic [R-1:0]           prior_even_empty;
+  logic [15:0]            prior_odd_value [R];
+  logic [R-1:0]           prior_odd_empty;
+  logic [13:0]            prior_odd_amount [R];
+  logic [15:0]            current_even_value [R];
+  logic [R-1:0]           current_even_empty;
+  logic [13:0]            current_even_amount [R];
+  logic [15:0]            current_odd_value [R];
+  logic [R-1:0]           current_odd_empty;
+  logic [13:0]            current_odd_amount [R];
+  logic                   window_shift;
 
   // blur engine and slice write
   blur_state_t            blur_state;
