@@ -25,3 +25,9 @@ VIEWER          = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 # Simulation and equivalence
 SIM             = poppy sim
 EQUIV           = eqcheck --config
+
+# Equivalence of a layout netlist with the RTL reference. Scan is held off
+# and its outputs left out, as the chains are not in the RTL.
+EQUIV_PLACED    = $(PYTHON) tools/equiv.py --top $(TOP) --clock clk_core --threads $(THREADS) \
+                  --hints $(SYNTH_DIR)/stages --libs $(SLOW_LIBS) $(MACRO_LIBS) \
+                  --reference $(SYNTH_DIR)/reference_scan.v --constant scan_en=0 --drop-port scan_out
