@@ -108,6 +108,7 @@ $(eval $(call layout_stage,4_scan,scan_swap,$(FLOW_DIR)/3_power.odb,))
 $(eval $(call layout_stage,5_global,global_place,$(FLOW_DIR)/4_scan.odb,))
 $(eval $(call layout_stage,6_stitch,scan_stitch,$(FLOW_DIR)/5_global.odb,))
 $(eval $(call layout_stage,7_place,detail_place,$(FLOW_DIR)/6_stitch.odb,))
+$(eval $(call layout_stage,8_cts,clock_tree,$(FLOW_DIR)/7_place.odb,flow/reports.tcl))
 
 $(FLOW_DIR)/picture.stamp: $(FLOW_DIR)/7_place.odb FORCE
 	$(call stamp,flow/picture.tcl $(FLOW_DIR)/7_place.def,$(VIEWER))
@@ -115,7 +116,7 @@ $(FLOW_DIR)/picture.stamp: $(FLOW_DIR)/7_place.odb FORCE
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/picture.stamp
 	$(PNR_ENV) $(VIEWER) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
-.PHONY: floorplan power scan global stitch place picture
+.PHONY: floorplan power scan global stitch place picture cts
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 power:     $(FLOW_DIR)/3_power.odb
 scan:      $(FLOW_DIR)/4_scan.odb
@@ -123,6 +124,7 @@ global:    $(FLOW_DIR)/5_global.odb
 stitch:    $(FLOW_DIR)/6_stitch.odb
 place:     $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/placed.png check_floorplan
 picture:   $(FLOW_DIR)/placed.png
+cts:       $(FLOW_DIR)/8_cts.odb
 
 # ----------------------------------------------------------------------------
 # Floorplan checks
@@ -146,4 +148,49 @@ test_check_floorplan:
 # ----------------------------------------------------------------------------
 # Integration targets (RTL, bench, sign-off)
 # ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF        := signoff run $(SIGNOFF_CONFIG)
+PLACED         := $(FLOW_DIR)/7_place
+
+# Reference model and its cases
+.PHONY: cases check_model
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+# The model's self-checks must pass, and each must fail on its wrong input.
+check_model:
+	$(PYTHON) model/check_model.py
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) model/check_model.py --wrong > $(BUILD)/check_model_wrong.log 2>&1; then \
+	  echo "check_model passed its wrong inputs"; cat $(BUILD)/check_model_wrong.log; exit 1; \
+	else echo "check_model rejected every wrong input, as expected"; fi
+
+# Layout netlist and its proof against the RTL
+$(PLACED).v: $(PLACED).odb flow/write_netlist.tcl
+	$(PNR_ENV) STAGE_INPUT=$(PLACED).odb STAGE_OUTPUT=$(PLACED) NETLIST_OUTPUT=$@ \
+	  $(PNR) $(PNR_LOG) $(PLACED)_netlist.log flow/write_netlist.tcl > /dev/null
+
+.PHONY: equiv
+equiv: $(PLACED).v
+	$(EQUIV_PLACED) --dir $(BUILD)/equiv/7_place --netlist $(PLACED).v
+
+# Sign-off command runs, each in a folder of its own
+.PHONY: bench mutants early signoff
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_mutants -j 8
+
+early: $(PLACED).odb
+	$(SIGNOFF) --early $(PLACED).def --out $(BUILD)/signoff_early
+
+signoff:
+	$(SIGNOFF) -j 8
+
+# Continuous integration: function, the flow through placement, its proof,
+# the early constraint check and the floorplan targets.
+.PHONY: ci
+ci: check_model mutants place equiv early test_check_floorplan
 
