@@ -83,7 +83,8 @@ test=workload               two 1920x1536 frames back to back, source always
                             specification; prints FIGURE frame_rate_fps and
                             FIGURE latency_cycles
 test=config                 configuration packets between frames, clamping,
-                            range and gain changes, unknown index
+                            range and gain changes, unknown index, a range
+                            low written alone that shrinks the effective span
 test=surplus                more lines than configured, a keyless beat between
                             frames: dropped, `frame_error` pulses, no register
                             change (review fault 1)
@@ -93,7 +94,9 @@ test=flat                   flat field, low and span change between frames:
                             no detail (review fault 4)
 test=plateau0               plateau 0 gives the identity curve (review fault 5)
 test=geometry               width not a multiple of 96, the smallest legal
-                            frame, a change of size
+                            frame, a change of size, last bands of one and
+                            two lines that end while the finisher still holds
+                            the row before
 test=lines                  a short line, a long line, a lost TLAST: damaged
                             frames close abnormally
 test=reset                  reset in mid-frame, a beat offered in the first
@@ -102,3 +105,8 @@ test=reset                  reset in mid-frame, a beat offered in the first
 test=backpressure           random `m_axis_tready` and random gaps in
                             `s_axis_tvalid`
 ==========================  ===================================================
+
+The finisher is idle at every frame start, so a frame-start beat meets no
+finisher access. In every run whose sink is always ready, each frame-start
+beat is therefore held to the latency bound of 24 cycles, including the one
+that closes a frame abnormally and waits for the clear (review fault 10).

@@ -142,6 +142,12 @@ def case_config():
     s.packet(gain=16)
     s.frame(test_scene(4, w, h))
     s.frame(test_scene(5, w, h))
+
+    # low written alone, shrinking the effective span from 60,000 to 44,535
+    s.packet(gate=40, gain=24)
+    s.packet(low=21000)
+    s.frame(test_scene(6, w, h))
+    s.frame(test_scene(7, w, h))
     return s.build()
 
 
@@ -233,6 +239,15 @@ def case_geometry():
     s.packet(width=8, height=1536)
     s.frame(test_scene(10, 8, 1536))
     s.frame(test_scene(11, 8, 1536))
+
+    # Last bands of one or two lines end while the finisher still works on
+    # the row before, so both last rows wait in its queue.
+    f = 12
+    for width, height in ((8, 97), (8, 98), (8, 193), (104, 97)):
+        s.packet(width=width, height=height)
+        s.frame(test_scene(f, width, height))
+        s.frame(test_scene(f + 1, width, height))
+        f += 2
     return s.build()
 
 

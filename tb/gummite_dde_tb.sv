@@ -17,6 +17,7 @@ module gummite_dde_tb;
   localparam int ERROR_LIMIT          = 10;
 
   localparam int LATENCY_LIMIT        = 24;
+  localparam int START_RING           = 8;
   localparam int CLEAR_CYCLES         = 128;
   localparam int START_RESET_CYCLES   = 8;
   localparam int PULSE_RESET_CYCLES   = 4;
@@ -131,6 +132,14 @@ module gummite_dde_tb;
   int          out_count      = 0;
   int          error_pulses   = 0;
 
+  // frame-start beats in flight
+  int          start_cycle_ring [START_RING];
+  int          start_beat_ring [START_RING];
+  int          starts_taken   = 0;
+  int          starts_given   = 0;
+  int          starts_checked = 0;
+  int          start_longest  = 0;
+
   // --------------------------------------------------------------------------
   // Case data
   // --------------------------------------------------------------------------
@@ -163,6 +172,7 @@ module gummite_dde_tb;
   // --------------------------------------------------------------------------
 
   task automatic finish_run();
+    $display("%0d frame-start beats delivered, longest latency %0d cycles", starts_checked, start_longest);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -281,10 +291,12 @@ module gummite_dde_tb;
 
     // streams
     if (in_fire) begin
+      if (s_axis_tuser && !s_axis_tlast) start_taken();
       if (workload) workload_input();
       in_count = in_count + 1;
     end
     if (out_fire) begin
+      if (m_axis_tuser === 1'b1) start_given();
       if (workload) workload_output();
       else case_output();
       out_count = out_count + 1;
@@ -314,6 +326,43 @@ module gummite_dde_tb;
     prev_m_beat  = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
   endtask
 
+  // --------------------------------------------------------------------------
+  // Frame-start latency
+  // --------------------------------------------------------------------------
+
+  // The finisher is idle at every frame start: the hold-off waits for it
+  // after a normal close, and an abnormal close cancels it. With the sink
+  // always ready, the latency bound therefore holds for every frame-start
+  // beat, the one held through an abnormal close's clear included.
+  task automatic start_taken();
+    if (starts_taken - starts_given >= START_RING) begin
+      error("more frame-start beats in flight than the ring holds");
+      return;
+    end
+    start_cycle_ring[starts_taken % START_RING] = cycle;
+    start_beat_ring[starts_taken % START_RING]  = in_count;
+    starts_taken = starts_taken + 1;
+  endtask
+
+  task automatic start_given();
+    int latency;
+
+    if (starts_given == starts_taken) begin
+      error("output beat with TUSER and no frame-start beat in flight");
+      return;
+    end
+    latency        = cycle - start_cycle_ring[starts_given % START_RING];
+    starts_given   = starts_given + 1;
+    starts_checked = starts_checked + 1;
+    if (latency > start_longest) start_longest = latency;
+    if (!backpressure) begin
+      a_start_latency_bound: assert (latency <= LATENCY_LIMIT)
+        else error($sformatf("frame-start beat %0d (input beat %0d): latency %0d cycles, bound %0d",
+                             starts_checked - 1, start_beat_ring[(starts_given - 1) % START_RING],
+                             latency, LATENCY_LIMIT));
+    end
+  endtask
+
   a_error_pulse: assert property (@(posedge clk_core) disable iff (!judging) frame_error |=> !frame_error)
     else error("frame_error is high for more than one cycle");
 
@@ -322,6 +371,7 @@ module gummite_dde_tb;
   // --------------------------------------------------------------------------
 
   task automatic start_section(input int number);
+    starts_given = starts_taken;
     section      = number;
     received     = 0;
     expect_frame = -1;
