@@ -110,3 +110,31 @@ The finisher is idle at every frame start, so a frame-start beat meets no
 finisher access. In every run whose sink is always ready, each frame-start
 beat is therefore held to the latency bound of 24 cycles, including the one
 that closes a frame abnormally and waits for the clear (review fault 10).
+
+5. Surviving mutants
+====================
+
+The sign-off mutant run on commit da5b9eb caught 29 of 30 mutants over all
+modules and 18 of 20 in control logic, with 2 more proved to change no
+output. Three survivors are left. Each got a new test, and each change can
+not be seen at the ports, for the reasons in the following table.
+
+==========================================  ====================================================
+Mutant                                      Why no port shows it
+==========================================  ====================================================
+`config_registers`, reset dropped from      The active set is read only inside an open frame,
+the active set's clock gate enable          and the frame-start transfer that opens a frame also
+                                            loads the whole active set from the written set,
+                                            which is reset through its own gate.
+`frame_control`, `last_row_room` stuck      The guard waits only when two rows are still being
+at 1                                        read at a frame end. A row takes at most 1,382
+                                            cycles and a band of W-pixel lines at least 96 * W,
+                                            so at most one row is pending then. Shorter bands
+                                            need short lines, which close the frame abnormally
+                                            before the guard is reached. The geometry run drives
+                                            the guard to its boundary.
+`stream_input`, `frame_open` stuck at 0     `frame_open` and the frame-ready condition are high
+in the frame-start condition                together only in the cycle after a frame-start
+                                            transfer, when the input register still holds that
+                                            beat and the start condition is low either way.
+==========================================  ====================================================
