@@ -31,3 +31,8 @@ EQUIV           = eqcheck --config
 EQUIV_PLACED    = $(PYTHON) tools/equiv.py --top $(TOP) --clock clk_core --threads $(THREADS) \
                   --hints $(SYNTH_DIR)/stages --libs $(SLOW_LIBS) $(MACRO_LIBS) \
                   --reference $(SYNTH_DIR)/reference_scan.v --constant scan_en=0 --drop-port scan_out
+
+# Gate-level runs of a layout netlist, four-state from X, without timing.
+# The scripts fill in {top} and {files}.
+GATE_SIM_THREADS ?= 4
+SIM_GATE        = poppy sim -nospecify --threads $(GATE_SIM_THREADS) --top {top} -f {files}
