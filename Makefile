@@ -7,6 +7,7 @@ SHELL        := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP          := gummite_dde
+space        := $(subst ,, )
 PARAMETERS   ?= RANGE_VERTICES=8
 PYTHON       ?= python3
 
@@ -81,8 +82,24 @@ outline: $(NETLIST)
 	$(PYTHON) flow/pin_order.py
 
 # ----------------------------------------------------------------------------
-# Layout through detailed placement
+# Layout
 # ----------------------------------------------------------------------------
+# Each stage reads the previous stage's database and writes its own, with a
+# DEF, a log, a time record and reports, in build/flow.
+#
+#   floorplan   2_floorplan   outline, macros, keep-outs, pins, taps
+#   power       3_power       supply mesh and bump feed points
+#   scan        4_scan        scan flop swap
+#   global      5_global      timing-driven global placement
+#   stitch      6_stitch      scan chains stitched by placement
+#   place       7_place       repair and legal placement, placed.png
+#   cts         8_cts         scan enable tree, clock tree, memory clocks,
+#                             setup and hold repair at both corners
+#   groute      9_groute      global route, antenna check, repair on routes
+#   route       10_route      detailed route, fill, extraction; final.odb,
+#                             final.def, final.v and final.spef
+#   gds         final.gds     final DEF streamed with the cell layouts
+#   layout      everything through final.gds, and routed.png
 
 FLOW_COMMON  := flow/load.tcl flow/timing_setup.tcl flow/settings.tcl flow/outline.tcl \
                 flow/kit.mk tools/tools.mk $(FUNC_SDC)
@@ -109,6 +126,50 @@ $(eval $(call layout_stage,5_global,global_place,$(FLOW_DIR)/4_scan.odb,))
 $(eval $(call layout_stage,6_stitch,scan_stitch,$(FLOW_DIR)/5_global.odb,))
 $(eval $(call layout_stage,7_place,detail_place,$(FLOW_DIR)/6_stitch.odb,))
 $(eval $(call layout_stage,8_cts,clock_tree,$(FLOW_DIR)/7_place.odb,flow/reports.tcl))
+$(eval $(call layout_stage,9_groute,global_route,$(FLOW_DIR)/8_cts.odb,flow/reports.tcl))
+$(eval $(call layout_stage,10_route,detail_route,$(FLOW_DIR)/9_groute.odb,flow/reports.tcl $(FLOW_DIR)/9_groute.ok))
+
+# Detailed routing starts only from a global route without overflow, whose
+# setup slack at the slow corner is within ROUTE_SETUP_FLOOR_PS.
+ROUTE_SETUP_FLOOR_PS ?= -20
+
+$(FLOW_DIR)/9_groute.ok: $(FLOW_DIR)/9_groute.odb
+	@overflow=$$(grep -E '^Total +[0-9]+ +[0-9]+ ' $(FLOW_DIR)/9_groute.log | tail -1 | awk '{print $$NF}'); \
+	slack=$$(awk '$$1 == "slow" {print $$2}' $(FLOW_DIR)/reports/9_groute_timing.rpt); \
+	echo "9_groute: overflow $$overflow, slow setup WNS $$slack ps"; \
+	if [ "$$overflow" != 0 ]; then echo "9_groute: the global route overflows"; exit 1; fi; \
+	if awk -v s="$$slack" -v f=$(ROUTE_SETUP_FLOOR_PS) 'BEGIN {exit !(s < f)}'; then \
+	  echo "9_groute: setup is too far from met to route"; exit 1; fi
+	@echo "global route accepted" > $@
+
+# Final views of the last routed stage
+FINAL_STAGE  := 10_route
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	cp $(FLOW_DIR)/$(FINAL_STAGE).odb $@
+	cp $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/final.def
+	cp $(FLOW_DIR)/$(FINAL_STAGE).v $(FLOW_DIR)/final.v
+	cp $(FLOW_DIR)/$(FINAL_STAGE).spef $(FLOW_DIR)/final.spef
+
+# The memories have no layout in the kit and stay black boxes in the GDS
+CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,flow/stream_gds.py $(FLOW_DIR)/final.def,$(PYTHON))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
+	/usr/bin/time -f 'gds %e s %M kB' -o $(FLOW_DIR)/gds.time \
+	  $(PYTHON) flow/stream_gds.py --def $(FLOW_DIR)/final.def --top $(TOP) --lyt $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  --black-boxes '$(subst $(space),|,$(MACRO_NAMES))' --out $@ 2>&1 | tee $(FLOW_DIR)/gds.log
+	@cat $(FLOW_DIR)/gds.time
+
+$(FLOW_DIR)/routed_picture.stamp: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,flow/routed_picture.tcl $(FLOW_DIR)/final.def,$(VIEWER))
+
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/routed_picture.stamp
+	$(PNR_ENV) $(VIEWER) flow/routed_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
 
 $(FLOW_DIR)/picture.stamp: $(FLOW_DIR)/7_place.odb FORCE
 	$(call stamp,flow/picture.tcl $(FLOW_DIR)/7_place.def,$(VIEWER))
@@ -116,7 +177,7 @@ $(FLOW_DIR)/picture.stamp: $(FLOW_DIR)/7_place.odb FORCE
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/picture.stamp
 	$(PNR_ENV) $(VIEWER) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
-.PHONY: floorplan power scan global stitch place picture cts
+.PHONY: floorplan power scan global stitch place picture cts groute route gds layout
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 power:     $(FLOW_DIR)/3_power.odb
 scan:      $(FLOW_DIR)/4_scan.odb
@@ -125,6 +186,10 @@ stitch:    $(FLOW_DIR)/6_stitch.odb
 place:     $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/placed.png check_floorplan
 picture:   $(FLOW_DIR)/placed.png
 cts:       $(FLOW_DIR)/8_cts.odb
+groute:    $(FLOW_DIR)/9_groute.odb
+route:     $(FLOW_DIR)/final.odb
+gds:       $(FLOW_DIR)/final.gds
+layout:    $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
 
 # ----------------------------------------------------------------------------
 # Floorplan checks
@@ -194,3 +259,71 @@ signoff:
 .PHONY: ci
 ci: check_model mutants place equiv early test_check_floorplan
 
+
+# ----------------------------------------------------------------------------
+# Own checks: scan shift, four-state reset and layout targets
+# ----------------------------------------------------------------------------
+
+# The checks take their files as variables and build nothing, so they run on
+# the placed design as on the routed one, for example
+#   make own_checks CHECK_NETLIST=build/flow/final.v CHECK_DEF=build/flow/final.def
+CHECK_DIR      ?= $(BUILD)/own_checks
+CHECK_STAGE    ?= 7_place
+CHECK_NETLIST  ?= $(CHECK_DIR)/$(CHECK_STAGE).v
+CHECK_DEF      ?= $(FLOW_DIR)/$(CHECK_STAGE).def
+CHECK_START    ?= $(FLOW_DIR)/4_scan.def
+CHECK_CHAINS   ?= $(FLOW_DIR)/scan_chains.txt
+SLVT_LIMIT_PCT := 28
+HOLD_LIMIT_PCT ?=
+MEMORY_MODELS  := models/fakeram_256x128.v models/fakeregfile_128x64.v
+
+GATE_SIM_ARGS  = --platform $(PLATFORM_DIR) --models $(MEMORY_MODELS) --simulator '$(SIM_GATE)'
+SCAN_FLUSH     = $(PYTHON) scripts/scan_flush.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(GATE_SIM_ARGS)
+RESET_XCHECK   = $(PYTHON) scripts/reset_xcheck.py --netlist $(CHECK_NETLIST) --interface doc/interface.rst $(GATE_SIM_ARGS)
+CHECK_TARGETS  = $(PYTHON) scripts/check_targets.py --settings flow/settings.tcl --outline flow/outline.tcl \
+                 --pins flow/pin_order.txt --slvt-limit $(SLVT_LIMIT_PCT)
+
+.PHONY: check_netlist scan_flush reset_xcheck check_targets own_checks test_own_checks
+
+# Netlist of a saved stage, written into the check folder. The stage's
+# database is read as it is and never rebuilt from here.
+check_netlist:
+	@test -f $(FLOW_DIR)/$(CHECK_STAGE).odb || { echo "check_netlist: no $(FLOW_DIR)/$(CHECK_STAGE).odb"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	$(PNR_ENV) STAGE_INPUT=$(FLOW_DIR)/$(CHECK_STAGE).odb STAGE_OUTPUT=$(CHECK_DIR)/$(CHECK_STAGE) \
+	  NETLIST_OUTPUT=$(CHECK_DIR)/$(CHECK_STAGE).v \
+	  $(PNR) $(PNR_LOG) $(CHECK_DIR)/$(CHECK_STAGE)_netlist.log flow/write_netlist.tcl > /dev/null
+
+scan_flush:
+	$(SCAN_FLUSH) --out $(CHECK_DIR)/scan_flush
+
+reset_xcheck:
+	$(RESET_XCHECK) --out $(CHECK_DIR)/reset_xcheck
+
+check_targets:
+	$(CHECK_TARGETS) --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --start $(CHECK_START) \
+	  $(if $(HOLD_LIMIT_PCT),--hold-limit $(HOLD_LIMIT_PCT))
+
+own_checks: scan_flush reset_xcheck check_targets
+
+# Each check must fail on its bad input, and for the fault put in: a chain
+# cut in its middle, one active register flop loaded with the wrong reset
+# bit, and a small layout over the Vt and hold buffer limits.
+# expect_failure NAME PATTERN COMMAND
+define expect_failure
+	@mkdir -p $(CHECK_DIR)
+	@if $(3) > $(CHECK_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): the check passed its bad input"; cat $(CHECK_DIR)/$(1).log; exit 1; fi
+	@grep -E '$(2)' $(CHECK_DIR)/$(1).log || { \
+	  echo "$(1): the check failed, but not on the fault put in"; tail -5 $(CHECK_DIR)/$(1).log; exit 1; }
+	@echo "$(1): rejected, as expected"
+endef
+
+test_own_checks:
+	$(call expect_failure,scan_flush_cut,^5 .* FAIL,$(SCAN_FLUSH) --cut-chain 5 --out $(CHECK_DIR)/scan_flush_cut)
+	$(call expect_failure,reset_xcheck_broken,noise_gate .* FAIL,$(RESET_XCHECK) --break-reset 'noise_gate[6]' \
+	  --out $(CHECK_DIR)/reset_xcheck_broken)
+	$(call expect_failure,check_targets_bad,FAIL slvt share,$(CHECK_TARGETS) --def tests/cases/bad_targets.def \
+	  --netlist tests/cases/bad_targets.v --start tests/cases/bad_targets.def --hold-limit 10)
+	@grep "FAIL hold buffer area" $(CHECK_DIR)/check_targets_bad.log || { \
+	  echo "check_targets_bad: the hold buffer share was not rejected"; exit 1; }

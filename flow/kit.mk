@@ -22,6 +22,7 @@ MACRO_LEFS   := $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 RC_TCL       := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
 TRACKS_TCL   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Cells barred from synthesis and repair
@@ -31,4 +32,4 @@ TRACKS_TCL   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 #   DFFASRHQN*, DFFL*, SDFL*, DHL*, DLL*  no scan twin, or not used by the design
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQN* DFFL* SDFL* DHL* DLL*
 
-export PLATFORM_DIR MACRO_NAMES SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS RC_TCL TRACKS_TCL DONT_USE
+export PLATFORM_DIR MACRO_NAMES SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS RC_TCL RCX_RULES TRACKS_TCL DONT_USE

@@ -8,8 +8,19 @@ source flow/outline.tcl
 set flow_dir $::env(FLOW_DIR)
 set top      $::env(TOP)
 
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# Stages from the clock tree on time the slow and fast corners together. The
+# memories have one typical view, which serves both.
+if {[info exists timing_corners]} {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 set stage_output $::env(STAGE_OUTPUT)

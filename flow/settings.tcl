@@ -70,9 +70,31 @@ set place_density     0.62
 set scan_chain_count  16
 
 # ----------------------------------------------------------------------------
+# Clock tree and timing repair (times in ps)
+# ----------------------------------------------------------------------------
+
+set clock_max_skew       30
+set clock_max_slew       60
+set clock_wire_layer     M5
+set macro_clock_early    40
+set macro_clock_buffer   BUFx16f_ASAP7_75t_R
+set macro_clock_reach    {20 30 45}
+set macro_clock_tolerance 10
+set scan_enable_fanout   {24 8}
+set scan_enable_buffer   {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set hold_margin          5
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
 set signal_layers     M2-M7
 set clock_min_layer   M4
 set supply_layers     M8-M9
+set pin_column_keepout 0.036
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
