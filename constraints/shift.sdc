@@ -50,14 +50,12 @@ set_output_delay {*}$outside -min 0 $clocked_outputs
 # Reset
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous at the port and is sampled by the two-stage reset
-# synchronizer. It takes the port budget like every input, but its path to
-# the first stage is held by a delay bound in place of the clocked check, and
-# has no hold check, because the synchronizer absorbs any arrival.
+# The tester holds rst_n high through scan shift, so the synchronizer shifts
+# like every other flop and the port starts no path in this mode. Mission
+# mode keeps the reset port's delay bound.
 set_input_delay {*}$outside -max 4000 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_case_analysis 1 [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
 # On-chip variation
