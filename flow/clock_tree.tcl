@@ -215,7 +215,20 @@ proc nearest_tap {x y delay} {
         }
         if {$best ne "" && $best_miss <= $macro_clock_tolerance} break
     }
-    if {$best eq ""} { error "clock_tree: no tree buffer within [lindex $macro_clock_reach end] um of ($x, $y)" }
+    # A corner macro can lie beyond every reach: it then takes the closest
+    # tap, and the report shows its arrival.
+    if {$best eq ""} {
+        foreach tap $taps {
+            lassign $tap net tap_x tap_y arrival
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $tap
+                set best_distance $distance
+            }
+        }
+        puts "clock_tree: no tree buffer within [lindex $macro_clock_reach end] um of ($x, $y); closest at $best_distance um"
+    }
+    if {$best eq ""} { error "clock_tree: the tree has no buffer to tap" }
     return $best
 }
 
