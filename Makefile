@@ -223,13 +223,11 @@ PLACED         := $(FLOW_DIR)/7_place
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
-# The model's self-checks must pass, and each must fail on its wrong input.
+# The model's self-checks must pass. With --wrong each check is given its
+# deliberately wrong input, and the run exits 0 only when every check fails.
 check_model:
 	$(PYTHON) model/check_model.py
-	@mkdir -p $(BUILD)
-	@if $(PYTHON) model/check_model.py --wrong > $(BUILD)/check_model_wrong.log 2>&1; then \
-	  echo "check_model passed its wrong inputs"; cat $(BUILD)/check_model_wrong.log; exit 1; \
-	else echo "check_model rejected every wrong input, as expected"; fi
+	$(PYTHON) model/check_model.py --wrong
 
 # Layout netlist and its proof against the RTL
 $(PLACED).v: $(PLACED).odb flow/write_netlist.tcl
