@@ -34,6 +34,33 @@ proc fed_by_port {net port_net depth} {
     return 0
 }
 
+# Removes the logic that drove a net nobody reads any more, back through
+# every cell whose outputs are all left unread
+proc remove_unread_net {net} {
+    if {[llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    set feeds {}
+    foreach inst [lsort -unique $drivers] {
+        foreach pin [$inst getITerms] {
+            set other [$pin getNet]
+            if {$other eq "NULL" || [$pin getSigType] in {POWER GROUND}} continue
+            if {[$pin isOutputSignal] && $other ne $net} {
+                foreach load [$other getITerms] {
+                    if {[$load isInputSignal]} return
+                }
+            }
+            if {[$pin isInputSignal]} { lappend feeds $other }
+        }
+    }
+    foreach inst [lsort -unique $drivers] { odb::dbInst_destroy $inst }
+    odb::dbNet_destroy $net
+    foreach feed [lsort -unique $feeds] { remove_unread_net $feed }
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops and synchronizer first stages
 # ----------------------------------------------------------------------------
@@ -112,18 +139,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set feed [net_of [$inst findITerm QN] "[$inst getName]_scan_qn"]
     }
 
-    # The port leaves its tie cell for the chain's last output
+    # The port leaves its tie-off for the chain's last output. The tie cell
+    # and the buffers that synthesis put behind it are removed, because a net
+    # left with the port's name and its own driver reads as a second driver
+    # of the port in a netlist written from the DEF.
     set old_net [$out_port getNet]
     $out_port disconnect
     $out_port connect $feed
     if {$old_net ne "NULL"} {
-        foreach iterm [$old_net getITerms] {
-            set cell [$iterm getInst]
-            if {[string match TIE* [[$cell getMaster] getName]]} { odb::dbInst_destroy $cell }
-        }
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-            odb::dbNet_destroy $old_net
-        }
+        remove_unread_net $old_net
     }
     puts $report [format "%-6d %-7d %-40s %s" $chain [llength $members] \
         [[lindex $members 0] getName] [[lindex $members end] getName]]
