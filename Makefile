@@ -325,3 +325,39 @@ test_own_checks:
 	  --netlist tests/cases/bad_targets.v --start tests/cases/bad_targets.def --hold-limit 10)
 	@grep "FAIL hold buffer area" $(CHECK_DIR)/check_targets_bad.log || { \
 	  echo "check_targets_bad: the hold buffer share was not rejected"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The views are written from the routed database as it stands, which this
+# target never rebuilds, so the layout must be complete first.
+
+HANDOFF_DIR  ?= $(BUILD)/handoff
+HANDOFF_RUN  := $(HANDOFF_DIR)/run
+
+# The timing views are written without the inputs' driving cell, because
+# the top drives the ports with its own cells and times them itself.
+HANDOFF_SDC  := $(HANDOFF_RUN)/func_without_driver.sdc
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+export TYPICAL_LIBS
+
+# handoff_corner CORNER SUFFIX LEF
+define handoff_corner
+	$(PNR_ENV) FUNC_SDC=$(HANDOFF_SDC) STAGE_INPUT=$(FLOW_DIR)/final.odb STAGE_OUTPUT=$(HANDOFF_DIR)/$(TOP)_$(2) \
+	  HANDOFF_CORNER=$(1) HANDOFF_LEF=$(3) /usr/bin/time -f 'handoff $(2) %e s %M kB' -o $(HANDOFF_RUN)/$(2).time \
+	  $(PNR) $(PNR_LOG) $(HANDOFF_RUN)/$(2).log flow/handoff.tcl > /dev/null
+	@cat $(HANDOFF_RUN)/$(2).time
+endef
+
+.PHONY: handoff
+handoff:
+	@test -f $(FLOW_DIR)/final.odb || { echo "handoff: no $(FLOW_DIR)/final.odb"; exit 1; }
+	@mkdir -p $(HANDOFF_RUN)
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(HANDOFF_SDC)
+	$(call handoff_corner,slow,SS,$(HANDOFF_DIR)/$(TOP).lef)
+	$(call handoff_corner,typical,TT,)
+	$(call handoff_corner,fast,FF,)
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP)_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
