@@ -238,6 +238,12 @@ $(PLACED).v: $(PLACED).odb flow/write_netlist.tcl
 equiv: $(PLACED).v
 	$(EQUIV_PLACED) --dir $(BUILD)/equiv/7_place --netlist $(PLACED).v
 
+# Sign-off supply feed points, from the power stage's bump list. The file is
+# committed, and written again by hand when the outline or grid changes.
+.PHONY: bump_sources
+bump_sources: $(FLOW_DIR)/3_power.odb
+	$(PYTHON) flow/bump_sources.py --bumps $(FLOW_DIR)/bumps.txt --output signoff/$(TOP)_bumps.toml
+
 # Sign-off command runs, each in a folder of its own
 .PHONY: bench mutants early signoff
 bench:

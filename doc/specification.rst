@@ -418,11 +418,45 @@ half, in the order of the pin order file. Clock, reset, scan and
 10. Power grid
 ==============
 
-M8 and M9 carry the power mesh, fed at bump positions whose rows lie over
-the macro band. M5 to M7 straps run over the register files and down to the
-macros' M4 supply pins and the cell rails. Each macro's power is placed on
-its own instance for the drop estimate: 1.2 mW for a splat bank and 2.0 mW
-for a slice bank. The static drop limit is 2% of the supply on each rail.
+M8 and M9 carry the power mesh, fed from bumps over the macro band. M5 to
+M7 straps run over the register files and down to the macros' M4 supply
+pins and the cell rails. The static drop limit is 2% of the supply on each
+rail, 14 mV at the typical corner's 0.7 V.
+
+The workload draws about 88 mW at the typical corner, 125 mA a rail, of
+which the eight register files take 5.5 mW each by their views and the
+specification's 1.2 mW, and each slice SRAM 2.8 mW. Half of the current is
+therefore drawn in the north-west quarter of the block. The grid is sized
+from the following figures.
+
+==========================  ===========================  ============================
+Item                        Choice                       Reason
+==========================  ===========================  ============================
+Bump pads                   16 um, VDD and VSS in a      each net's bumps interleave
+                            checkerboard                 with the other's
+Bump pitch along a row      21.6 um (10 rows of cells    eleven bumps a row, a bump
+                            and 450 M4 tracks)           of each net over every
+                                                         register-file pair
+Bump rows                   43.2 um apart, the first     both rows lie over the
+                            21.6 um below the north      macro band, as the plan
+                            core edge                    asks
+M8, M9 straps               1.6 um wide, 1.0 um apart,   the kit's widest strap
+                            5.4 um pitch a net           (2.0 um) less margin; the
+                                                         mesh's sheet resistance is
+                                                         0.4 * 5.4 / 1.6 = 1.35 ohm
+                                                         a square a layer
+Alignment                   bump pitch = 4 * strap       every bump pad covers three
+                            pitch                        straps of its own net
+==========================  ===========================  ============================
+
+The first routed layout had the same bump rows with one bump of each net
+every 43.2 um and straps every 21.6 um (5.4 ohm a square). Its drop was
+6.2% on VDD, beside the register files on the west edge, and 28 mV even
+under a bump. With the grid above the sign-off drop is 1.92% on VDD and
+1.54% on VSS (runs/README.rst, run 3). The memories' power comes from their
+typical-only views and the specification's per-macro figures, so the drop
+is an estimate. A chip top adds its own drop, so its share of the budget
+must come from the chip's total.
 
 11. Figures
 ===========

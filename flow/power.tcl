@@ -18,10 +18,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # Rails on M1 and M2, M5 to M7 straps down to them, and the M8 and M9 mesh on
-# top. Bump rows start half a bump pitch below the north core edge, over the
-# macro band, and bump columns half a pitch from the west edge. The M8 and M9
-# pitches are half the bump pitch, so a strap of each net passes every bump.
-set bump_row_offset [expr {$core_height - $bump_pitch / 2}]
+# top. The mesh takes the widest strap that the kit allows at a pitch of a
+# quarter of the bump pitch, because its straps, not the lower layers, carry
+# each bump's current out to the cells.
+set bump_row_offset [expr {$core_height - $bump_row_pitch / 2}]
 set bump_column_offset [expr {$bump_pitch / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -29,9 +29,9 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.544 -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.6 -pitch $m8_pitch \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $mesh_spacing -pitch $m8_pitch \
     -offset [expr {fmod($bump_row_offset, $m8_pitch)}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.6 -pitch $m9_pitch \
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $mesh_spacing -pitch $m9_pitch \
     -offset [expr {fmod($bump_column_offset, $m9_pitch)}]
 
 # Via arrays between stacked straps are thinned out, because the kit's cut
@@ -70,9 +70,11 @@ check_power_grid -net VSS
 # Bump feed points
 # ----------------------------------------------------------------------------
 
-# One point a net at each bump, on the nearest M9 strap of that net, for the
-# drop analysis. Rows run down from the north edge while they lie over the
-# macros, whose lowest edge bounds the macro band.
+# Bumps stand in a checkerboard of VDD and VSS over the macro band: rows a
+# bump row pitch apart from the north edge down while they lie over the
+# macros, whose lowest edge bounds the band, and columns a bump pitch apart.
+# Each bump pad feeds every M9 strap of its net under it, at five points
+# along the strap, for the drop analysis.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_bottom 1e9
@@ -82,25 +84,36 @@ foreach inst [$block getInsts] {
     }
 }
 set rows {}
-for {set y [expr {$core_margin + $bump_row_offset}]} {$y >= $band_bottom} {set y [expr {$y - $bump_pitch}]} {
+for {set y [expr {$core_margin + $bump_row_offset}]} {$y >= $band_bottom} {set y [expr {$y - $bump_row_pitch}]} {
     lappend rows $y
 }
-set handle [open $flow_dir/bumps.txt w]
-puts $handle [format "# %-4s %-6s %9s %9s" net layer x y]
+set straps {}
 foreach net_name {VDD VSS} {
-    set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-            lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+            dict lappend straps $net_name [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
         }
     }
+}
+set half_pad [expr {$bump_pad / 2}]
+set handle [open $flow_dir/bumps.txt w]
+puts $handle [format "# %-4s %-6s %9s %9s" net layer x y]
+set row_index 0
+foreach y $rows {
+    set column_index 0
     for {set x [expr {$core_margin + $bump_column_offset}]} {$x < $core_margin + $core_width} {set x [expr {$x + $bump_pitch}]} {
-        set nearest [lindex [lsort -real -command {apply {{a b} {upvar x x; expr {abs($a - $x) < abs($b - $x) ? -1 : 1}}}} $straps] 0]
-        foreach y $rows {
-            puts $handle [format "  %-4s %-6s %9.3f %9.3f" $net_name M9 $nearest $y]
+        set net_name [expr {($row_index + $column_index) % 2 ? "VSS" : "VDD"}]
+        foreach strap [lsort -real -unique [dict get $straps $net_name]] {
+            if {abs($strap - $x) > $half_pad} continue
+            foreach step {-2 -1 0 1 2} {
+                set point_y [expr {$y + $step * $half_pad / 2.5}]
+                puts $handle [format "  %-4s %-6s %9.3f %9.3f" $net_name M9 $strap $point_y]
+            }
         }
+        incr column_index
     }
+    incr row_index
 }
 close $handle
 

@@ -55,12 +55,15 @@ set m6_pitch          5.4
 set m7_width          0.544
 set m7_pitch          10.8
 set m8_width          1.6
-set m8_pitch          21.6
+set m8_pitch          5.4
 set m9_width          1.6
-set m9_pitch          21.6
+set m9_pitch          5.4
+set mesh_spacing      1.0
 set m6_m7_cut_pitch   0.078
 set m8_m9_cut_pitch   0.114
-set bump_pitch        43.2
+set bump_pitch        21.6
+set bump_row_pitch    43.2
+set bump_pad          16.0
 
 # ----------------------------------------------------------------------------
 # Placement
