@@ -260,8 +260,12 @@ signoff:
 
 # Continuous integration: function, the flow through placement, its proof,
 # the early constraint check and the floorplan targets.
+CI_STEPS := check_model mutants place equiv early test_check_floorplan check_netlist own_checks test_own_checks
+
 .PHONY: ci
-ci: check_model mutants place equiv early test_check_floorplan
+ci:
+	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 
 # ----------------------------------------------------------------------------
