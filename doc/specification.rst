@@ -386,9 +386,12 @@ case analysis and `scan_clk` runs at 100 MHz on port `clk_core`.
 9. Floorplan
 ============
 
-The outline is a rectangle of about 2:1, sized at 54% starting utilization
-(standard cells, taps and macros over the core) from the first scan netlist,
-and fixed at RTL freeze. Its figures are in section 11.
+The outline is a rectangle of 2:1, sized at 54% starting utilization
+(standard cells with scan flops, taps and macros over the core) from the
+netlist of the frozen RTL. The RTL was frozen at commit 39db5fd with
+`RANGE_VERTICES` = 8, and the outline's figures are in section 11. An RTL
+change after the freeze needs a reason from a report, a review or a
+failing test.
 
 The regions are given in the following table, seen from above with south at
 the bottom.
@@ -469,6 +472,8 @@ Figure                               Value
 Latency, input to output handshake   23 cycles
 Frame-start hold-off, 1920x1536      3,864 cycles
 Frame period, back to back           2,953,955 cycles (338.5 frames/s)
-Outline (die), 54% utilization       to be fixed at RTL freeze
-RANGE_VERTICES                       8
+Die, fixed at RTL freeze             243.486 x 123.930 um, 30,175 um2
+Core                                 239.166 x 119.610 um, 2.00:1
+Starting utilization                 53.91% (cells with scan, taps, macros)
+RANGE_VERTICES                       8 (45,186 cells; 43,832 at 6)
 ===================================  ==========================================
