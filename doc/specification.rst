@@ -456,7 +456,7 @@ The first routed layout had the same bump rows with one bump of each net
 every 43.2 um and straps every 21.6 um (5.4 ohm a square). Its drop was
 6.2% on VDD, beside the register files on the west edge, and 28 mV even
 under a bump. With the grid above the sign-off drop is 1.92% on VDD and
-1.54% on VSS (runs/README.rst, run 3). The memories' power comes from their
+1.54% on VSS in run 3 of the run table. The memories' power comes from their
 typical-only views and the specification's per-macro figures, so the drop
 is an estimate. A chip top adds its own drop, so its share of the budget
 must come from the chip's total.

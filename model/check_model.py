@@ -63,7 +63,7 @@ def check_flat(change):
     return moved == 0 and bool((out == image).all()), f"{moved} pixels with detail"
 
 
-def check_issue_levels(offset):
+def check_review_levels(offset):
     results = []
     for level in (29022, 36512):
         grid, _ = grid_of(mc.flat_scene(200, 120, level), 0, 65535)
@@ -110,7 +110,7 @@ CHECKS = (
     ("range coordinate of levels 3.1, 3.9, top",  check_coordinates,   8,     7),
     ("slice factor keeps Z = V",                  check_slice_factor,  58255, 58254),
     ("flat field after a mapping change",         check_flat,          0,     500),
-    ("flat areas at 29,022 and 36,512",           check_issue_levels,  0,     1),
+    ("flat areas at 29,022 and 36,512",           check_review_levels,  0,     1),
     ("plateau 0 gives the identity curve",        check_identity,      0,     1),
     ("stream faults and closes",                  check_stream,        0,     1),
 )
