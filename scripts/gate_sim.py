@@ -13,6 +13,7 @@ import time
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", re.M)
+OUTPUT = re.compile(r"\boutput\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;")
 THRESHOLD = re.compile(r"_ASAP7_75t_(L|SL)\b")
 MODEL_NAMES = ["asap7sc7p5t_*_RVT_TT_*.v", "empty.v"]
 
@@ -41,6 +42,13 @@ class Netlist:
                 self.loads.setdefault(net, []).append((plain(name), pin))
         for port, net in ASSIGN.findall(self.text):
             self.loads.setdefault(plain(net), []).append(("PORT", plain(port)))
+
+        # An output port that a cell drives directly is a load of its own net
+        for high, low, port in OUTPUT.findall(self.text):
+            bits = [port] if not high else ["%s[%d]" % (port, bit) for bit in range(int(low), int(high) + 1)]
+            for bit in bits:
+                if ("PORT", bit) not in self.loads.get(bit, []):
+                    self.loads.setdefault(bit, []).append(("PORT", bit))
 
     def masters(self):
         return {instance["master"] for instance in self.instances.values()}
