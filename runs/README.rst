@@ -14,4 +14,13 @@ in ps, areas in um2, and the slack is at the slow corner unless stated.
 Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell area    Record
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 1    8442aea    placement     -19.2   -92.9    n/a     n/a       n/a    7,428 (syn)  `01_trial_placement.rst`
+2    39db5fd    sign-off      +30.7   0        +3.4    0         0      8,503        `02_first_signoff.rst`
+3    1a74dad    sign-off      +17.9   0        -4.2    0         0      8,451        `03_supply_mesh.rst`
+4    5323f72    sign-off      +17.9   0        +13.1   0         0      8,538        `04_hold_eco_signoff.rst`
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
+
+Runs 2 to 4 give sign-off's own slack over both modes and all three
+corners. Their overflow is that of the final global route, and their DRC
+count is the router's and the kit deck's markers outside the classes that
+stock blocks break. Run 2 failed the structure and drop checks, run 3 the
+hold check at the fast corner, and run 4 passed.
