@@ -5,7 +5,7 @@ merged HDR frames of a 1920x1536 MWIR thermal camera. It splits each frame
 into a base layer and a detail layer on a coarse bilateral grid, compresses
 the base through a tone curve built from the grid's histogram, and adds the
 cored and amplified detail back. It is one flat ASAP7 hard block,
-`gummite_dde`, at 1.0 GHz, with 45,186 standard cells at synthesis (60,301
+`gummite_dde`, at 1.0 GHz, with 45,186 standard cells at synthesis (61,539
 placed) and twelve SRAM macros, and it streams one pixel per clock on
 64-bit AXI4-Stream ports.
 
