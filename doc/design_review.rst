@@ -64,7 +64,7 @@ No.  Failing case                    Severity  Fix                              
      empty neighbours pulled the               keeps its own level.
      blurred base to 27,150, a
      false detail of +1,872.
-9    Ten lines lost at the end of    high      A key beat carries TUSER and     bench run `config`
+9    Ten lines lost at the end of    high      A key beat carries TUSER and     bench runs `config`, `lines`
      a frame left it open, so the              TLAST together, closes any open
      next packet was taken as                  frame and opens a packet that
      pixels and every later packet             ends at the next TLAST.
