@@ -97,7 +97,7 @@ outline: $(NETLIST)
 #                             setup and hold repair at both corners
 #   groute      9_groute      global route, antenna check, repair on routes
 #   route       10_route      detailed route, fill, extraction
-#   eco         11_eco        hold repair at the fast corner alone on the
+#   hold_repair 11_hold_repair  hold repair at the fast corner alone on the
 #                             extracted wiring, changed nets routed again;
 #                             final.odb, final.def, final.v and final.spef
 #   gds         final.gds     final DEF streamed with the cell layouts
@@ -130,7 +130,7 @@ $(eval $(call layout_stage,7_place,detail_place,$(FLOW_DIR)/6_stitch.odb,))
 $(eval $(call layout_stage,8_cts,clock_tree,$(FLOW_DIR)/7_place.odb,flow/reports.tcl))
 $(eval $(call layout_stage,9_groute,global_route,$(FLOW_DIR)/8_cts.odb,flow/reports.tcl))
 $(eval $(call layout_stage,10_route,detail_route,$(FLOW_DIR)/9_groute.odb,flow/reports.tcl $(FLOW_DIR)/9_groute.ok))
-$(eval $(call layout_stage,11_eco,eco_hold,$(FLOW_DIR)/10_route.odb,flow/reports.tcl))
+$(eval $(call layout_stage,11_hold_repair,hold_repair,$(FLOW_DIR)/10_route.odb,flow/reports.tcl))
 
 # Detailed routing starts only from a global route without overflow, whose
 # setup slack at the slow corner is within ROUTE_SETUP_FLOOR_PS.
@@ -146,7 +146,7 @@ $(FLOW_DIR)/9_groute.ok: $(FLOW_DIR)/9_groute.odb
 	@echo "global route accepted" > $@
 
 # Final views of the last routed stage
-FINAL_STAGE  := 11_eco
+FINAL_STAGE  := 11_hold_repair
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	cp $(FLOW_DIR)/$(FINAL_STAGE).odb $@
@@ -180,7 +180,7 @@ $(FLOW_DIR)/picture.stamp: $(FLOW_DIR)/7_place.odb FORCE
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/picture.stamp
 	$(PNR_ENV) $(VIEWER) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
-.PHONY: floorplan power scan global stitch place picture cts groute route eco gds layout
+.PHONY: floorplan power scan global stitch place picture cts groute route hold_repair gds layout
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 power:     $(FLOW_DIR)/3_power.odb
 scan:      $(FLOW_DIR)/4_scan.odb
@@ -191,7 +191,7 @@ picture:   $(FLOW_DIR)/placed.png
 cts:       $(FLOW_DIR)/8_cts.odb
 groute:    $(FLOW_DIR)/9_groute.odb
 route:     $(FLOW_DIR)/10_route.odb
-eco:       $(FLOW_DIR)/final.odb
+hold_repair: $(FLOW_DIR)/final.odb
 gds:       $(FLOW_DIR)/final.gds
 layout:    $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
 

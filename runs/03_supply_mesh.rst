@@ -61,6 +61,6 @@ scan input of the tone builder's first chain flop misses. A session that
 loads the fast corner alone and reads the constraints again over the
 extracted wiring shows the same path at -3.0 ps.
 
-A new stage, `11_eco`, does exactly that on the routed database, repairs
-hold with the usual 5 ps margin, legalizes only the new buffers and routes
-the changed nets again. Its figures are in run 4.
+A new stage, `11_hold_repair` (named `11_eco` at the time), does exactly
+that on the routed database, repairs hold with the usual 5 ps margin,
+legalizes only the new buffers and routes the changed nets again. Its figures are in run 4.

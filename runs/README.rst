@@ -16,7 +16,7 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
 1    8442aea    placement     -19.2   -92.9    n/a     n/a       n/a    7,428 (syn)  `01_trial_placement.rst`
 2    39db5fd    sign-off      +30.7   0        +3.4    0         0      8,503        `02_first_signoff.rst`
 3    1a74dad    sign-off      +17.9   0        -4.2    0         0      8,451        `03_supply_mesh.rst`
-4    5323f72    sign-off      +17.9   0        +13.1   0         0      8,538        `04_hold_eco_signoff.rst`
+4    5323f72    sign-off      +17.9   0        +13.1   0         0      8,538        `04_hold_repair_signoff.rst`
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 4 give sign-off's own slack over both modes and all three

@@ -72,3 +72,13 @@ min    = 240.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 24
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 243.486 x 123.930 um: 2:1 core at 54% starting utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min    = 30175.0
+max    = 30175.5

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_hold.tcl   Hold repair on the routed database at the fast corner
+# hold_repair.tcl   Hold repair on the routed database at the fast corner
 # ----------------------------------------------------------------------------
 
 # The port budgets count from the register nearest the mean clock arrival,
@@ -27,8 +27,8 @@ write_spef $stage_output.before.spef
 read_spef -corner fast $stage_output.before.spef
 read_sdc $::env(FUNC_SDC)
 read_spef -corner fast $stage_output.before.spef
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/11_eco_hold_before.rpt
-puts "11_eco: fast hold before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] ps"
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/11_hold_repair_hold_before.rpt
+puts "11_hold_repair: fast hold before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] ps"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -68,16 +68,16 @@ dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "11_eco: [dict size $touched] nets routed again"
+puts "11_hold_repair: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $reports/11_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/11_hold_repair_drc.rpt -verbose 1
 
 filler_placement $fill_cells
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $reports/11_eco_drc_final.rpt
+detailed_route -check_only -output_drc $reports/11_hold_repair_drc_final.rpt
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -97,5 +97,5 @@ write_spef $stage_output.spef
 read_spef -corner fast $stage_output.spef
 read_sdc $::env(FUNC_SDC)
 read_spef -corner fast $stage_output.spef
-report_stage_timing 11_eco
-report_stage_area 11_eco
+report_stage_timing 11_hold_repair
+report_stage_area 11_hold_repair

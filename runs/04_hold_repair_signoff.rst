@@ -1,16 +1,17 @@
 .. ===========================================================================
-.. 04_hold_eco_signoff.rst   Hold ECO stage and the passing sign-off
+.. 04_hold_repair_signoff.rst   Hold repair stage and the passing sign-off
 .. ===========================================================================
 
-=========================================
-Run 4: hold ECO stage and sign-off pass
-=========================================
+============================================
+Run 4: hold repair stage and sign-off pass
+============================================
 
 1. Change
 =========
 
-The run added the stage `11_eco` after detailed routing (commit 5323f72,
-`make layout`). It loads the fast corner alone, reads the constraints again
+The run added the stage `11_hold_repair` after detailed routing (commit
+5323f72, `make layout`; the stage was named `11_eco` at that commit, and its
+log lines below keep that name). It loads the fast corner alone, reads the constraints again
 over the extracted wiring, repairs hold with a 5 ps margin, legalizes only
 the new buffers and routes their nets again. Before the repair it showed
 the sign-off's missing path at -3.0 ps::
