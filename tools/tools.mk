@@ -22,6 +22,10 @@ PNR_LOG         = -log
 # Layout pictures and independent timing use the open tools
 VIEWER          = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# Hand-off parasitics as sign-off extracts them, and the views timed alone
+EXTRACTOR       = openroad -no_splash -exit -threads $(THREADS)
+TIMER           = sta -no_splash -exit -threads $(THREADS)
+
 # Simulation and equivalence
 SIM             = poppy sim
 EQUIV           = eqcheck --config
