@@ -341,37 +341,289 @@ test_own_checks:
 	  echo "check_targets_bad: the hold buffer share was not rejected"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Clock structure record
 # ----------------------------------------------------------------------------
-# The views are written from the routed database as it stands, which this
-# target never rebuilds, so the layout must be complete first.
 
-HANDOFF_DIR  ?= $(BUILD)/handoff
-HANDOFF_RUN  := $(HANDOFF_DIR)/run
+# Tree, insertion delay and scan enable figures of a routed database, one
+# corner a session. For another database, for example
+#   make clock_report CLOCK_DATABASE=build/eco/final.odb CLOCK_SPEF=build/eco/final.spef \
+#     CLOCK_RECORD=runs/NN_eco_clock_structure.txt
+CLOCK_DATABASE ?= $(FLOW_DIR)/final.odb
+CLOCK_SPEF     ?= $(FLOW_DIR)/final.spef
+CLOCK_SDC      ?= $(FUNC_SDC)
+CLOCK_DIR      ?= $(BUILD)/clock_report
+CLOCK_RECORD   ?= runs/05_clock_structure.txt
 
-# The timing views are written without the inputs' driving cell, because
-# the top drives the ports with its own cells and times them itself.
-HANDOFF_SDC  := $(HANDOFF_RUN)/func_without_driver.sdc
-TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
-export TYPICAL_LIBS
-
-# handoff_corner CORNER SUFFIX LEF
-define handoff_corner
-	$(PNR_ENV) FUNC_SDC=$(HANDOFF_SDC) STAGE_INPUT=$(FLOW_DIR)/final.odb STAGE_OUTPUT=$(HANDOFF_DIR)/$(TOP)_$(2) \
-	  HANDOFF_CORNER=$(1) HANDOFF_LEF=$(3) /usr/bin/time -f 'handoff $(2) %e s %M kB' -o $(HANDOFF_RUN)/$(2).time \
-	  $(PNR) $(PNR_LOG) $(HANDOFF_RUN)/$(2).log flow/handoff.tcl > /dev/null
-	@cat $(HANDOFF_RUN)/$(2).time
+# clock_corner CORNER SUFFIX
+define clock_corner
+	$(PNR_ENV) STAGE_INPUT=$(CLOCK_DATABASE) STAGE_OUTPUT=$(CLOCK_DIR)/$(2) CLOCK_CORNER=$(1) \
+	  CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_FIGURES=$(CLOCK_DIR)/$(2).tsv \
+	  $(PNR) $(PNR_LOG) $(CLOCK_DIR)/$(2).log scripts/clock_report.tcl > /dev/null
 endef
 
-.PHONY: handoff
+.PHONY: clock_report
+clock_report:
+	@for file in $(CLOCK_DATABASE) $(CLOCK_SPEF) $(CLOCK_SDC); do \
+	  test -f $$file || { echo "clock_report: no $$file"; exit 1; }; done
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_DIR)/SS.tsv $(CLOCK_DIR)/TT.tsv $(CLOCK_DIR)/FF.tsv
+	$(call clock_corner,slow,SS)
+	$(call clock_corner,typical,TT)
+	$(call clock_corner,fast,FF)
+	$(PYTHON) scripts/clock_report.py --figures $(CLOCK_DIR)/SS.tsv $(CLOCK_DIR)/TT.tsv $(CLOCK_DIR)/FF.tsv \
+	  --database $(CLOCK_DATABASE) --out $(CLOCK_RECORD) \
+	  --command "make clock_report CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC)"
+
+# ----------------------------------------------------------------------------
+# Path, transition and channel records of a routed layout
+# ----------------------------------------------------------------------------
+# Both read a routed database as it stands and never rebuild it, so they run
+# on the ECO database too, for example
+#   make worst_paths PATHS_DATABASE=build/eco/final.odb PATHS_SPEF=build/eco/final.spef
+# A % in PATHS_SPEF stands for the corner name (SS, TT or FF).
+
+PATHS_DATABASE   ?= $(FLOW_DIR)/final.odb
+PATHS_SPEF       ?= $(FLOW_DIR)/final.spef
+PATHS_FUNC_SDC   ?= $(FUNC_SDC)
+PATHS_SHIFT_SDC  ?= $(SHIFT_SDC)
+PATHS_SIGNOFF    ?=
+PATHS_DIR        ?= $(BUILD)/paths
+PATHS_REPORT     ?= runs/05_worst_paths.txt
+PATHS_CENSUS     ?= runs/05_transitions.txt
+CHANNEL_DATABASE ?= $(FLOW_DIR)/final.odb
+CHANNEL_REPORT   ?= runs/05_channel_usage.txt
+
+.PHONY: worst_paths channel_usage
+worst_paths channel_usage: THREADS = 4
+
+worst_paths:
+	@test -f $(PATHS_DATABASE) || { echo "worst_paths: no $(PATHS_DATABASE)"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	@rm -f $(PATHS_DIR)/func_*.tsv $(PATHS_DIR)/shift_*.tsv
+	@for corner in SS TT FF; do for mode in func shift; do \
+	  if [ $$mode = func ]; then sdc=$(PATHS_FUNC_SDC); else sdc=$(PATHS_SHIFT_SDC); fi; \
+	  echo "worst_paths: $$mode $$corner"; \
+	  PATHS_DATABASE=$(PATHS_DATABASE) PATHS_SPEF=$(subst %,$$corner,$(PATHS_SPEF)) PATHS_SDC=$$sdc \
+	  PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_OUTPUT=$(PATHS_DIR)/$${mode}_$$corner \
+	  $(PNR) $(PNR_LOG) $(PATHS_DIR)/$${mode}_$$corner.log scripts/worst_paths.tcl > /dev/null || exit 1; \
+	done; done
+	$(PYTHON) scripts/worst_paths.py --sessions $(PATHS_DIR) --paths $(PATHS_REPORT) --transitions $(PATHS_CENSUS) \
+	  $(if $(PATHS_SIGNOFF),--signoff $(PATHS_SIGNOFF)) \
+	  --command 'make worst_paths PATHS_DATABASE=$(PATHS_DATABASE) PATHS_SPEF=$(PATHS_SPEF)$(if $(PATHS_SIGNOFF), PATHS_SIGNOFF=$(PATHS_SIGNOFF))'
+
+channel_usage:
+	@test -f $(CHANNEL_DATABASE) || { echo "channel_usage: no $(CHANNEL_DATABASE)"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	CHANNEL_DATABASE=$(CHANNEL_DATABASE) CHANNEL_OUTPUT=$(CHANNEL_REPORT) \
+	  CHANNEL_COMMAND='make channel_usage CHANNEL_DATABASE=$(CHANNEL_DATABASE)' \
+	  $(PNR) $(PNR_LOG) $(PATHS_DIR)/channel_usage.log scripts/channel_usage.tcl > /dev/null
+
+# ----------------------------------------------------------------------------
+# Drop shares of the memories
+# ----------------------------------------------------------------------------
+# Static drop of both rails on a routed database in three cases: every
+# instance at the workload power of the sign-off run DROP_SIGNOFF with the
+# memories priced as sign-off prices them (view power plus the per-macro
+# figure), at their view power alone, and at zero. The record is written in
+# every case, and the target fails when the first case does not come within
+# DROP_TOLERANCE points of that run's drop on a rail, because the shares
+# then say nothing about sign-off's figure. On the base layout VSS misses.
+DROP_DATABASE  ?= $(FLOW_DIR)/final.odb
+DROP_SIGNOFF   ?= $(BUILD)/signoff_full
+DROP_DIR       ?= $(BUILD)/drop_work
+DROP_RECORD    ?= runs/05_drop_share.txt
+DROP_SUPPLY    := 0.70
+DROP_TOLERANCE := 0.05
+DROP_ARGS       = --work $(DROP_DIR) --bumps signoff/$(TOP)_bumps.toml --limits signoff/$(TOP).limits.toml \
+                  --macros '$(MACRO_NAMES)' --supply $(DROP_SUPPLY)
+
+.PHONY: drop_share
+drop_share: THREADS = 4
+drop_share:
+	@for file in $(DROP_DATABASE) $(DROP_SIGNOFF)/report.json $(DROP_SIGNOFF)/power/instances.tsv; do \
+	  test -f $$file || { echo "drop_share: no $$file"; exit 1; }; done
+	@mkdir -p $(DROP_DIR)
+	$(PYTHON) scripts/drop_share.py prepare $(DROP_ARGS) --power $(DROP_SIGNOFF)/power/instances.tsv
+	$(PNR_ENV) STAGE_INPUT=$(DROP_DATABASE) STAGE_OUTPUT=$(DROP_DIR)/session DROP_DIR=$(DROP_DIR) \
+	  DROP_POWER=$(DROP_SIGNOFF)/power/instances.tsv DROP_SUPPLY=$(DROP_SUPPLY) \
+	  $(PNR) $(PNR_LOG) $(DROP_DIR)/session.log scripts/drop_share.tcl > /dev/null
+	$(PYTHON) scripts/drop_share.py report $(DROP_ARGS) --signoff $(DROP_SIGNOFF) --database $(DROP_DATABASE) \
+	  --tolerance $(DROP_TOLERANCE) --out $(DROP_RECORD) \
+	  --command 'make drop_share DROP_DATABASE=$(DROP_DATABASE) DROP_SIGNOFF=$(DROP_SIGNOFF)'
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The views of each revision are written from its routed database as it
+# stands, which these targets never rebuild, so its layout must be complete
+# first. Every name carries the revision, such as gummite_dde_base_SS.lib.
+#
+#   handoff_base           views of the base revision
+#   handoff_eco            views of the ECO revision, with its patched SDC
+#   handoff                both, after checking that both databases exist
+#   handoff_timing_base    the base views timed alone and compared with the
+#                          sign-off run HANDOFF_SIGNOFF_base of their layout
+#   handoff_timing_eco     the same for the ECO views
+#   test_handoff_timing    the comparison must fail on a wrong port delay
+
+HANDOFF_DIR       ?= $(BUILD)/handoff
+HANDOFF_RUN       := $(HANDOFF_DIR)/run
+HANDOFF_REVISIONS := base eco
+
+# Routed database (final.odb, .def, .v, .gds) and constraint folder of each revision
+HANDOFF_DB_base   ?= $(FLOW_DIR)/final
+HANDOFF_SDC_base  ?= constraints
+HANDOFF_DB_eco    ?= $(BUILD)/eco/final
+HANDOFF_SDC_eco   ?= $(BUILD)/eco/constraints
+
+TYPICAL_LIBS      := $(subst _SS_,_TT_,$(SLOW_LIBS))
+export TYPICAL_LIBS
+HANDOFF_CORNER_SS := slow
+HANDOFF_CORNER_TT := typical
+HANDOFF_CORNER_FF := fast
+
+# handoff_inputs REVISION
+define handoff_inputs
+	@for file in $(addprefix $(HANDOFF_DB_$(1)),.odb .def .v .gds) $(HANDOFF_SDC_$(1))/func.sdc $(HANDOFF_SDC_$(1))/shift.sdc; do \
+	  test -f $$file || { echo "handoff_$(1): no $$file, so the $(1) revision has not been built"; exit 1; }; done
+endef
+
+# The kit has one set of extraction rules, so the three corners' SPEF files
+# are the same extraction.
+# handoff_spef REVISION
+define handoff_spef
+	HANDOFF_DEF=$(HANDOFF_DB_$(1)).def HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1)_SS.spef \
+	  /usr/bin/time -f 'handoff_$(1) spef %e s %M kB' -o $(HANDOFF_RUN)/$(1)/spef.time \
+	  $(EXTRACTOR) flow/handoff_spef.tcl > $(HANDOFF_RUN)/$(1)/spef.log 2>&1
+	@cat $(HANDOFF_RUN)/$(1)/spef.time
+	cp $(HANDOFF_DIR)/$(TOP)_$(1)_SS.spef $(HANDOFF_DIR)/$(TOP)_$(1)_TT.spef
+	cp $(HANDOFF_DIR)/$(TOP)_$(1)_SS.spef $(HANDOFF_DIR)/$(TOP)_$(1)_FF.spef
+endef
+
+# Each SDC is the committed one with the sign-off procedure's picks written in,
+# read at its own corner as sign-off reads it.
+# handoff_sdc REVISION MODE CORNER
+define handoff_sdc
+	HANDOFF_CORNER=$(HANDOFF_CORNER_$(3)) HANDOFF_DB=$(HANDOFF_DB_$(1)).odb HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1)_$(3).spef \
+	  HANDOFF_SOURCE_SDC=$(HANDOFF_SDC_$(1))/$(2).sdc HANDOFF_PICKS=$(HANDOFF_RUN)/$(1)/$(2)_$(3).picks \
+	  HANDOFF_EFFECTIVE_SDC=$(HANDOFF_RUN)/$(1)/$(2)_$(3).effective.sdc \
+	  $(PNR) $(PNR_LOG) $(HANDOFF_RUN)/$(1)/$(2)_$(3).log flow/handoff_sdc.tcl > /dev/null
+	@if grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(HANDOFF_RUN)/$(1)/$(2)_$(3).log; then \
+	  echo "handoff_$(1): a constraint of $(2) matches nothing at $(3)"; exit 1; fi
+	$(PYTHON) flow/handoff_sdc.py --source $(HANDOFF_SDC_$(1))/$(2).sdc --picks $(HANDOFF_RUN)/$(1)/$(2)_$(3).picks \
+	  --effective $(HANDOFF_RUN)/$(1)/$(2)_$(3).effective.sdc --mode $(2) --corner $(3) \
+	  --database $(HANDOFF_DB_$(1)).odb --out $(HANDOFF_DIR)/$(TOP)_$(1)_$(2)_$(3).sdc
+endef
+
+# Only one corner's libraries are loaded in each session, because a timing
+# view written beside other corners can take the slow clock-to-output. The
+# view is written without the inputs' driving cell, because the top drives
+# the ports with its own cells and times them itself.
+# handoff_view REVISION CORNER LEF
+define handoff_view
+	grep -v '^ *set_driving_cell' $(HANDOFF_DIR)/$(TOP)_$(1)_func_$(2).sdc > $(HANDOFF_RUN)/$(1)/func_$(2)_without_driver.sdc
+	$(PNR_ENV) FUNC_SDC=$(HANDOFF_RUN)/$(1)/func_$(2)_without_driver.sdc STAGE_INPUT=$(HANDOFF_DB_$(1)).odb \
+	  STAGE_OUTPUT=$(HANDOFF_DIR)/$(TOP)_$(1)_$(2) HANDOFF_CORNER=$(HANDOFF_CORNER_$(2)) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).spef HANDOFF_LEF=$(3) \
+	  /usr/bin/time -f 'handoff_$(1) $(2) %e s %M kB' -o $(HANDOFF_RUN)/$(1)/view_$(2).time \
+	  $(PNR) $(PNR_LOG) $(HANDOFF_RUN)/$(1)/view_$(2).log flow/handoff.tcl > /dev/null
+	@cat $(HANDOFF_RUN)/$(1)/view_$(2).time
+endef
+
+HANDOFF_TARGETS   := $(addprefix handoff_,$(HANDOFF_REVISIONS))
+
+.PHONY: handoff $(HANDOFF_TARGETS)
 handoff:
-	@test -f $(FLOW_DIR)/final.odb || { echo "handoff: no $(FLOW_DIR)/final.odb"; exit 1; }
-	@mkdir -p $(HANDOFF_RUN)
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(HANDOFF_SDC)
-	$(call handoff_corner,slow,SS,$(HANDOFF_DIR)/$(TOP).lef)
-	$(call handoff_corner,typical,TT,)
-	$(call handoff_corner,fast,FF,)
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP)_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/$(TOP)_shift.sdc
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	$(call handoff_inputs,base)
+	$(call handoff_inputs,eco)
+	$(MAKE) --no-print-directory $(HANDOFF_TARGETS)
+
+$(HANDOFF_TARGETS): handoff_%:
+	$(call handoff_inputs,$*)
+	@mkdir -p $(HANDOFF_RUN)/$*
+	$(call handoff_spef,$*)
+	$(call handoff_sdc,$*,func,SS)
+	$(call handoff_sdc,$*,func,TT)
+	$(call handoff_sdc,$*,func,FF)
+	$(call handoff_sdc,$*,shift,SS)
+	$(call handoff_sdc,$*,shift,TT)
+	$(call handoff_sdc,$*,shift,FF)
+	$(call handoff_view,$*,SS,$(HANDOFF_DIR)/$(TOP)_$*.lef)
+	$(call handoff_view,$*,TT,)
+	$(call handoff_view,$*,FF,)
+	cp $(HANDOFF_DB_$*).v $(HANDOFF_DIR)/$(TOP)_$*.v
+	cp $(HANDOFF_DB_$*).gds $(HANDOFF_DIR)/$(TOP)_$*.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off timing against sign-off
+# ----------------------------------------------------------------------------
+# A session of the independent timer reads one mode and corner's views
+# alone: the netlist, SPEF, the kit's and memories' Liberty and the SDC.
+# Its slack and constraints are then compared with those of a sign-off run
+# of the same layout, within HANDOFF_TOLERANCE_PS. The kit's sequential
+# Liberty is read from a copy whose clock gate arcs are unconditional, or
+# the timer leaves every gated register untimed in mode shift.
+
+HANDOFF_LIBERTY      := $(HANDOFF_RUN)/liberty
+handoff_timing_libs   = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib)))
+HANDOFF_LIBS_SS      := $(call handoff_timing_libs,$(SLOW_LIBS)) $(MACRO_LIBS)
+HANDOFF_LIBS_TT      := $(call handoff_timing_libs,$(TYPICAL_LIBS)) $(MACRO_LIBS)
+HANDOFF_LIBS_FF      := $(call handoff_timing_libs,$(FAST_LIBS)) $(MACRO_LIBS)
+
+$(HANDOFF_LIBERTY)/%.lib: $(LIB_DIR)/%.lib scripts/handoff_liberty.py
+	@mkdir -p $(HANDOFF_LIBERTY)
+	$(PYTHON) scripts/handoff_liberty.py --liberty $< --out $@
+
+HANDOFF_MODES        := func shift
+HANDOFF_CORNERS      := SS TT FF
+HANDOFF_TOLERANCE_PS ?= 3
+HANDOFF_SIGNOFF_base ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_SIGNOFF_eco  ?= $(BUILD)/signoff/$(TOP)_eco
+HANDOFF_RECORD_base  ?= runs/05_handoff_sdc.txt
+HANDOFF_RECORD_eco   ?= $(HANDOFF_RUN)/eco/compare.txt
+
+# handoff_session REVISION MODE CORNER SDC OUTPUT
+define handoff_session
+	TOP=$(TOP) HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP)_$(1).v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1)_$(3).spef HANDOFF_SDC=$(4) HANDOFF_OUTPUT=$(5) \
+	  $(TIMER) scripts/handoff_timing.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
+endef
+
+# handoff_timing_rule REVISION MODE CORNER
+define handoff_timing_rule
+$(HANDOFF_RUN)/$(1)/timing/$(2)_$(3).tsv: $(filter $(HANDOFF_LIBERTY)/%,$(HANDOFF_LIBS_$(3))) FORCE
+	@mkdir -p $(HANDOFF_RUN)/$(1)/timing
+	$(call handoff_session,$(1),$(2),$(3),$(HANDOFF_DIR)/$(TOP)_$(1)_$(2)_$(3).sdc,$(HANDOFF_RUN)/$(1)/timing/$(2)_$(3))
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_timing_rule,$(revision),$(mode),$(corner))))))
+
+COMPARE_HANDOFF = $(PYTHON) scripts/compare_handoff_timing.py --top $(TOP) --tolerance $(HANDOFF_TOLERANCE_PS)
+
+HANDOFF_TIMING_TARGETS := $(addprefix handoff_timing_,$(HANDOFF_REVISIONS))
+
+.PHONY: $(HANDOFF_TIMING_TARGETS) test_handoff_timing
+$(HANDOFF_TIMING_TARGETS): handoff_timing_%: \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUN)/%/timing/$(mode)_$(corner).tsv))
+	$(COMPARE_HANDOFF) --revision $* --signoff $(HANDOFF_SIGNOFF_$*) --def $(HANDOFF_DB_$*).def \
+	  --constraints $(HANDOFF_SDC_$*) --sdc-dir $(HANDOFF_DIR) --spef-dir $(HANDOFF_DIR) \
+	  --timing $(HANDOFF_RUN)/$*/timing --out $(HANDOFF_RECORD_$*)
+
+# The bad SDC raises the clocked outputs' -max delay at func SS from 450 to
+# 460 ps, so the comparison must fail on the worst output setup slack.
+HANDOFF_BAD := $(HANDOFF_RUN)/base/bad
+
+test_handoff_timing: $(filter $(HANDOFF_LIBERTY)/%,$(HANDOFF_LIBS_SS))
+	@mkdir -p $(HANDOFF_BAD)/timing
+	sed '/^set_output_delay/s/ -max 450 / -max 460 /' $(HANDOFF_DIR)/$(TOP)_base_func_SS.sdc > $(HANDOFF_BAD)/$(TOP)_base_func_SS.sdc
+	@if cmp -s $(HANDOFF_DIR)/$(TOP)_base_func_SS.sdc $(HANDOFF_BAD)/$(TOP)_base_func_SS.sdc; then \
+	  echo "test_handoff_timing: the output delay to change was not found"; exit 1; fi
+	$(call handoff_session,base,func,SS,$(HANDOFF_BAD)/$(TOP)_base_func_SS.sdc,$(HANDOFF_BAD)/timing/func_SS)
+	@if $(COMPARE_HANDOFF) --revision base --signoff $(HANDOFF_SIGNOFF_base) --def $(HANDOFF_DB_base).def \
+	    --constraints $(HANDOFF_SDC_base) --sdc-dir $(HANDOFF_BAD) --timing $(HANDOFF_BAD)/timing \
+	    --modes func --corners SS --out $(HANDOFF_BAD)/compare.txt > $(HANDOFF_BAD)/compare.log 2>&1; then \
+	  echo "test_handoff_timing: the comparison passed a bad SDC"; cat $(HANDOFF_BAD)/compare.txt; exit 1; fi
+	@grep -E '^func +SS +output setup .*FAIL' $(HANDOFF_BAD)/compare.txt || { \
+	  echo "test_handoff_timing: the comparison failed, but not on the output delay"; tail -5 $(HANDOFF_BAD)/compare.log; exit 1; }
+	@echo "test_handoff_timing: rejected, as expected"

@@ -48,6 +48,20 @@ Every input sees a BUFx4 driver and every output a 10 fF load. The latency
 through the block is 23 cycles from input handshake to output handshake,
 and the overlay path of the top must be matched to it.
 
+The block's clock insertion delay, from the `clk_core` port to its register
+clock pins, is given in the following table with the range of its memory
+clock pins beside it, in ps. It was measured in run 5 (`make clock_report`,
+script `scripts/clock_report.tcl`), each arrival taken midway between the
+early and late arrival of the 5% derates.
+
+======  =============  ===============  ===============
+Corner  Register mean  Register range   Memory range
+======  =============  ===============  ===============
+SS      200.6          190.5 to 226.2   143.3 to 218.0
+TT      153.1          144.9 to 176.1   110.0 to 170.0
+FF      128.0          119.0 to 150.8   91.6 to 144.9
+======  =============  ===============  ===============
+
 4. Test
 =======
 
@@ -56,6 +70,14 @@ In mode `shift`, `scan_en` is 1 and `scan_clk` runs at 100 MHz on
 `clk_core`. Each chain inverts where its flop count makes it, because the
 ASAP7 scan flip-flop has only an inverted output. `rst_n` must be held high
 through scan shift.
+
+`scan_en` is a static test signal. Both modes hold it constant by case
+analysis, so no path from it is timed at sign-off. The tester must keep it
+steady from one `scan_clk` cycle (10 ns) before each capture edge until one
+cycle after it, and likewise around the last shift edge before it changes
+and the first shift edge after. At the slow corner the block itself needs it
+steady only from 347 ps before to 103 ps after a `clk_core` edge at the
+port (*Gummite-DDE specification*, section 9.6).
 
 5. Supplies
 ===========
@@ -68,25 +90,90 @@ the drop budget must be taken from what remains.
 6. Hand-off views
 =================
 
-`make handoff` builds the views in the following table from the routed
-database.
+Both revisions are handed off. `make handoff_base` builds the base
+revision's views from its routed database `build/flow/final` and the
+constraints in `constraints/`. `make handoff_eco` builds the ECO revision's
+from `build/eco/final` and the patched constraints in `build/eco/constraints`.
+`make handoff` builds both, and stops before writing anything when either
+database is missing. Each file name carries its revision, and the views of
+the base revision are given in the following table, where CORNER is SS, TT
+or FF and MODE is `func` or `shift`. The ECO revision's files have `eco` in
+place of `base`.
 
-=============  =====================================================
-View           Contents
-=============  =====================================================
-GDS            the final layout, macros as black boxes
-LEF            the abstract with pins and blockages
-Liberty        one timing view a corner (SS, TT, FF), each written
-               in a session of its own
-Netlist        the routed Verilog netlist
-SPEF           parasitics a corner
-SDC            the mode constraints of `constraints/`
-=============  =====================================================
+====================================  ==========================================
+File                                  Contents
+====================================  ==========================================
+`gummite_dde_base.gds`                the final layout, macros as black boxes
+`gummite_dde_base.lef`                the abstract with pins and blockages
+`gummite_dde_base_CORNER.lib`         timing view, each written in a session
+                                      of its own corner
+`gummite_dde_base.v`                  the routed Verilog netlist
+`gummite_dde_base_CORNER.spef`        parasitics, as sign-off extracts them
+`gummite_dde_base_MODE_CORNER.sdc`    the constraints of one mode at one
+                                      corner, self-contained
+====================================  ==========================================
 
-The timing views are written from the mission-mode constraints without the
-inputs' driving cell. Their setup and hold figures include the 5% derate of
-the constraints, but their clock-to-output arcs do not, so the top must
-derate the block as a cell and leave its checks underated. The SPEF files
-of the three corners come from the one set of extraction rules that the
-kit has.
+The chip reads the hand-off SDC files, never the committed ones, which
+source the sign-off installation's port budget procedure. A hand-off SDC
+holds its mode's clocks, uncertainties, derates, case analysis, driver, load
+and exceptions with their written reasons, and sources no file. The
+committed constraints take the port budgets from the clock pin of the
+register whose arrival is nearest the mean over the registers, and the
+procedure picks that register anew at each corner. The hand-off SDC names
+the pick of its corner as the `-reference_pin` of every port delay, so each
+file serves its own corner only. A comment above the port delays gives the
+pin and its clock arrival. The picks of the base revision are given in the
+following table, with the arrivals after the `clk_core` port in ps, taken
+midway between the early and late arrival before derating. Both modes pick
+the same register. The figures come from `make handoff_base`
+(`flow/handoff_sdc.tcl`) on the layout of run 5.
+
+======  =======================================================  =======  =====
+Corner  Reference pin                                            Arrival  Mean
+======  =======================================================  =======  =====
+SS      `u_pixel_path.u_accumulate_3.last_word[11]$_DFF_P_/CLK`  202.9    202.9
+TT      `u_grid_finisher.prior_odd_amount[7][11]$_DFF_P_/CLK`    155.2    155.2
+FF      `u_grid_finisher.write_pending$_DFFE_PP_/CLK`            129.9    129.9
+======  =======================================================  =======  =====
+
+A top that times the block against an ideal `clk_core` at the block's port
+adds the arrival to each port delay, for example 400 + 202.9 ps for an input
+at SS. Sign-off's own timer picked other registers of the same arrival, so
+the port slacks read with the hand-off SDC differ from sign-off's by up to
+0.5 ps.
+
+The timing views are written from the hand-off `func` SDC of their corner
+without the inputs' driving cell. Their setup and hold figures include the
+5% derate of the constraints, but their clock-to-output arcs do not, so the
+top must derate the block as a cell and leave its checks underated. The
+three SPEF files are one extraction, because the kit has one set of
+extraction rules. It is made by OpenROAD's extractor with the kit's via
+resistances, as sign-off makes it, because the layout tool's own extraction
+of the same layout gave more wire capacitance, and setup slack further from
+sign-off's than the tolerance below.
+
+The hand-off views were checked in sessions of OpenSTA that read only the
+hand-off netlist, SPEF, the kit's and memories' Liberty and one
+SDC each (`make handoff_timing_base`, scripts `scripts/handoff_timing.tcl`
+and `scripts/compare_handoff_timing.py`). They were compared with the whole
+sign-off run 5 of the same layout and constraints, and the result is kept in
+`runs/05_handoff_sdc.txt`. In both modes and at
+SS, TT and FF, the setup and hold WNS and the worst input and output port
+slacks agreed within 0.5 ps, against a tolerance of 3 ps. The constraints
+as the timer held them equalled sign-off's apart from the reference
+register, every SDC object was matched and the timer gave no warning. The
+comparison fails when the SDC's output delay is raised by 10 ps
+(`make test_handoff_timing`).
+
+The kit's sequential Liberty gives the clock gate's CLK to GCLK fall arc a
+condition that holds while SE is 1. OpenSTA then disables the gate's
+unconditional arc in mode `shift`, where `scan_en` is 1 by case analysis,
+so no rising edge passes a clock gate and more than half of the endpoints
+go untimed. The check reads a copy of that Liberty without the condition
+(`scripts/handoff_liberty.py`), and a top that times mode `shift` in
+OpenSTA must do the same.
+
+The ECO revision's views are written and checked in the same way, and
+`make handoff_timing_eco` compares them with the ECO revision's own sign-off
+run. That comparison has not been run yet.
 

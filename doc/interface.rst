@@ -157,7 +157,7 @@ A TUSER beat that waits while a frame is open closes that frame abnormally
 at once (with its `frame_error` pulse), and proceeds after the 128-cycle
 clear. A frame start that waits while the finisher and tone builder complete
 the previous frame proceeds when they are done. The frame-start hold-off is
-given in the specification, section 11.
+given in the specification, section 12.
 
 5. Requests that meet
 =====================

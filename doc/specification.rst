@@ -220,12 +220,12 @@ All twelve macros are the ASAP7 platform's fake memories behind project
 wrappers. Their timing views are typical only, so every figure through them
 is an estimate and carries a 10% derate.
 
-========================  ========================  =====  ==================
-Memory                    Macro                     Count  Size (um)
-========================  ========================  =====  ==================
-Splat bank                fakeregfile_128x64 (1R1W)  8     8.36 x 33.60
-Slice bank                fakeram_256x128 (1RW)      4     16.72 x 84.00
-========================  ========================  =====  ==================
+========================  ==========================  =====  ==================
+Memory                    Macro                       Count  Size (um)
+========================  ==========================  =====  ==================
+Splat bank                fakeregfile_128x64 (1R1W)   8      8.36 x 33.60
+Slice bank                fakeram_256x128 (1RW)       4      16.72 x 84.00
+========================  ==========================  =====  ==================
 
 5.1 Splat banks
 ---------------
@@ -383,13 +383,227 @@ length, stitched by placement. The chains invert, because the ASAP7 scan
 flip-flop has only an inverted output. In mode `shift`, `scan_en` is 1 by
 case analysis and `scan_clk` runs at 100 MHz on port `clk_core`.
 
-9. Floorplan
-============
+9. Clock structure
+==================
+
+9.1 Clock tree
+--------------
+
+The tree of `clk_core` is built on the placed design, after the scan enable
+tree. The tree builder takes every register clock pin and the clock input of
+every clock gate, with a target of 30 ps of skew and 60 ps of slew, and
+builds a subtree below each gate. The twelve memories are taken off the
+clock net first and hung on the finished tree (section 9.3). The clock
+network is then held as built through all later timing repair.
+
+The tree of the signed-off layout is given in the following table, as
+measured in run 5 of the run table (`make clock_report`, script
+`scripts/clock_report.tcl`). A level is one buffer or clock gate between the
+`clk_core` port and the pin.
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+Register clock pins    10,073, at level 6 (7,548) or level 7 (2,525)
+Memory clock pins      20 at levels 3 to 6 (each register file has a read
+                       and a write clock)
+Buffers                285: 80 BUFx12f, 68 BUFx8, 57 BUFx6f, 50 BUFx10, 15
+                       BUFx16f (twelve of them the memories' own) and 15
+                       smaller
+Threshold voltage      138 LVT, 130 SLVT and 17 RVT buffers
+Inverters              none
+Clock gates            26 ICG cells (17 ICGx2, 6 ICGx3, 2 ICGx8DC, 1 ICGx1)
+                       at levels 4 to 6
+Wiring                 16.2 mm on 312 nets
+=====================  ======================================================
+
+The clock wiring by layer is given in the following table. Trunk nets drive
+only tree cells, and leaf nets drive clock pins.
+
+=====  ========  ========  =======
+Layer  Trunk um  Leaf um   Share
+=====  ========  ========  =======
+M2         18     1,607    10.0%
+M3         22     3,898    24.1%
+M4        228     3,105    20.5%
+M5        530     1,599    13.1%
+M6      1,544     1,720    20.1%
+M7      1,062       907    12.1%
+=====  ========  ========  =======
+
+The trunk runs on M5 to M7 for 92% of its 3.4 mm. The routing settings give
+clock nets the layers M4 to M7, but the leaf nets, which end on the register
+pins, have 43% of their 12.8 mm on M2 and M3.
+
+9.2 Clock gates
+---------------
+
+The 26 clock gates are the ICG cells inside the clock gate wrapper. Each is
+placed beside the registers that it gates, and together they gate 5,635 of
+the 10,073 registers. They are given in the following table, with the
+centre of each cell in um from the die's lower left corner.
+
+=============================  ================  ===========  =====  =========
+Gate instance in its unit      Unit              Place        Level  Registers
+=============================  ================  ===========  =====  =========
+u_bin_gate                     tone_builder      54, 16       4      1,408
+u_front_gate                   tone_builder      131, 18      4      1,024
+u_knot_gate                    tone_builder      129, 17      4      1,024
+u_control_gate                 tone_builder      91, 40       4        287
+u_prior_gate                   grid_finisher     108, 107     4        384
+u_control_gate                 grid_finisher     81, 95       4        301
+u_buffer_gate                  grid_finisher     56, 84       4        260
+u_word_gate                    grid_finisher     122, 107     4        136
+g_window[0] to [7],            grid_finisher     91 to 110,   5, 6   31 each
+u_even_gate and u_odd_gate                       102 to 111
+u_written_gate                 config_registers  97, 62       4        180
+u_active_gate                  config_registers  99, 60       4        135
+=============================  ================  ===========  =====  =========
+
+The tone builder's gates sit in the southern third of the die, that of the
+histogram bins in the west half and those of the front and back curves in
+the east half. The grid finisher's gates sit in the north half, its sixteen
+blur window gates within 20 um of each other. The configuration registers'
+gates sit near the middle of the die.
+
+9.3 Memory clocks
+-----------------
+
+The memories are taken off the clock net before the tree is built, because
+the tree builder would give them a branch of their own, far ahead of the
+registers that they exchange data with. Each memory then gets a BUFx16f
+buffer at its clock pins. The buffer is fed from the net at the input of a
+tree buffer within 20, 30 or 45 um whose arrival at the slow corner, with
+the buffer's own delay, comes closest to 40 ps ahead of the registers' mean
+arrival.
+
+The plan asked for that lead of 40 ps so that fewer hold buffers would be
+needed at the memory inputs. It was not reached, because no tap near the
+memories arrives early enough. At the slow corner the leads range from 57 ps
+early to 17 ps late, and three slice banks and three splat banks are late.
+The 40 ps now stands only as the aim of the tap choice (the layout setting
+`macro_clock_early`) and is not a property of the block.
+
+The leads and the worst slack of the paths at each memory are given in the
+following table (run 5). The lead is the registers' mean arrival less the
+mean of the memory's clock pins, positive when the memory is early. Setup
+slack is given at SS and hold slack at FF, in ps.
+
+============  =====  =======  =======  ========  =========  =======
+Memory        Level  Lead SS  Lead FF  Setup in  Setup out  Hold in
+============  =====  =======  =======  ========  =========  =======
+splat bank 0  5        -17.1    -16.6      61.2       61.2     16.1
+splat bank 1  5        -16.5    -16.0      80.7       80.7     16.3
+splat bank 2  4        +11.8     +2.5      68.8       68.8     17.5
+splat bank 3  5        -14.4    -13.7      74.7       74.7     14.9
+splat bank 4  4        +17.3     +7.4      61.0       61.0     18.0
+splat bank 5  4        +17.8     +7.8      76.0       90.0     22.5
+splat bank 6  3        +56.3    +35.5      68.5       68.5     39.6
+splat bank 7  3        +57.0    +36.1      49.2       88.3     38.6
+slice bank 0  5         +9.5     +6.0     541.5      683.0     16.0
+slice bank 1  6        -14.3     -8.6     471.4      656.6     16.9
+slice bank 2  6        -10.6     -8.1     438.6      673.7     19.7
+slice bank 3  6        -10.2     -7.8     437.0      673.3     19.9
+============  =====  =======  =======  ========  =========  =======
+
+Setup and hold are met without the lead. Hold at the memory inputs is
+closed by the flow's hold repair. The worst hold slack into a memory is
++14.9 ps at FF (splat bank 3, whose clock is 14 ps late), and sign-off
+reports +13.7 ps for the same path. All hold buffers of the block take
+1.64% of the cell area (run 4), well within the 10% limit of the ECO
+revision. Setup at the memories hardly depends on the lead. Where the setup
+slack into and out of a splat bank is the same, the worst path runs from
+the bank's own read data through the accumulate loop to its own write data,
+so both ends move with the bank's clock. The slice banks' data are
+registered at their pins on both sides and have more than 430 ps of slack.
+The tightest setup path at a memory, +49.2 ps at SS, ends at splat bank 7,
+the earliest memory, and the block's worst setup path (+17.9 ps, run 4)
+touches no memory.
+
+9.4 Insertion delay and skew
+----------------------------
+
+The insertion delay from the `clk_core` port to each clock pin is given in
+the following table for the three corners of run 5, in ps. Each arrival is
+taken midway between the early and late arrival of the 5% derates, over all
+10,073 register clock pins and the 20 memory clock pins. The skew is the
+largest arrival less the smallest.
+
+======  =========  =====  =====  =====  =====
+Corner  Pins       Min    Mean   Max    Skew
+======  =========  =====  =====  =====  =====
+SS      registers  190.5  200.6  226.2   35.7
+SS      memories   143.3  190.7  218.0   74.7
+TT      registers  144.9  153.1  176.1   31.2
+TT      memories   110.0  147.6  170.0   60.0
+FF      registers  119.0  128.0  150.8   31.8
+FF      memories    91.6  124.7  144.9   53.3
+======  =========  =====  =====  =====  =====
+
+The register skew of 35.7 ps at SS is above the 30 ps that the tree
+builder was given, a target that it works to before routing.
+
+9.5 Scan enable tree
+--------------------
+
+Placement leaves `scan_en` buffered as a chain some twenty levels deep, so
+the clock tree stage takes out its repeaters and builds a tree of its own
+before the clock tree. The 10,099 scan enable pins (10,073 scan flops and
+the test enables of the 26 clock gates) are split by location, level by
+level, into groups of at most 24 under a BUFx6f and then groups of at most
+eight under a BUFx12f, up to one BUFx12f at the port. The buffers are held
+as built, because no timed path passes them. The tree is given in the
+following table (run 5).
+
+=========  ==================================================================
+Item       Value
+=========  ==================================================================
+Buffers    589: 512 BUFx6f leaves, 73 BUFx12f, and four slew buffers (BUFx5,
+           BUFx6f) that design repair added at the second and third level
+Levels     4 to 6 buffers from the port, with 1,262 pins at 4, 3,786 at 5 and
+           5,051 at 6
+=========  ==================================================================
+
+The delay from the `scan_en` port to the nearest scan enable pin, with the
+early derate, and to the farthest one, with the late derate, is given in the
+following table, in ps.
+
+======  =======  ========
+Corner  Nearest  Farthest
+======  =======  ========
+SS        153.0     340.8
+TT        107.0     245.6
+FF         81.5     195.1
+======  =======  ========
+
+9.6 Scan enable timing
+----------------------
+
+`scan_en` is a static test signal. Both modes hold it by case analysis, at 0
+in `func` and at 1 in `shift`, so no path from it is timed, and sign-off
+checks only the electrical limits of its nets. The tester must keep it steady from one
+`scan_clk` cycle (10 ns) before each capture edge until one cycle after it.
+The same holds around the last shift edge before it changes and the first
+shift edge after.
+
+The rule is derived at the slow corner. A change at the port reaches the
+scan enable pins 153 to 341 ps later, while the clock reaches the registers
+up to 245 ps after its own port edge. The paths from `scan_en` were timed in
+run 5 with the case analysis lifted and the port at an input delay of zero.
+The port must be steady from 347 ps before a `clk_core` edge at the port
+(1,000 ps less the setup slack of 653 ps, worst at a clock gate's test
+enable) until 103 ps after it (the hold slack of -103 ps, worst at a scan
+flop). With a margin of 100% these are 694 ps and 206 ps, and both fit in
+one cycle of 10,000 ps. The typical and fast corners need less (180 ps
+before and 86 ps after at FF).
+
+10. Floorplan
+=============
 
 The outline is a rectangle of 2:1, sized at 54% starting utilization
 (standard cells with scan flops, taps and macros over the core) from the
 netlist of the frozen RTL. The RTL was frozen at commit 39db5fd with
-`RANGE_VERTICES` = 8, and the outline's figures are in section 11. An RTL
+`RANGE_VERTICES` = 8, and the outline's figures are in section 12. An RTL
 change after the freeze needs a reason from a report, a review or a
 failing test.
 
@@ -418,7 +632,81 @@ the south edge, the input under the west half and the output under the east
 half, in the order of the pin order file. Clock, reset, scan and
 `frame_error` pins use the west edge. Signals route on M1 to M7.
 
-10. Power grid
+10.1 Floorplan sizes
+--------------------
+
+The sizes around the macros are whole steps of 2.16 um, on which rows
+(0.27 um), M4 and M5 tracks (0.048 um) and sites (0.054 um) all fall. The
+macros snap to 0.432 um across and 2.16 um up, so the built gaps are a
+little wider than their settings. A register file (8.36 x 33.60 um) has
+208 signal pins and two clock pins on its pin edge, one every 0.144 um or
+every third M4 track, and 64 of them are write-mask pins, each on a tie
+cell of its own. A slice SRAM (16.72 x 84.00 um) has 266 signal pins and
+its clock, one every 0.288 um. An accumulate loop holds 76 registers
+(27.7 um2) and exchanges 112 bits with the rest of the block, 48 in and
+64 out.
+
+Each setting of the layout, what it must carry, its derivation and the
+figure measured on the routed layout of run 4 are given in the following
+table, lengths in um. The figures come from run 5 of the run table (`make
+channel_usage`, script `scripts/channel_usage.tcl`). Routing use is the
+signal wire length on a layer over the track length that supply straps
+leave free in the region.
+
+================  ======  ===========================  ==================================  ==============================
+Setting           Value   Must carry                   Derivation                          Measured
+================  ======  ===========================  ==================================  ==============================
+`splat_channel`   10.8    the pin stubs of two         two halos and three steps of rows   built 11.08; 95 to 139 um2 of
+                          register files (2 x 208 on   (218 um2), which hold both loops    cells (42 to 61% of the rows);
+                          M4) and two accumulate       at 72 to 89%; their 2 x 112 bits    loop registers inside 15 to 33
+                          loops with their tie cells,  take 62% of the 360 M5 and M7       of 76 (north), 22 to 76
+                          78 to 97 um2 each            tracks left free of straps          (south); M4 11-17%, M5 15-43%,
+                                                                                           M6 3-12%, M7 3-20%
+`slice_channel`   12.96   the pin stubs of two SRAMs   the pair's pin logic is 205 to 231  built 13.09; 187 and 255 um2
+                          (2 x 266 on M4), their 2 x   um2; the 255 um2 placed there       of cells (25 and 35% of the
+                          128 read-data registers,     needs 4.9 um of rows at 0.62, so    rows); all 256 read-data
+                          range selection and x        five steps would hold it, and the   registers inside; M4 12-13%,
+                          interpolation, and the       sixth is in reserve                 M5 12-17%, M6 4-5%, M7 2-5%
+                          buffers of the write bus
+`splat_band`      19.44   the splat weights and        puts each row of four register      built 20.40; 537 um2 of cells
+                          read-out that serve all      files (22 mW by their views) over   (55% of the rows) with 229
+                          eight banks (769             its own bump row, 3.0 and 7.8 um    splat, 149 north-loop and 93
+                          registers), the north        from the row centres, and spreads   finisher registers; M4 27%, M5
+                          loops' overflow, east-west   the eight over 87.6 um of height    20%, M6 14%, M7 5%; drop 1.92%
+                          routes below the register    instead of 67.2; its seven steps    on VDD (run 4)
+                          files                        of rows (910 um2) take the splat
+                                                       registers (280 um2) and the
+                                                       overflow at 0.62
+`splat_back_gap`  4.32    no pins and no cells, only   two halos, so that the keep-outs    built 4.60 and 4.45; no cells;
+                          supply straps and routes     of the two back edges meet and      M4 and M5 0 to 2%, M6 7 to 14%
+                          across; the same for         leave no row between them for
+                          `slice_back_gap`             cells far from their logic
+`macro_halo`      2.16    the M4 stub of every macro   one step, the smallest keep-out on  no cell in any halo; M4
+                          pin up to its first via,     the grid: 45 M5 tracks and 40       11-23%, M5 4-43%
+                          and the row ends with their  sites between a pin edge and the
+                          end caps                     first cell
+`place_density`   0.62    the standard cells, 7,428    the cells fill 0.42 of the 17,757   mean 0.48; in 10.8 um bins
+                          um2 with scan at placement   um2 of free core at placement and   median 0.58, 90th percentile
+                          and 8,538 um2 at sign-off    0.48 at sign-off; 0.62 lets the     0.64, densest 0.71
+                                                       placer pack the arithmetic cones
+                                                       29% above the final mean
+`tap_distance`    25      the well and substrate ties  taps up to 50 um apart in each      largest cell to tap distance
+                          of every device; the kit's   row, alternate rows offset by 25    in its row 24.79 um; largest
+                          latch-up rule ACTIVE.LUP.1   um, and one at every row end, so    spacing in a row 49.90 um
+                          allows 30 um to a bulk       no cell is over 25 um from a tap
+                          contact in the same well     in its own row; 4,386 taps, 128
+                                                       um2
+================  ======  ===========================  ==================================  ==============================
+
+The north row's loops do not fit their channels at the placement density,
+and more of their registers sit in the band (149) than in the channels
+(106). In the south row, whose loops are the larger (92 to 97 um2), 62 to
+76 registers of three loops sit in their channels and 22 of loop 7. No
+channel comes near its routing capacity, and the global route fills at
+most 40% of M4 to M7 over any channel. The slice channels are the least
+used and hold one step in reserve.
+
+11. Power grid
 ==============
 
 M8 and M9 carry the power mesh, fed from bumps over the macro band. M5 to
@@ -455,13 +743,45 @@ Alignment                   bump pitch = 4 * strap       every bump pad covers t
 The first routed layout had the same bump rows with one bump of each net
 every 43.2 um and straps every 21.6 um (5.4 ohm a square). Its drop was
 6.2% on VDD, beside the register files on the west edge, and 28 mV even
-under a bump. With the grid above the sign-off drop is 1.92% on VDD and
-1.54% on VSS in run 3 of the run table. The memories' power comes from their
-typical-only views and the specification's per-macro figures, so the drop
-is an estimate. A chip top adds its own drop, so its share of the budget
-must come from the chip's total.
+under a bump. With the grid above the sign-off drop is 1.92% on VDD (at
+splat bank 4) and 1.54% on VSS (at splat bank 0) in runs 4 and 5 of the
+run table. A chip top adds its own drop, so its share of the budget must
+come from the chip's total.
 
-11. Figures
+11.1 Memory power in the drop
+-----------------------------
+
+Sign-off prices each memory at its Liberty view's own power on the workload
+plus the specification's per-macro figure (1.2 mW a register file, 2.0 mW
+an SRAM). The twelve memories thus draw 73.1 of the 87.7 mW, 55.5 mW by
+their views and 17.6 mW by the per-macro figures. The views are typical
+only, and the per-macro figures come on top of what the views already
+count, so the memory power, and with it the drop, is an upper estimate.
+
+The share of the drop that this accounts for was measured with the layout
+tool's own static analysis of the same layout, the same instance powers and
+the same feed points (`make drop_share`, script `scripts/drop_share.tcl`,
+record `runs/05_drop_share.txt`). Its drops are given in the following
+table, in % of the 0.7 V supply, at the pin that is worst in the first case.
+
+=======================================  ===============  ===============
+Memory power                             VDD, bank 4      VSS, bank 0
+=======================================  ===============  ===============
+view and per-macro figure (as sign-off)  1.90             1.84
+view alone                               1.58             1.51
+none                                     0.12             0.05
+=======================================  ===============  ===============
+
+On VDD, the rail that sets the margin, the analysis reproduces sign-off's
+1.92% within 0.02 points. There the memories account for 1.78 of the 1.90
+points, and the per-macro figures alone for 0.32 points, about a sixth.
+Without them the drop would be about 1.6%. On VSS the analysis reads 1.84%
+against sign-off's 1.54%, so its split of that rail is its own estimate and
+not a split of sign-off's figure. Sign-off's own drop without the per-macro
+figures was not measured, because its configuration takes them from the
+locked limits.
+
+12. Figures
 ===========
 
 The figures below come from the runs named in the README.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff.tcl   Hand-off parasitics, timing view and abstract
+# handoff.tcl   Hand-off timing view and abstract
 # ----------------------------------------------------------------------------
 
 # Only this corner's libraries are loaded, because a timing view written
@@ -14,9 +14,7 @@ source flow/timing_setup.tcl
 # Parasitics
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage_output.spef
-read_spef -corner $corner $stage_output.spef
+read_spef -corner $corner $::env(HANDOFF_SPEF)
 
 # ----------------------------------------------------------------------------
 # Timing view

@@ -17,10 +17,13 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
 2    39db5fd    sign-off      +30.7   0        +3.4    0         0      8,503        `02_first_signoff.rst`
 3    1a74dad    sign-off      +17.9   0        -4.2    0         0      8,451        `03_supply_mesh.rst`
 4    5323f72    sign-off      +17.9   0        +13.1   0         0      8,538        `04_hold_repair_signoff.rst`
+5    4f76a67    sign-off      +17.9   0        +13.1   0         0      8,538        `05_base_closure.rst`
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
-Runs 2 to 4 give sign-off's own slack over both modes and all three
+Runs 2 to 5 give sign-off's own slack over both modes and all three
 corners. Their overflow is that of the final global route, and their DRC
 count is the router's and the kit deck's markers outside the classes that
 stock blocks break. Run 2 failed the structure and drop checks, run 3 the
-hold check at the fast corner, and run 4 passed.
+hold check at the fast corner, and runs 4 and 5 passed. Run 5 is the
+layout of run 4, rebuilt byte for byte after the hold repair stage was
+renamed, signed off with the outline goal.
