@@ -196,6 +196,80 @@ gds:       $(FLOW_DIR)/final.gds
 layout:    $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
 
 # ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+# The ECO revision starts from the routed base database, which the stages
+# above rebuild unchanged, and writes its own in build/eco. Its constraints
+# are copies of the base's with eco/constraints.patch applied.
+#
+#   eco_constraints  build/eco/constraints  func.sdc and shift.sdc, patched
+#   eco_repair       12_eco_repair          transition repair, hold at 10 ps,
+#                                           setup, legal places for new and
+#                                           resized cells, changed nets
+#                                           stripped and globally routed
+#   eco_route        13_eco_route           detailed route of those nets,
+#                                           fill, views and extraction
+#   eco              build/eco/final.*      final views and GDS of the ECO
+
+ECO_DIR        := $(BUILD)/eco
+ECO_FUNC_SDC   := $(ECO_DIR)/constraints/func.sdc
+ECO_SHIFT_SDC  := $(ECO_DIR)/constraints/shift.sdc
+ECO_PATCH      := eco/constraints.patch
+ECO_COMMON     := flow/load.tcl flow/timing_setup.tcl flow/settings.tcl flow/outline.tcl flow/reports.tcl \
+                  flow/eco_settings.tcl flow/kit.mk tools/tools.mk $(ECO_FUNC_SDC)
+ECO_ENV        := TOP=$(TOP) FLOW_DIR=$(ECO_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
+                  BASE_SPEF=$(FLOW_DIR)/final.spef
+
+$(ECO_DIR)/constraints.stamp: FORCE
+	$(call stamp,$(ECO_PATCH) $(FUNC_SDC) $(SHIFT_SDC),patch -p1)
+
+$(ECO_FUNC_SDC): $(ECO_DIR)/constraints.stamp
+	rm -rf $(ECO_DIR)/constraints
+	mkdir -p $(ECO_DIR)/constraints
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(ECO_DIR)/constraints/
+	cd $(ECO_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+
+$(ECO_SHIFT_SDC): $(ECO_FUNC_SDC)
+
+# eco_stage NAME SCRIPT INPUT_DATABASE EXTRA_INPUTS
+define eco_stage
+$(ECO_DIR)/$(1).stamp: $(3) $(4) $(ECO_FUNC_SDC) FORCE
+	$$(call stamp,flow/$(2).tcl $(3) $(4) $(ECO_COMMON),$$(PNR))
+
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).stamp
+	$(ECO_ENV) STAGE_INPUT=$(3) STAGE_OUTPUT=$(ECO_DIR)/$(1) /usr/bin/time -f '$(1) %e s %M kB' -o $(ECO_DIR)/$(1).time \
+	  $$(PNR) $$(PNR_LOG) $(ECO_DIR)/$(1).log flow/$(2).tcl > /dev/null
+	@cat $(ECO_DIR)/$(1).time
+	@if grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(ECO_DIR)/$(1).log; then \
+	  echo "$(1): a constraint matches nothing"; rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call eco_stage,12_eco_repair,eco_repair,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/final.spef $(ECO_SHIFT_SDC)))
+$(eval $(call eco_stage,13_eco_route,eco_route,$(ECO_DIR)/12_eco_repair.odb,))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/13_eco_route.odb
+	cp $(ECO_DIR)/13_eco_route.odb $@
+	cp $(ECO_DIR)/13_eco_route.def $(ECO_DIR)/final.def
+	cp $(ECO_DIR)/13_eco_route.v $(ECO_DIR)/final.v
+	cp $(ECO_DIR)/13_eco_route.spef $(ECO_DIR)/final.spef
+
+$(ECO_DIR)/gds.stamp: $(ECO_DIR)/final.odb FORCE
+	$(call stamp,flow/stream_gds.py $(ECO_DIR)/final.def,$(PYTHON))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.stamp
+	/usr/bin/time -f 'eco gds %e s %M kB' -o $(ECO_DIR)/gds.time \
+	  $(PYTHON) flow/stream_gds.py --def $(ECO_DIR)/final.def --top $(TOP) --lyt $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  --black-boxes '$(subst $(space),|,$(MACRO_NAMES))' --out $@ 2>&1 | tee $(ECO_DIR)/gds.log
+	@cat $(ECO_DIR)/gds.time
+
+.PHONY: eco_constraints eco_repair eco_route eco
+eco_constraints: $(ECO_FUNC_SDC)
+eco_repair:      $(ECO_DIR)/12_eco_repair.odb
+eco_route:       $(ECO_DIR)/13_eco_route.odb
+eco:             $(ECO_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------------
 
@@ -259,8 +333,33 @@ mutants:
 early: $(PLACED).odb
 	$(SIGNOFF) --early $(PLACED).def --out $(BUILD)/signoff_early
 
+# Both revisions from the committed files: the base layout, the ECO on it,
+# the sign-off command on each configuration and the own checks on each
+# layout. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--release gives the release run.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+SIGNOFF_JOBS       ?= 8
+SIGNOFF_FLAGS      ?=
+SIGNOFF_LOG        := $(BUILD)/signoff_steps.log
+
+# signoff_step NAME COMMAND
+define signoff_step
+	@echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(SIGNOFF_LOG); else echo "FAIL $(1)" >> $(SIGNOFF_LOG); fi
+endef
+
 signoff:
-	$(SIGNOFF) -j 8
+	@mkdir -p $(BUILD)
+	@rm -f $(SIGNOFF_LOG)
+	$(MAKE) --no-print-directory layout eco
+	$(call signoff_step,base sign-off,$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,base own checks,$(MAKE) --no-print-directory own_checks CHECK_NETLIST=$(FLOW_DIR)/final.v \
+	  CHECK_DEF=$(FLOW_DIR)/final.def CHECK_DIR=$(BUILD)/own_checks_base)
+	$(call signoff_step,ECO sign-off,signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,ECO own checks,$(MAKE) --no-print-directory own_checks check_eco_targets \
+	  CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def CHECK_DIR=$(BUILD)/own_checks_eco \
+	  HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
+	@cat $(SIGNOFF_LOG)
+	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
 # Continuous integration: function, the flow through placement, its proof,
 # the early constraint check and the floorplan targets.
@@ -287,6 +386,8 @@ CHECK_START    ?= $(FLOW_DIR)/4_scan.def
 CHECK_CHAINS   ?= $(FLOW_DIR)/scan_chains.txt
 SLVT_LIMIT_PCT := 28
 HOLD_LIMIT_PCT ?=
+MOVED_LIMIT_PCT    := 3
+ECO_HOLD_LIMIT_PCT := 10
 MEMORY_MODELS  := models/fakeram_256x128.v models/fakeregfile_128x64.v
 
 GATE_SIM_ARGS  = --platform $(PLATFORM_DIR) --models $(MEMORY_MODELS) --simulator '$(SIM_GATE)'
@@ -295,7 +396,7 @@ RESET_XCHECK   = $(PYTHON) scripts/reset_xcheck.py --netlist $(CHECK_NETLIST) --
 CHECK_TARGETS  = $(PYTHON) scripts/check_targets.py --settings flow/settings.tcl --outline flow/outline.tcl \
                  --pins flow/pin_order.txt --slvt-limit $(SLVT_LIMIT_PCT)
 
-.PHONY: check_netlist scan_flush reset_xcheck check_targets own_checks test_own_checks
+.PHONY: check_netlist scan_flush reset_xcheck check_targets check_eco_targets own_checks test_own_checks
 
 # Netlist of a saved stage, written into the check folder. The stage's
 # database is read as it is and never rebuilt from here.
@@ -318,9 +419,20 @@ check_targets:
 
 own_checks: scan_flush reset_xcheck check_targets
 
+# The ECO layout against the routed base: moved share, frozen cells and pins,
+# and the ECO revision's hold buffer limit
+ECO_DEF        ?= $(BUILD)/eco/final.def
+ECO_NETLIST    ?= $(BUILD)/eco/final.v
+BASE_DEF       ?= $(FLOW_DIR)/final.def
+
+check_eco_targets:
+	$(CHECK_TARGETS) --def $(ECO_DEF) --netlist $(ECO_NETLIST) --start $(CHECK_START) --base $(BASE_DEF) \
+	  --moved-limit $(MOVED_LIMIT_PCT) --hold-limit $(ECO_HOLD_LIMIT_PCT)
+
 # Each check must fail on its bad input, and for the fault put in: a chain
 # cut in its middle, one active register flop loaded with the wrong reset
-# bit, and a small layout over the Vt and hold buffer limits.
+# bit, a small layout over the Vt and hold buffer limits, and an ECO layout
+# with a flop moved, 3 of 39 cells moved and a clock buffer resized.
 # expect_failure NAME PATTERN COMMAND
 define expect_failure
 	@mkdir -p $(CHECK_DIR)
@@ -339,6 +451,13 @@ test_own_checks:
 	  --netlist tests/cases/bad_targets.v --start tests/cases/bad_targets.def --hold-limit 10)
 	@grep "FAIL hold buffer area" $(CHECK_DIR)/check_targets_bad.log || { \
 	  echo "check_targets_bad: the hold buffer share was not rejected"; exit 1; }
+	$(call expect_failure,check_eco_targets_bad,FAIL frozen flip-flops .* moved,$(CHECK_TARGETS) \
+	  --def tests/cases/bad_eco.def --netlist tests/cases/bad_eco.v --start tests/cases/bad_eco.def \
+	  --base tests/cases/bad_eco_base.def --moved-limit $(MOVED_LIMIT_PCT) --hold-limit $(ECO_HOLD_LIMIT_PCT))
+	@grep "FAIL moved instances" $(CHECK_DIR)/check_eco_targets_bad.log || { \
+	  echo "check_eco_targets_bad: the moved share was not rejected"; exit 1; }
+	@grep "FAIL frozen clock tree .*clkbuf_leaf_0_clk_core" $(CHECK_DIR)/check_eco_targets_bad.log || { \
+	  echo "check_eco_targets_bad: the resized clock buffer was not rejected"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Clock structure record

@@ -797,3 +797,60 @@ Core                                 239.166 x 119.610 um, 2.00:1
 Starting utilization                 53.91% (cells with scan, taps, macros)
 RANGE_VERTICES                       8 (45,186 cells; 43,832 at 6)
 ===================================  ==========================================
+
+13. ECO revision
+================
+
+Engineering samples use the base revision, and production uses the ECO
+revision. The ECO revision tightens two targets on the routed base
+database, with the RTL, the base scripts and the base database unchanged.
+The targets of both revisions are given in the following table. Every other
+target is the same in both.
+
+========================================  ===========  ======================
+Target                                    Base         ECO revision
+========================================  ===========  ======================
+Hold uncertainty, `clk_core`, `scan_clk`  5 ps         10 ps
+Maximum transition, data nets             120 ps       90 ps
+Maximum transition, clock nets            80 ps        80 ps
+Hold buffers                              none set     under 10% of cell area
+Instances moved from their base place     none         at most 3%
+SLVT share                                at most 28%  at most 28%
+========================================  ===========  ======================
+
+13.1 Changes allowed
+--------------------
+
+Cells may be inserted, resized or swapped to another threshold voltage
+within the SLVT limit, and at most 3% of the base's 61,551 instances may
+move. The clock tree (its cells, places and sinks), every flip-flop, the
+macros, the pins and the outline are frozen. The constraint change is the
+patch `eco/constraints.patch`, which `make` applies to copies of the base
+constraints in `build/eco/constraints`. No RTL or test change is needed.
+
+13.2 Method
+-----------
+
+The ECO runs as two stages on the routed base database, each writing its
+own database in `build/eco`.
+
+================  ==========================================================
+Stage             Work
+================  ==========================================================
+`12_eco_repair`   reads the base database and the base extraction with the
+                  ECO constraints; repairs transition, then hold, then
+                  setup; places new and resized cells with every other
+                  cell locked; strips the wiring of every net that touches
+                  a changed cell and routes those nets globally
+`13_eco_route`    routes the stripped nets in detail, fills the rows again,
+                  and writes the netlist, DEF and extraction
+================  ==========================================================
+
+Transition is repaired at its cause. The repair sizes up a weak driver, or
+buffers near the loads where the driver is a frozen flip-flop, and it aims
+10% under the limit, because sign-off reads the rerouted nets' slews a few
+ps apart from the flow. The scan enable tree is released for this step and
+its case analysis lifted, because sign-off holds its nets to the limit
+though both modes hold `scan_en` constant. Hold is then repaired to a 5 ps
+margin at the ends that miss it, and setup is checked at the slow and fast
+corners, with no cell moved and no clock buffer changed in either step.

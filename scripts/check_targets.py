@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# check_targets.py   Vt mix, hold buffers, outline and pins of a layout
+# check_targets.py   Vt mix, hold buffers, outline, pins and ECO changes
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from check_floorplan import (ASPECT_TOLERANCE, Checks, check_outline, check_pins,  # noqa: E402
                              check_utilization, read_def, read_lef)
+from compare_layouts import compare_layouts  # noqa: E402
 from gate_sim import Netlist  # noqa: E402
 from layout_files import env_list, read_settings  # noqa: E402
 
@@ -29,7 +30,12 @@ def main():
     parser.add_argument("--slvt-limit", type=float, required=True, help="largest SLVT share of cells, percent")
     parser.add_argument("--hold-limit", type=float, help="largest hold buffer share of cell area, percent")
     parser.add_argument("--hold-pattern", default=r"^hold\d+$", help="names that hold repair gives its buffers")
+    parser.add_argument("--base", help="base layout DEF that an ECO layout is compared with")
+    parser.add_argument("--moved-limit", type=float, help="largest share of base instances moved, percent")
+    parser.add_argument("--clock-port", default="clk_core")
     args = parser.parse_args()
+    if args.base and args.moved_limit is None:
+        parser.error("--base needs --moved-limit")
 
     settings = read_settings(args.settings)
     settings.update(read_settings(args.outline))
@@ -120,6 +126,14 @@ def main():
     else:
         checks.report("aspect of the start DEF", False, "no DIEAREA")
     check_pins(checks, layout, settings, args.pins)
+
+    # ------------------------------------------------------------------------
+    # ECO changes against the base layout
+    # ------------------------------------------------------------------------
+
+    if args.base:
+        compare_layouts(checks, read_def(args.base), layout, args.base, args.layout, masters,
+                        args.moved_limit, args.clock_port)
 
     print("check_targets: %s" % ("FAIL, %d checks" % checks.failures if checks.failures else "PASS"))
     sys.exit(1 if checks.failures else 0)
