@@ -83,11 +83,13 @@ report_eco_figures before
 # Base placement
 # ----------------------------------------------------------------------------
 
+# The moved share counts against the base's instances without fill and taps
 set base [dict create]
+set base_count 0
 foreach inst [$block getInsts] {
     dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} { incr base_count }
 }
-set base_count [dict size $base]
 
 remove_fillers
 global_route -start_incremental
@@ -171,7 +173,9 @@ foreach inst [$block getInsts] {
 }
 set removed 0
 dict for {name record} $base {
-    if {[$block findInst $name] eq "NULL" && ![string match FILLER* [lindex $record 0]]} { incr removed }
+    if {[$block findInst $name] ne "NULL"} continue
+    if {[[[ord::get_db] findMaster [lindex $record 0]] getType] eq "CORE_SPACER"} continue
+    incr removed
 }
 set moved_pct [expr {100.0 * $moved / $base_count}]
 puts [format "12_eco_repair: %d added, %d resized, %d moved (%.2f%% of %d), %d removed, %d nets to route" \
