@@ -14,6 +14,28 @@ Its outline, pins, supplies and timing budgets are fixed at RTL freeze and
 given below. The functional behaviour at the ports is specified in the
 interface document (*Gummite-DDE interface*).
 
+Two revisions are handed off, and they are given in the following table.
+Engineering samples use the base revision and production uses the ECO
+revision. Both have the same RTL, outline, pins, pin order, clock tree,
+flip-flops, macros, supplies and port budgets.
+
+==========  ============  ==================================  =================
+Revision    Use           Built by                            Sign-off
+==========  ============  ==================================  =================
+base        engineering   `make layout`, database             run 5 of the run
+            samples       `build/flow/final`                  table
+ECO         production    `make eco` on the base database,    run 6 of the run
+                          database `build/eco/final`          table
+==========  ============  ==================================  =================
+
+The ECO revision holds data transitions to 90 ps instead of 120 ps and is
+signed off with a hold uncertainty of 10 ps instead of 5 ps. To reach these
+it adds 20 buffers that cut slow data nets and one hold buffer, and resizes
+four cells, three of them scan enable buffers. No cell of the base moved.
+The ECO's own constraints are the base's with the patch
+`eco/constraints.patch` applied, and its hand-off SDC files carry them. The
+specification, section 13, gives the targets of both revisions.
+
 2. Pins
 =======
 
@@ -50,17 +72,23 @@ and the overlay path of the top must be matched to it.
 
 The block's clock insertion delay, from the `clk_core` port to its register
 clock pins, is given in the following table with the range of its memory
-clock pins beside it, in ps. It was measured in run 5 (`make clock_report`,
-script `scripts/clock_report.tcl`), each arrival taken midway between the
-early and late arrival of the 5% derates.
+clock pins beside it, in ps. The base revision was measured in run 5 and the
+ECO revision in run 6 (`make clock_report`, script
+`scripts/clock_report.tcl`, records `runs/05_clock_structure.txt` and
+`runs/06_eco_clock_structure.txt`), each arrival taken midway between the
+early and late arrival of the 5% derates. The ECO revision keeps the clock
+tree of the base, and its figures differ by at most 0.1 ps.
 
-======  =============  ===============  ===============
-Corner  Register mean  Register range   Memory range
-======  =============  ===============  ===============
-SS      200.6          190.5 to 226.2   143.3 to 218.0
-TT      153.1          144.9 to 176.1   110.0 to 170.0
-FF      128.0          119.0 to 150.8   91.6 to 144.9
-======  =============  ===============  ===============
+========  ======  =============  ===============  ===============
+Revision  Corner  Register mean  Register range   Memory range
+========  ======  =============  ===============  ===============
+base      SS      200.6          190.5 to 226.2   143.3 to 218.0
+base      TT      153.1          144.9 to 176.1   110.0 to 170.0
+base      FF      128.0          119.0 to 150.8   91.6 to 144.9
+ECO       SS      200.6          190.5 to 226.3   143.3 to 218.0
+ECO       TT      153.1          144.9 to 176.1   110.0 to 169.9
+ECO       FF      128.0          119.0 to 150.8   91.6 to 144.9
+========  ======  =============  ===============  ===============
 
 4. Test
 =======
@@ -173,7 +201,9 @@ go untimed. The check reads a copy of that Liberty without the condition
 (`scripts/handoff_liberty.py`), and a top that times mode `shift` in
 OpenSTA must do the same.
 
-The ECO revision's views are written and checked in the same way, and
-`make handoff_timing_eco` compares them with the ECO revision's own sign-off
-run. That comparison has not been run yet.
+The ECO revision's views were checked in the same way against its sign-off
+run 6 (`make handoff_timing_eco`, record `runs/06_eco_handoff_sdc.txt`). In
+both modes and at SS, TT and FF every figure agreed within 0.3 ps, and the
+timer gave no warning. Run 6 failed only its record check, which compares
+figures with `runs/signoff.csv` and had no row for the ECO revision yet.
 

@@ -18,6 +18,7 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
 3    1a74dad    sign-off      +17.9   0        -4.2    0         0      8,451        `03_supply_mesh.rst`
 4    5323f72    sign-off      +17.9   0        +13.1   0         0      8,538        `04_hold_repair_signoff.rst`
 5    4f76a67    sign-off      +17.9   0        +13.1   0         0      8,538        `05_base_closure.rst`
+6    1c2ff1b    ECO sign-off  +17.9   0        +8.1    0         0      8,539        `06_eco_revision.rst`
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 5 give sign-off's own slack over both modes and all three
@@ -26,4 +27,7 @@ count is the router's and the kit deck's markers outside the classes that
 stock blocks break. Run 2 failed the structure and drop checks, run 3 the
 hold check at the fast corner, and runs 4 and 5 passed. Run 5 is the
 layout of run 4, rebuilt byte for byte after the hold repair stage was
-renamed, signed off with the outline goal.
+renamed, signed off with the outline goal. Run 6 is the ECO revision on
+that base, signed off with its own constraints (10 ps hold uncertainty,
+90 ps data transition), and failed only the record check, which had no
+figures of the ECO yet.
