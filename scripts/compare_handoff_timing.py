@@ -4,12 +4,12 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import hashlib
 import json
 import re
-import subprocess
 import sys
 from pathlib import Path
+
+from provenance import commit, sha256
 
 FIGURES = ["setup WNS", "hold WNS", "input setup", "input hold", "output setup", "output hold"]
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{(.*?)\}\]")
@@ -18,14 +18,6 @@ WARNING = re.compile(r"warning|error", re.I)
 
 class Missing(Exception):
     pass
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def read_rows(path):
@@ -120,16 +112,6 @@ def same_spef(ours, theirs):
         if first.read(1) or second.read(1):
             return "differs"
     return "identical apart from the header"
-
-
-def commit():
-    try:
-        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
-                               check=True).stdout.strip()
-    except (OSError, subprocess.CalledProcessError):
-        return "unknown"
-    return head + (" with uncommitted changes" if dirty else "")
 
 
 def main():

@@ -5,13 +5,13 @@
 
 import argparse
 import csv
-import hashlib
 import json
 import os
 import re
-import subprocess
 import sys
 import tomllib
+
+from provenance import commit, sha256
 
 NETS = ("VDD", "VSS")
 
@@ -25,22 +25,6 @@ CASES = (
 
 class Failure(Exception):
     pass
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
-def commit():
-    try:
-        return subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"], check=True,
-                              capture_output=True, text=True).stdout.strip()
-    except (OSError, subprocess.CalledProcessError) as error:
-        raise Failure(f"cannot name the commit: {error}")
 
 
 # ----------------------------------------------------------------------------

@@ -4,11 +4,11 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import hashlib
 import json
 import os
-import subprocess
 import sys
+
+from provenance import commit, file_identity
 
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
@@ -26,22 +26,6 @@ WIRE_SLEW_PS = 10.0
 
 class Failure(Exception):
     pass
-
-
-def file_identity(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return f"{path} (sha256 {digest.hexdigest()[:16]})"
-
-
-def commit():
-    try:
-        return subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"], check=True,
-                              capture_output=True, text=True).stdout.strip()
-    except (OSError, subprocess.CalledProcessError) as error:
-        raise Failure(f"cannot name the commit: {error}")
 
 
 def unit_of(instance):
