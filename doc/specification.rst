@@ -854,3 +854,31 @@ its case analysis lifted, because sign-off holds its nets to the limit
 though both modes hold `scan_en` constant. Hold is then repaired to a 5 ps
 margin at the ends that miss it, and setup is checked at the slow and fast
 corners, with no cell moved and no clock buffer changed in either step.
+
+13.3 Results
+------------
+
+The ECO revision's figures are given in the following table beside those of
+the base timed with the ECO constraints, from the sign-off command unless
+the row says otherwise (run 6 of the run table, `runs/06_eco_revision.rst`).
+
+======================================  ===================  ===================
+Figure                                  Base, ECO limits     ECO revision
+======================================  ===================  ===================
+Worst setup slack, SS / TT / FF         +17.9 / +231.9 /     +17.9 / +232.0 /
+                                        +323.5 ps            +323.5 ps
+Worst hold slack, SS / TT / FF          +31.0 / +18.8 /      +31.0 / +18.8 /
+                                        +8.1 ps              +8.1 ps
+Worst data transition, SS               95.5 ps (44 pins     79.9 ps (none over
+                                        over 90 ps)          90 ps)
+Cells added, resized, Vt-swapped        none                 21, 3, 1
+Instances moved                         none                 0 of 61,551
+Hold buffers, share of cell area        1.64%                1.64%
+SLVT share                              7.0%                 7.0%
+Drop, VDD and VSS                       1.92%, 1.54%         1.92%, 1.54%
+======================================  ===================  ===================
+
+Setup keeps its +17.9 ps at SS, because the ECO touched no cell of the
+worst paths, which are set by the depth of the range coordinate multiply
+(`runs/05_worst_paths.rst`). With the flip-flops and clock tree frozen,
+only sizing on those cones could widen it, and no setup repair was needed.

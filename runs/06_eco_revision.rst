@@ -88,24 +88,24 @@ logic or placement (`cells_added` 21, `cells_resized` 4, `cells_moved` 0,
 The figures before and after the ECO are given in the following table,
 from sign-off unless stated. Slack is in ps over both modes.
 
-=====================================  ======================  ======================
-Figure                                 Base, ECO constraints   ECO revision, run 6
-=====================================  ======================  ======================
-Setup slack, SS / TT / FF              +17.9 / +231.9 / +323.5 +17.9 / +232.0 / +323.5
-Hold slack, SS / TT / FF               +31.0 / +18.8 / +8.1    +31.0 / +18.8 / +8.1
-Worst data transition, SS              95.5 ps                 79.9 ps
-Pins over 90 ps, SS / TT / FF          44 / 0 / 0              0 / 0 / 0
-Worst pin transition, TT / FF          71.0 / 62.3 ps          63.4 / 62.3 ps
-Clock pin slew, TT                     42.1 ps                 42.1 ps
-Worst clock net transition, SS (flow)  69.5 ps                 69.5 ps
-Cells added / resized / Vt-swapped     none                    21 / 3 / 1
-Instances moved                        none                    0 of 61,551
-Hold buffer area (target check)        1.64%                   1.64% (1,846 cells)
-SLVT share (target check)              7.0%                    7.0%
-Cell area                              8,537.7 um2             8,539.2 um2
-Power, workload at TT                  87.70 mW                87.70 mW
-Drop, VDD / VSS                        1.92% / 1.54%           1.92% / 1.54%
-=====================================  ======================  ======================
+=====================================  =======================  =======================
+Figure                                 Base, ECO constraints    ECO revision, run 6
+=====================================  =======================  =======================
+Setup slack, SS / TT / FF              +17.9 / +231.9 / +323.5  +17.9 / +232.0 / +323.5
+Hold slack, SS / TT / FF               +31.0 / +18.8 / +8.1     +31.0 / +18.8 / +8.1
+Worst data transition, SS              95.5 ps                  79.9 ps
+Pins over 90 ps, SS / TT / FF          44 / 0 / 0               0 / 0 / 0
+Worst pin transition, TT / FF          71.0 / 62.3 ps           63.4 / 62.3 ps
+Clock pin slew, TT                     42.1 ps                  42.1 ps
+Worst clock net transition, SS (flow)  69.5 ps                  69.5 ps
+Cells added / resized / Vt-swapped     none                     21 / 3 / 1
+Instances moved                        none                     0 of 61,551
+Hold buffer area (target check)        1.64%                    1.64% (1,846 cells)
+SLVT share (target check)              7.0%                     7.0%
+Cell area                              8,537.7 um2              8,539.2 um2
+Power, workload at TT                  87.70 mW                 87.70 mW
+Drop, VDD / VSS                        1.92% / 1.54%            1.92% / 1.54%
+=====================================  =======================  =======================
 
 The worst pins at TT and FF are clock buffer inputs of the memory clocks,
 so the data nets are further from the limit there. The flow's census on
