@@ -19,6 +19,7 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
 4    5323f72    sign-off      +17.9   0        +13.1   0         0      8,538        `04_hold_repair_signoff.rst`
 5    4f76a67    sign-off      +17.9   0        +13.1   0         0      8,538        `05_base_closure.rst`
 6    1c2ff1b    ECO sign-off  +17.9   0        +8.1    0         0      8,539        `06_eco_revision.rst`
+7    77395c3    ECO sign-off  +17.9   0        +8.1    0         0      8,539        `07_eco_record.rst`
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 5 give sign-off's own slack over both modes and all three
@@ -30,4 +31,5 @@ layout of run 4, rebuilt byte for byte after the hold repair stage was
 renamed, signed off with the outline goal. Run 6 is the ECO revision on
 that base, signed off with its own constraints (10 ps hold uncertainty,
 90 ps data transition), and failed only the record check, which had no
-figures of the ECO yet.
+figures of the ECO yet. Run 7 repeated it with the figures recorded and
+passed.

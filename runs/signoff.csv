@@ -16,3 +16,20 @@ gummite_dde,setup_slack_ns,0.017917
 gummite_dde,synth_cells,45186
 gummite_dde,timed_endpoints,42893
 gummite_dde,wire_length_um,317255
+gummite_dde_eco,bench_cycles,5.90472e+06
+gummite_dde_eco,bench_frame_rate_fps,338.53
+gummite_dde_eco,bench_holdoff_cycles,3864
+gummite_dde_eco,bench_latency_cycles,23
+gummite_dde_eco,cell_area_um2,8539.17
+gummite_dde_eco,core_area_um2,28606.6
+gummite_dde_eco,die_area_um2,30175.2
+gummite_dde_eco,excepted_endpoints,2
+gummite_dde_eco,exceptions,5
+gummite_dde_eco,hold_slack_ns,0.008112
+gummite_dde_eco,max_delays_ns,1
+gummite_dde_eco,period_ns,1
+gummite_dde_eco,power_mw,87.7008
+gummite_dde_eco,setup_slack_ns,0.017913
+gummite_dde_eco,synth_cells,61539
+gummite_dde_eco,timed_endpoints,42893
+gummite_dde_eco,wire_length_um,317259

@@ -11,76 +11,90 @@ placed) and twelve SRAM macros, and it streams one pixel per clock on
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of run 4 (commit 5323f72), with the
-supply straps and fill hidden: eight splat register files north-west in two
-rows around their accumulate channels, four slice SRAMs north-east, and the
-stream pins on the south edge.
+The picture shows the routed layout of run 4 (commit 5323f72), which runs 5
+and 6 rebuilt byte for byte, with the supply straps and fill hidden: eight
+splat register files north-west in two rows around their accumulate
+channels, four slice SRAMs north-east, and the stream pins on the south
+edge. The ECO revision adds 21 small buffers to it and moves no cell.
 
 ## Status
 
 The RTL is frozen at commit 39db5fd with `RANGE_VERTICES` = 8 and an
 outline of 243.486 x 123.930 um (30,175 um2 die, core 239.166 x
-119.610 um). The base revision is **signed off**: the whole sign-off run 4
-on commit 5323f72 ended SIGNOFF PASS, with 28 checks passed and 6 not
-applicable (no frozen table, no antenna rules in the kit, no rebuilt
-views, no hardened blocks, no listed faults, and the figures recorded
-rather than compared). The ECO revision has not been started.
+119.610 um). There are two revisions, both from the same RTL:
+
+| Revision | Use | Sign-off | Verdict |
+|---|---|---|---|
+| base | engineering samples | run 5, commit 4f76a67 | SIGNOFF PASS, 29 passed |
+| ECO | production | run 7, commit 77395c3 | SIGNOFF PASS, 29 passed |
+
+The ECO revision holds data transitions to 90 ps and hold to a 10 ps
+uncertainty on the routed base database. Its first whole run (run 6)
+passed every check but the record, which had no ECO figures yet, and run 7
+recorded them (the record check is then not applicable, so 29 checks pass). The sign-off command's SIGNOFF PASS is the only verdict that
+counts as signed off.
 
 ## Targets and results
 
 Each figure names the run that measured it; the runs and their commits are
-in `runs/README.rst`.
+in `runs/README.rst`. Base figures are from run 5 (commit 4f76a67), ECO
+figures from run 7 (commit 77395c3), unless the row says otherwise.
 
-| Target | Specification | Result | Run | State |
+| Target | Specification | Base (run 5) | ECO (run 7) | State |
 |---|---|---|---|---|
-| Setup | `clk_core` 1.0 GHz at SS with 5% OCV and 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst slack over both modes and SS, TT, FF | 4 | met |
-| Hold | at FF and every corner, 5 ps uncertainty | +13.1 ps worst slack | 4 | met |
-| Scan shift | `scan_clk` 100 MHz on `clk_core` | +5.52 ns setup slack in `shift` | 4 | met |
-| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF load | constraint check passed; port skew 10.7 ps | 4 | met |
-| Throughput | at least 240 frames/s | 338.53 frames/s (2,953,955 cycles a frame back to back) | 4, bench `workload` | met |
-| Latency | at most 24 cycles | 23 cycles | 4, bench `workload` | met |
-| Outline | about 2:1 at 54% starting utilization | die 243.486 x 123.930 um, core 2.00:1, 53.91% | floorplan check, run 4 | met |
-| Pins | streams on the south edge, clock, reset and scan on the west | 172 ports in the pin order file's order | floorplan and target checks, run 4 | met |
-| Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, mesh on M8 and M9 | 4 | met |
-| Static drop | at most 2% a rail | VDD 1.92%, VSS 1.54% (estimate: memory power from typical views) | 4 | met |
-| SLVT share | at most 28% of cells | 7.0% | target check, run 4 | met |
-| Transition | 120 ps data, 80 ps clock | electrical check passed; clock pin slew 42 ps at TT | 4 | met |
-| Hold buffers | under 10% of cell area (ECO revision) | 1.64% (1,845 cells) | target check, run 4 | met at base |
-| Size | about 50,000 cells, 6 to 8 range vertices | 45,186 cells at synthesis with 8 range vertices, 61,539 placed | 1, 4 | noted |
-| Function | bench, 90% lines and branches, mutant bars | lines 99.0%, branches 97.1%, mutants 29 of 30 and 18 of 20 | 4 | met |
-| Gate level | every run on both netlists from random and all-ones starts | 20 of 20 | 4 | met |
-| Equivalence | final netlist against synthesis and RTL | both passed, scan held off | 4 | met |
-| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | 4 | met |
-| Own checks | scan flush, four-state reset run | 16 of 16 chains; no unknown control output, registers at reset values | own checks, run 4 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | 4 | signed off |
+| Setup | `clk_core` 1.0 GHz at SS, 5% OCV, 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst over both modes and SS, TT, FF | +17.9 ps | met |
+| Hold | every corner; uncertainty 5 ps (base), 10 ps (ECO) | +13.1 ps at FF | +8.1 ps at FF | met |
+| Scan shift | `scan_clk` 100 MHz | +5.52 ns setup slack | +5.52 ns | met |
+| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF | sdc check passed; port skew 10.7 ps | same | met |
+| Throughput | at least 240 frames/s | 338.53 frames/s (bench `workload`) | 338.53 | met |
+| Latency | at most 24 cycles | 23 cycles | 23 | met |
+| Outline | about 2:1 at 54% starting utilization, fixed at RTL freeze | die 30,175 um2 (goal passed), core 2.00:1, 53.91% | same | met |
+| Pins | streams south, clock, reset and scan west | 172 ports in the pin order file's order | unchanged (frozen check) | met |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, mesh on M8 and M9 | same | met |
+| Static drop | at most 2% a rail | VDD 1.92%, VSS 1.54% (estimate) | 1.92%, 1.54% | met |
+| SLVT share | at most 28% of cells | 7.0% | 7.0% | met |
+| Data transition | 120 ps (base), 90 ps (ECO) | worst 95.5 ps at SS | worst 79.9 ps at SS, none over 90 | met |
+| Clock transition | 80 ps | clock pin slew 42.1 ps at TT; worst clock net 69.5 ps at SS (flow census) | same | met |
+| Hold buffers | under 10% of cell area (ECO) | 1.64% | 1.64% (1,846 cells) | met |
+| Instances moved | at most 3% (ECO) | n/a | 0 of 61,551 (`cells_moved` 0) | met |
+| Frozen design | clock tree, flops, macros, pins, outline, logic (ECO) | n/a | frozen check: no change; proved equal to the base netlist | met |
+| Size | about 50,000 cells, 6 to 8 range vertices | 45,186 at synthesis with 8 range vertices | +21 cells | noted |
+| Function | bench, 90% lines and branches, mutant bars | lines 99.0%, branches 97.1%, mutants 29/30 and 18/20 | same RTL | met |
+| Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | met |
+| Equivalence | final netlist against its reference and the RTL | both passed, scan held off | both passed | met |
+| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | passed | met |
+| Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | met |
 
 ## Open items
 
-The base revision has no failing item, so `signoff/pending` is empty and
-not kept. The following are open, estimated or weak, and are listed so that
-they are not taken as closed.
+No check fails, so `signoff/pending` is empty and not kept. The following
+are open, estimated or weak, and are listed so that they are not taken as
+closed.
 
 | Item | State |
 |---|---|
-| ECO revision | not started: the hold uncertainty of 10 ps, the 90 ps data transition, the `gummite_dde_eco` sign-off configuration with its frozen table, and the proof against the base netlist are all still to do |
-| Memory views | the two memories have typical-only views: every path through them carries a 10% derate and is an estimate, and so are the power (87.7 mW, 73.1 mW of it in the memories) and the drop, whose VDD margin is 0.08 points |
+| Release | the release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release`) and the tag `v1.0` are recorded in `runs/README.rst` once made |
+| Memory views | the two memories have typical-only views, so every path through them, the power (87.7 mW, 73.1 mW of it in the memories) and the drop are estimates; the memory power is each view's own plus the specification's per-macro figure, which alone adds 0.32 points of the VDD drop (specification, section 11.1) |
+| Drop share | the layout tool's own drop analysis reproduces sign-off's VDD drop but reads VSS 0.30 points higher, so its VSS split is its own estimate |
 | Surviving mutants | three mutants that no port can show survive; the reasons are in the test plan, section 5 |
 | RTL proof | 814 of 32,012 compare points (the finisher's blur word) rest on 20,000 random cycles, not a proof |
 | DRC | the command ran the kit's deck on 65 of the die's 325 windows, as it samples a large die |
-| Memory clock lead | the planned 40 ps early clock at the memories is not reached: at the slow corner the leads run from 55 ps early to 20 ps late (three slice banks and three register files are late), because no tree tap near them arrives early enough; timing and hold were met all the same |
-| Flat-field exactness | the weight floor can leave an outer vertex of a narrow last cell column empty, so a flat frame whose width leaves such a column shows up to 11 counts of detail near that edge (specification, section 4.3); at 1920x1536 the field is exact |
+| Memory clock lead | the planned 40 ps early memory clock is not reached (57 ps early to 17 ps late at SS); setup and hold are met without it (specification, section 9.3) |
+| Clock skew | register skew is 35.7 ps at SS against the tree builder's 30 ps target, and 43% of the leaf clock wiring lies on M2 and M3 although clocks are given M4 to M7 |
+| Setup margin | +17.9 ps, set by the depth of the one-cycle range coordinate multiply; the ECO could not widen it with the flops and clock tree frozen |
+| Flat-field exactness | a flat frame whose width leaves a narrow last cell column shows up to 11 counts of detail near that edge (specification, section 4.3); at 1920x1536 the field is exact |
 | Write mask | the register file's mask is tied to all ones, taken as active high; the kit's views do not state its polarity |
-
+| Hand-off shift timing | the kit's clock gate Liberty stops OpenSTA from timing mode `shift` with `scan_en` at 1; the hand-off check reads a corrected copy (integration notes, section 6) |
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | arithmetic, memories, pipeline, clocks, floorplan and power grid |
+| `doc/specification.rst` | arithmetic, memories, pipeline, clocks and clock tree, floorplan and its sizes, power grid, ECO revision |
 | `doc/interface.rst` | ports, registers, stream rules, reset, errors |
 | `doc/verification.rst` | test plan, case files, workload scene, surviving mutants |
 | `doc/design_review.rst` | faults found in the plan and their fixes |
-| `doc/integration.rst` | pins, budgets, test, supplies and hand-off views |
+| `doc/integration.rst` | revisions, pins, budgets, insertion delay, test, supplies and hand-off views |
 | `runs/README.rst` | table of layout and sign-off runs, with a record of each |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
@@ -88,18 +102,19 @@ they are not taken as closed.
 
 The project needs the machine's `signoff` command, which is the sign-off of
 record (only its SIGNOFF PASS counts as signed off), the four team tools
-that `tools/README.rst` names, OpenROAD and KLayout for pictures and the
-GDS, the ASAP7 platform under `$FLOW_HOME`, Verilator, and Python 3 with
-NumPy.
+that `tools/README.rst` names, OpenROAD, OpenSTA and KLayout for pictures,
+hand-off extraction and timing and the GDS, the ASAP7 platform under
+`$FLOW_HOME`, Verilator, and Python 3 with NumPy.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model self-checks, bench with coverage and mutants, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check |
+| `make ci` | the test command, run by `.ci/run`: model self-checks, bench with coverage and mutants, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
 | `make synth`, `make place` | synthesis; layout through detailed placement |
-| `make layout` | clock tree, routing, fill, GDS and the routed picture |
-| `make signoff` | the whole sign-off run |
-| `make own_checks CHECK_NETLIST=build/flow/final.v CHECK_DEF=build/flow/final.def` | scan flush, four-state reset run and target figures on the routed design |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC views |
+| `make layout` | the base revision: clock tree, routing, hold repair, fill, GDS and the routed picture |
+| `make eco` | the ECO revision on the routed base: repair, routing, GDS |
+| `make signoff` | both revisions from committed files, the sign-off command on both configurations and the own checks on both layouts; fails on any failure |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of both revisions |
+| `make clock_report`, `make worst_paths`, `make channel_usage`, `make drop_share` | the measurement records in `runs/` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` is the build folder and may be a link to a cache folder. Every
