@@ -22,11 +22,14 @@ flip-flops, macros, supplies and port budgets.
 ==========  ============  ==================================  =================
 Revision    Use           Built by                            Sign-off
 ==========  ============  ==================================  =================
-base        engineering   `make layout`, database             run 5 of the run
-            samples       `build/flow/final`                  table
-ECO         production    `make eco` on the base database,    run 6 of the run
-                          database `build/eco/final`          table
+base        engineering   `make layout`, database             runs 5 and 8 of
+            samples       `build/flow/final`                  the run table
+ECO         production    `make eco` on the base database,    runs 7 and 8 of
+                          database `build/eco/final`          the run table
 ==========  ============  ==================================  =================
+
+Run 8 is release 1.0 (tag `v1.0`), in which `make signoff` rebuilt both
+revisions in a clean clone and signed them off with the release bars.
 
 The ECO revision holds data transitions to 90 ps instead of 120 ps and is
 signed off with a hold uncertainty of 10 ps instead of 5 ps. To reach these

@@ -20,9 +20,11 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
 5    4f76a67    sign-off      +17.9   0        +13.1   0         0      8,538        `05_base_closure.rst`
 6    1c2ff1b    ECO sign-off  +17.9   0        +8.1    0         0      8,539        `06_eco_revision.rst`
 7    77395c3    ECO sign-off  +17.9   0        +8.1    0         0      8,539        `07_eco_record.rst`
+8    40aaf2f    release       +17.9   0        +13.1,  0         0      8,538,       `08_release.rst`
+                                               +8.1                     8,539
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
-Runs 2 to 5 give sign-off's own slack over both modes and all three
+Runs 2 to 8 give sign-off's own slack over both modes and all three
 corners. Their overflow is that of the final global route, and their DRC
 count is the router's and the kit deck's markers outside the classes that
 stock blocks break. Run 2 failed the structure and drop checks, run 3 the
@@ -32,4 +34,5 @@ renamed, signed off with the outline goal. Run 6 is the ECO revision on
 that base, signed off with its own constraints (10 ps hold uncertainty,
 90 ps data transition), and failed only the record check, which had no
 figures of the ECO yet. Run 7 repeated it with the figures recorded and
-passed.
+passed. Run 8 is release 1.0 (tag `v1.0`): both revisions rebuilt in a
+clean clone and signed off with the release bars by `make signoff`.

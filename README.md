@@ -25,20 +25,29 @@ outline of 243.486 x 123.930 um (30,175 um2 die, core 239.166 x
 
 | Revision | Use | Sign-off | Verdict |
 |---|---|---|---|
-| base | engineering samples | run 5, commit 4f76a67 | SIGNOFF PASS, 29 passed |
-| ECO | production | run 7, commit 77395c3 | SIGNOFF PASS, 29 passed |
+| base | engineering samples | run 5, commit 4f76a67; release run 8, commit 40aaf2f | SIGNOFF PASS, 29 passed, in both |
+| ECO | production | run 7, commit 77395c3; release run 8, commit 40aaf2f | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (run 8) |
+
+Release 1.0 is commit 40aaf2f, tagged `v1.0`. Run 8 cloned it into a fresh
+folder with no build folder and ran `make signoff SIGNOFF_FLAGS=--release`:
+it rebuilt both revisions byte for byte (the GDS files apart from their time
+stamps), both configurations ended SIGNOFF PASS with the release bars, and
+every own check passed (`runs/08_release.rst`).
 
 The ECO revision holds data transitions to 90 ps and hold to a 10 ps
 uncertainty on the routed base database. Its first whole run (run 6)
 passed every check but the record, which had no ECO figures yet, and run 7
-recorded them (the record check is then not applicable, so 29 checks pass). The sign-off command's SIGNOFF PASS is the only verdict that
-counts as signed off.
+recorded them (the record check is then not applicable, so 29 checks
+pass). The sign-off command's SIGNOFF PASS is the only verdict that counts
+as signed off.
 
 ## Targets and results
 
 Each figure names the run that measured it; the runs and their commits are
 in `runs/README.rst`. Base figures are from run 5 (commit 4f76a67), ECO
-figures from run 7 (commit 77395c3), unless the row says otherwise.
+figures from run 7 (commit 77395c3), unless the row says otherwise. The
+release run 8 (commit 40aaf2f) compared all its figures with these and
+found them equal.
 
 | Target | Specification | Base (run 5) | ECO (run 7) | State |
 |---|---|---|---|---|
@@ -67,13 +76,13 @@ figures from run 7 (commit 77395c3), unless the row says otherwise.
 
 ## Open items
 
-No check fails, so `signoff/pending` is empty and not kept. The following
+No check fails in either revision, so `signoff/pending` is empty and not
+kept. The following
 are open, estimated or weak, and are listed so that they are not taken as
 closed.
 
 | Item | State |
 |---|---|
-| Release | the release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release`) and the tag `v1.0` are recorded in `runs/README.rst` once made |
 | Memory views | the two memories have typical-only views, so every path through them, the power (87.7 mW, 73.1 mW of it in the memories) and the drop are estimates; the memory power is each view's own plus the specification's per-macro figure, which alone adds 0.32 points of the VDD drop (specification, section 11.1) |
 | Drop share | the layout tool's own drop analysis reproduces sign-off's VDD drop but reads VSS 0.30 points higher, so its VSS split is its own estimate |
 | Surviving mutants | three mutants that no port can show survive; the reasons are in the test plan, section 5 |
@@ -112,7 +121,7 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 | `make synth`, `make place` | synthesis; layout through detailed placement |
 | `make layout` | the base revision: clock tree, routing, hold repair, fill, GDS and the routed picture |
 | `make eco` | the ECO revision on the routed base: repair, routing, GDS |
-| `make signoff` | both revisions from committed files, the sign-off command on both configurations and the own checks on both layouts; fails on any failure |
+| `make signoff` | both revisions from committed files, the sign-off command on both configurations and the own checks on both layouts; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of both revisions |
 | `make clock_report`, `make worst_paths`, `make channel_usage`, `make drop_share` | the measurement records in `runs/` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
