@@ -352,18 +352,42 @@ signoff:
 	@rm -f $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory layout eco
 	$(call signoff_step,base sign-off,$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,base step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP) \
+	  --config $(SIGNOFF_CONFIG) --out $(BUILD)/step_times_base.txt > /dev/null)
 	$(call signoff_step,base own checks,$(MAKE) --no-print-directory own_checks CHECK_NETLIST=$(FLOW_DIR)/final.v \
 	  CHECK_DEF=$(FLOW_DIR)/final.def CHECK_DIR=$(BUILD)/own_checks_base)
 	$(call signoff_step,ECO sign-off,signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,ECO step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP)_eco \
+	  --config $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/step_times_eco.txt > /dev/null)
 	$(call signoff_step,ECO own checks,$(MAKE) --no-print-directory own_checks check_eco_targets \
 	  CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def CHECK_DIR=$(BUILD)/own_checks_eco \
 	  HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
 	@cat $(SIGNOFF_LOG)
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
+# The step-time table on a made-up run folder: a 26-minute activity run
+# passes at patience 3 and fails at patience 1, and a run with no wall time
+# fails.
+STEP_TEST := $(BUILD)/test_step_times
+.PHONY: test_step_times
+test_step_times:
+	@rm -rf $(STEP_TEST) && mkdir -p $(STEP_TEST)/run/activity
+	@echo '{"name": "made-up", "verdict": "PASS", "version": "test", "checks": {"power": {"status": "pass", "seconds": 1600}}}' \
+	  > $(STEP_TEST)/run/report.json
+	@echo 'bench +verilator+seed+1 +test=workload' > $(STEP_TEST)/run/activity/run.log.cmd
+	@echo '- Verilator: $$finish at 6ms; walltime 1566.587 s; speed 4.5 us/s' > $(STEP_TEST)/run/activity/run.log
+	$(PYTHON) scripts/step_times.py --run $(STEP_TEST)/run --config signoff/$(TOP).toml --patience 3 > $(STEP_TEST)/good.log
+	@if $(PYTHON) scripts/step_times.py --run $(STEP_TEST)/run --config signoff/$(TOP).toml --patience 1 \
+	  > $(STEP_TEST)/short.log; then echo "test_step_times: patience 1 was not failed"; exit 1; fi
+	@echo 'bench +verilator+seed+1 +test=workload' > $(STEP_TEST)/run/activity/lost.log.cmd
+	@if $(PYTHON) scripts/step_times.py --run $(STEP_TEST)/run --config signoff/$(TOP).toml --patience 3 \
+	  > $(STEP_TEST)/lost.log; then echo "test_step_times: a run with no log was not failed"; exit 1; fi
+	@echo "test_step_times: PASS (patience 3 passes, patience 1 and a lost run fail)"
+
 # Continuous integration: function, the flow through placement, its proof,
 # the early constraint check and the floorplan targets.
-CI_STEPS := check_model mutants place equiv early test_check_floorplan check_netlist own_checks test_own_checks
+CI_STEPS := check_model mutants place equiv early test_check_floorplan check_netlist own_checks test_own_checks \
+  test_step_times
 
 .PHONY: ci
 ci:

@@ -5,6 +5,15 @@
 include = ["signoff/gummite_dde.limits.toml", "signoff/gummite_dde_bumps.toml"]
 design  = "design.json"
 
+# Time-outs. The longest tool runs are gate-level simulations of the workload:
+# the activity run on the final netlist took 26.1 min (base, run 5) and
+# 21.8 min (ECO, run 7) of its 40-minute time-out, and the gate-level workload
+# runs up to 12.9 min of their 20. On another machine of the same kind the
+# activity run had no verdict after 40 minutes, so that machine is at least
+# 1.5 times slower there. Patience 3 gives 120 and 60 minutes: over four times
+# this machine's durations and twice and more that machine's.
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
