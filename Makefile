@@ -552,7 +552,7 @@ worst_paths:
 	done; done
 	$(PYTHON) scripts/worst_paths.py --sessions $(PATHS_DIR) --paths $(PATHS_REPORT) --transitions $(PATHS_CENSUS) \
 	  $(if $(PATHS_SIGNOFF),--signoff $(PATHS_SIGNOFF)) \
-	  --command 'make worst_paths PATHS_DATABASE=$(PATHS_DATABASE) PATHS_SPEF=$(PATHS_SPEF)$(if $(PATHS_SIGNOFF), PATHS_SIGNOFF=$(PATHS_SIGNOFF))'
+	  --command 'make worst_paths PATHS_DATABASE=$(PATHS_DATABASE) PATHS_SPEF=$(PATHS_SPEF)$(if $(PATHS_SIGNOFF), PATHS_SIGNOFF=$(PATHS_SIGNOFF))$(if $(filter-out $(FUNC_SDC),$(PATHS_FUNC_SDC)), PATHS_FUNC_SDC=$(PATHS_FUNC_SDC))$(if $(filter-out $(SHIFT_SDC),$(PATHS_SHIFT_SDC)), PATHS_SHIFT_SDC=$(PATHS_SHIFT_SDC))'
 
 channel_usage:
 	@test -f $(CHANNEL_DATABASE) || { echo "channel_usage: no $(CHANNEL_DATABASE)"; exit 1; }
