@@ -28,8 +28,11 @@ ECO         production    `make eco` on the base database,    runs 7 and 8 of
                           database `build/eco/final`          the run table
 ==========  ============  ==================================  =================
 
-Run 8 is release 1.0 (tag `v1.0`), in which `make signoff` rebuilt both
+Releases are named by their commit in the README's release table. Run 8
+is release 1.0 (commit 40aaf2f), in which `make signoff` rebuilt both
 revisions in a clean clone and signed them off with the release bars.
+Release 1.0.1 changes the sign-off configurations only (their time-outs),
+so its databases and views are those of release 1.0.
 
 The ECO revision holds data transitions to 90 ps instead of 120 ps and is
 signed off with a hold uncertainty of 10 ps instead of 5 ps. To reach these

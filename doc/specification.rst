@@ -543,6 +543,19 @@ FF      memories    91.6  124.7  144.9   53.3
 The register skew of 35.7 ps at SS is above the 30 ps that the tree
 builder was given, a target that it works to before routing.
 
+The tree mixes three threshold voltages, because the tree builder was given
+no buffer list and chose among every buffer that the flow allows, and the
+clock gates are RVT. The flavours' delays do not scale alike from SS to FF,
+and wire delay scales differently again, so the branches do not track. From
+SS to FF the mean register arrival falls by a factor of 1.57, the earliest
+by 1.60 and the latest by 1.50, and the skew falls only from 35.7 to 31.8 ps
+(from 18% to 25% of the mean). The memory clock leads move by up to 21 ps
+between the corners (section 9.3). The records do not separate the share of
+the mix from that of the wires. A re-implementation would build the tree
+from one flavour, LVT buffers and the kit's LVT clock gates, by giving the
+tree builder an LVT buffer list and keeping clock cells out of threshold
+voltage swaps, so that every branch scales alike.
+
 9.5 Scan enable tree
 --------------------
 

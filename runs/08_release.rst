@@ -14,8 +14,17 @@ Commit 40aaf2f was cloned into a fresh folder with no build folder, and
 cores, with nothing else running. The target synthesized the RTL, laid out
 the base revision, ran the ECO stages on it, and then ran the sign-off
 command with its release bars on both configurations and the own checks on
-both layouts. The commit is tagged `v1.0`. Verdict lines and the own
-checks' results are in `08_release_excerpt.txt`.
+both layouts. Verdict lines and the own checks' results are in
+`08_release_excerpt.txt`. The release is named by its commit; an earlier
+version of this record named a tag, which the repository does not hold.
+
+The same `make signoff` from a clean clone of 2f22cd8 (this design with its
+records) on another machine of the same kind did not reproduce the
+verdict: the workload's activity run on the final netlist, which took
+26.1 minutes here (base) of its 40-minute time-out, had no verdict after
+40 minutes there, so power, ir and record failed on both configurations
+while every measured figure equalled these. Release 1.0.1 (run 9) gives
+the configurations a larger time-out and changes nothing else.
 
 The rebuilt databases equal those of runs 5 to 7: the base and ECO
 `final.def`, `final.v` and `final.spef` are byte for byte the same, and the

@@ -34,5 +34,5 @@ renamed, signed off with the outline goal. Run 6 is the ECO revision on
 that base, signed off with its own constraints (10 ps hold uncertainty,
 90 ps data transition), and failed only the record check, which had no
 figures of the ECO yet. Run 7 repeated it with the figures recorded and
-passed. Run 8 is release 1.0 (tag `v1.0`): both revisions rebuilt in a
+passed. Run 8 is release 1.0 (commit 40aaf2f): both revisions rebuilt in a
 clean clone and signed off with the release bars by `make signoff`.

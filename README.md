@@ -28,11 +28,32 @@ outline of 243.486 x 123.930 um (30,175 um2 die, core 239.166 x
 | base | engineering samples | run 5, commit 4f76a67; release run 8, commit 40aaf2f | SIGNOFF PASS, 29 passed, in both |
 | ECO | production | run 7, commit 77395c3; release run 8, commit 40aaf2f | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (run 8) |
 
-Release 1.0 is commit 40aaf2f, tagged `v1.0`. Run 8 cloned it into a fresh
-folder with no build folder and ran `make signoff SIGNOFF_FLAGS=--release`:
-it rebuilt both revisions byte for byte (the GDS files apart from their time
-stamps), both configurations ended SIGNOFF PASS with the release bars, and
-every own check passed (`runs/08_release.rst`).
+Releases are named by their commit, as given in the following table.
+
+| Release | Commit | Run | Contents | Result |
+|---|---|---|---|---|
+| 1.0 | 40aaf2f | 8 | base and ECO revisions | SIGNOFF PASS on both with the release bars, own checks passed, on the machine that built it |
+| 1.0.1 | the commit that adds this row | 9 | sign-off configurations of 1.0 with patience 3; design, databases and every figure as in 1.0 | run 9 is recorded in `runs/09_release_1_0_1.rst` once it ends |
+
+Run 8 cloned 40aaf2f into a fresh folder with no build folder and ran
+`make signoff SIGNOFF_FLAGS=--release`: it rebuilt both revisions byte for
+byte (the GDS files apart from their time stamps), both configurations
+ended SIGNOFF PASS with the release bars, and every own check passed
+(`runs/08_release.rst`). The same command from a clean clone on another
+machine of the same kind did not reproduce that verdict. Every figure that
+was measured equalled these, but the workload's activity run on the final
+netlist had no verdict within its 40-minute time-out, so power, ir and
+record failed on both configurations. Here that run took 26.1 minutes
+(base) and 21.8 minutes (ECO), so release 1.0 rested on a margin that a
+slower machine takes away.
+
+Release 1.0.1 changes the sign-off configurations only: `patience = 3`
+multiplies every time-out of the command by three, which gives the
+activity run 120 minutes and the gate-level workload runs 60 (they took up
+to 12.9 of their 20 here). The design, the databases and every other
+figure are those of 1.0. `make signoff` now also writes the duration of
+every long simulation step against its time-out (`scripts/step_times.py`),
+and fails when a step has less than twice its time in hand.
 
 The ECO revision holds data transitions to 90 ps and hold to a 10 ps
 uncertainty on the routed base database. Its first whole run (run 6)
@@ -90,6 +111,7 @@ closed.
 | DRC | the command ran the kit's deck on 65 of the die's 325 windows, as it samples a large die |
 | Memory clock lead | the planned 40 ps early memory clock is not reached (57 ps early to 17 ps late at SS); setup and hold are met without it (specification, section 9.3) |
 | Clock skew | register skew is 35.7 ps at SS against the tree builder's 30 ps target, and 43% of the leaf clock wiring lies on M2 and M3 although clocks are given M4 to M7 |
+| Clock threshold voltages | the tree mixes 138 LVT, 130 SLVT and 17 RVT buffers with RVT clock gates, so its branches do not scale alike from SS to FF: the earliest register arrival falls by a factor of 1.60 and the latest by 1.50, skew falls only from 35.7 to 31.8 ps, and memory clock leads move by up to 21 ps. A re-implementation would build the tree from LVT buffers and LVT clock gates alone (specification, section 9.4) |
 | Setup margin | +17.9 ps, set by the depth of the one-cycle range coordinate multiply; the ECO could not widen it with the flops and clock tree frozen |
 | Flat-field exactness | a flat frame whose width leaves a narrow last cell column shows up to 11 counts of detail near that edge (specification, section 4.3); at 1920x1536 the field is exact |
 | Write mask | the register file's mask is tied to all ones, taken as active high; the kit's views do not state its polarity |
@@ -121,7 +143,7 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 | `make synth`, `make place` | synthesis; layout through detailed placement |
 | `make layout` | the base revision: clock tree, routing, hold repair, fill, GDS and the routed picture |
 | `make eco` | the ECO revision on the routed base: repair, routing, GDS |
-| `make signoff` | both revisions from committed files, the sign-off command on both configurations and the own checks on both layouts; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | both revisions from committed files, the sign-off command on both configurations, the long steps' times against their time-outs, and the own checks on both layouts; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of both revisions |
 | `make clock_report`, `make worst_paths`, `make channel_usage`, `make drop_share` | the measurement records in `runs/` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
