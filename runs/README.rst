@@ -22,6 +22,8 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
 7    77395c3    ECO sign-off  +17.9   0        +8.1    0         0      8,539        `07_eco_record.rst`
 8    40aaf2f    release       +17.9   0        +13.1,  0         0      8,538,       `08_release.rst`
                                                +8.1                     8,539
+9    fb3eadf    release       +17.9   0        +13.1,  0         0      8,538,       `09_release_1_0_1.rst`
+                                               +8.1                     8,539
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 8 give sign-off's own slack over both modes and all three
@@ -35,4 +37,7 @@ that base, signed off with its own constraints (10 ps hold uncertainty,
 90 ps data transition), and failed only the record check, which had no
 figures of the ECO yet. Run 7 repeated it with the figures recorded and
 passed. Run 8 is release 1.0 (commit 40aaf2f): both revisions rebuilt in a
-clean clone and signed off with the release bars by `make signoff`.
+clean clone and signed off with the release bars by `make signoff`. Run 9
+is release 1.0.1 (commit fb3eadf), the same with the sign-off time-outs
+tripled, after release 1.0's run timed out in the activity run on another
+machine; its record gives each long step's time against its time-out.

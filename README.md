@@ -25,15 +25,15 @@ outline of 243.486 x 123.930 um (30,175 um2 die, core 239.166 x
 
 | Revision | Use | Sign-off | Verdict |
 |---|---|---|---|
-| base | engineering samples | run 5, commit 4f76a67; release run 8, commit 40aaf2f | SIGNOFF PASS, 29 passed, in both |
-| ECO | production | run 7, commit 77395c3; release run 8, commit 40aaf2f | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (run 8) |
+| base | engineering samples | run 5, commit 4f76a67; release runs 8 (40aaf2f) and 9 (fb3eadf) | SIGNOFF PASS, 29 passed, in all three |
+| ECO | production | run 7, commit 77395c3; release runs 8 (40aaf2f) and 9 (fb3eadf) | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (runs 8 and 9) |
 
 Releases are named by their commit, as given in the following table.
 
 | Release | Commit | Run | Contents | Result |
 |---|---|---|---|---|
 | 1.0 | 40aaf2f | 8 | base and ECO revisions | SIGNOFF PASS on both with the release bars, own checks passed, on the machine that built it |
-| 1.0.1 | the commit that adds this row | 9 | sign-off configurations of 1.0 with patience 3; design, databases and every figure as in 1.0 | run 9 is recorded in `runs/09_release_1_0_1.rst` once it ends |
+| 1.0.1 | fb3eadf | 9 | sign-off configurations of 1.0 with patience 3; design, databases and every figure as in 1.0 | SIGNOFF PASS on both with the release bars from a clean clone, own checks passed, every simulation run within 26% of its time-out (`runs/09_release_1_0_1.rst`) |
 
 Run 8 cloned 40aaf2f into a fresh folder with no build folder and ran
 `make signoff SIGNOFF_FLAGS=--release`: it rebuilt both revisions byte for
@@ -53,7 +53,10 @@ activity run 120 minutes and the gate-level workload runs 60 (they took up
 to 12.9 of their 20 here). The design, the databases and every other
 figure are those of 1.0. `make signoff` now also writes the duration of
 every long simulation step against its time-out (`scripts/step_times.py`),
-and fails when a step has less than twice its time in hand.
+and fails when a step has less than twice its time in hand. Run 9 rebuilt
+both revisions byte for byte from a clean clone of fb3eadf and signed them
+off with the release bars; its base activity run took 31.4 minutes on a
+loaded machine, 79% of release 1.0's time-out and 26% of release 1.0.1's.
 
 The ECO revision holds data transitions to 90 ps and hold to a 10 ps
 uncertainty on the routed base database. Its first whole run (run 6)
