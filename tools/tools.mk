@@ -40,3 +40,7 @@ EQUIV_PLACED    = $(PYTHON) tools/equiv.py --top $(TOP) --clock clk_core --threa
 # The scripts fill in {top} and {files}.
 GATE_SIM_THREADS ?= 4
 SIM_GATE        = poppy sim -nospecify --threads $(GATE_SIM_THREADS) --top {top} -f {files}
+
+# Compare points that differ between two layout netlists, by eqcheck's sweep
+EQUIV_POINTS    = $(PYTHON) tools/equiv_points.py --top $(TOP) --clock clk_core --threads 4 \
+                  --libs $(SLOW_LIBS) $(MACRO_LIBS) --constant scan_en=0
