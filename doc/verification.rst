@@ -104,12 +104,39 @@ test=reset                  reset in mid-frame, a beat offered in the first
                             (review fault 3)
 test=backpressure           random `m_axis_tready` and random gaps in
                             `s_axis_tvalid`
+test=flatedge               edge-fix revision, from `tests/cases_edgefix/`:
+                            flat frames whose last cell column or row is
+                            narrow, values below and above the range, two
+                            frames or more of each size; expected beats and
+                            the flat frame property of section 4.1
 ==========================  ===================================================
 
 The finisher is idle at every frame start, so a frame-start beat meets no
 finisher access. In every run whose sink is always ready, each frame-start
 beat is therefore held to the latency bound of 24 cycles, including the one
 that closes a frame abnormally and waits for the clear (review fault 10).
+
+4.1 Flat frame property
+-----------------------
+
+A flat frame at value `V` that follows a normally closed flat frame of the
+same value and size must give `curve(V)` at every output pixel. Every vertex
+that the slice then weights holds `V`, so the base is `V` and the detail is
+zero for any gate and gain. Every non-empty vertex adds its weight to bin
+`V >> 10` and an empty one adds nothing. Vertex (0, 0) alone gets more than
+7,500 from the 8x2 pixels that every legal frame holds, so exactly one bin
+is filled. With a plateau above zero the curve is 0 below that bin and
+65,535 from it, which gives::
+
+    curve(V) = (65535 * (V & 1023)) >> 10
+
+With a plateau of 0 the curve is the identity and `curve(V) = V`. The first
+frame after a change of size is sliced with `base = p` and is not judged.
+The testbench computes the value itself, so the check does not rest on the
+model. Revision 1.0 fails it, because its finisher leaves an outer vertex of
+a narrow last cell at its range level (*Gummite-DDE specification*, section
+4.3). A 1920x1536 frame does not fit a case file, so the model's self-check
+applies the same property at that size.
 
 5. Surviving mutants
 ====================

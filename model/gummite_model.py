@@ -22,6 +22,8 @@ CONTROL_BEAT    = 0
 CONTROL_END     = 2
 CONTROL_RESET   = 3
 
+REVISIONS       = ("1.0", "edgefix")
+
 REGISTER_NAMES  = ("width", "height", "low", "span", "gate", "gain", "plateau")
 RESET_REGISTERS = (1920, 1536, 0, 65535, 64, 24, 131072)
 
@@ -51,6 +53,10 @@ def grid_columns(width):
 
 def grid_rows(height):
     return (height - 1) // PITCH + 2
+
+
+def narrow_edges(width, height):
+    return width % PITCH != 0, height % PITCH != 0
 
 
 # ----------------------------------------------------------------------------
@@ -134,27 +140,68 @@ def _outer_taps(values, empty, axis):
     return before + after
 
 
-def finish_row(weight, total, levels):
+def _neighbour(values, usable, axis, step):
+    # value at index + step along axis, and whether it is inside and usable
+    count = values.shape[axis]
+    source = [slice(None)] * values.ndim
+    target = [slice(None)] * values.ndim
+    source[axis] = slice(max(step, 0), count + min(step, 0))
+    target[axis] = slice(max(-step, 0), count + min(-step, 0))
+    moved = np.zeros_like(values)
+    ok = np.zeros(values.shape, dtype=bool)
+    moved[tuple(target)] = values[tuple(source)]
+    ok[tuple(target)] = usable[tuple(source)]
+    return moved, ok
+
+
+def finish_row(weight, total, levels, fill_x=None, fill_range=None):
     empty = weight == 0
     value = np.where(empty, levels, total // np.maximum(weight, 1))
 
     along_x = (_outer_taps(value, empty, 0) + 2 * value + 2) >> 2
     along_x = np.where(empty, levels, along_x)
 
+    # Edge fill along x, in the last vertex column of a narrow last cell
+    # column: an empty vertex takes its left neighbour's value when that one
+    # is not empty. It still counts as empty for the range blur, so it keeps
+    # that value.
+    filled = np.zeros_like(empty)
+    if fill_x is not None:
+        left, left_ok = _neighbour(value, ~empty, 0, -1)
+        filled = empty & fill_x[:, None] & left_ok
+        along_x = np.where(filled, left, along_x)
+
     blurred = (_outer_taps(along_x, empty, 1) + 2 * along_x + 2) >> 2
-    blurred = np.where(empty, levels, blurred)
+    blurred = np.where(empty, along_x, blurred)
+
+    # Edge fill along range: an empty fill vertex that the x step did not
+    # fill takes the x result of the range neighbour below, else above, that
+    # is not empty or was filled along x
+    if fill_range is not None:
+        valued = ~empty | filled
+        below, below_ok = _neighbour(along_x, valued, 1, -1)
+        above, above_ok = _neighbour(along_x, valued, 1, 1)
+        open_range = empty & ~filled & fill_range[:, None]
+        blurred = np.where(open_range & below_ok, below,
+                           np.where(open_range & above_ok, above, blurred))
 
     histogram = np.zeros(64, dtype=np.int64)
     np.add.at(histogram, (blurred >> 10).ravel(), (weight >> 10).ravel())
     return blurred, histogram
 
 
-def finish_grid(weight, total, mapping):
+def finish_grid(weight, total, mapping, narrow=(False, False)):
     levels = mapping.levels()
+    rows, columns = weight.shape[:2]
+    last_column = np.arange(columns) == columns - 1
     values = np.empty_like(weight)
     histogram = np.zeros(64, dtype=np.int64)
-    for row in range(weight.shape[0]):
-        values[row], row_histogram = finish_row(weight[row], total[row], levels)
+    for row in range(rows):
+        fill_x = last_column & narrow[0]
+        fill_range = fill_x | (narrow[1] and row == rows - 1)
+        if not fill_range.any():
+            fill_x = fill_range = None
+        values[row], row_histogram = finish_row(weight[row], total[row], levels, fill_x, fill_range)
         histogram += row_histogram
     return values, histogram
 
@@ -190,6 +237,14 @@ class Grid:
     height: int
     mapping: RangeMapping
     values: np.ndarray
+
+
+def build_grid(image, mapping, revision="1.0"):
+    height, width = image.shape
+    weight, total = splat(image, mapping)
+    narrow = narrow_edges(width, height) if revision == "edgefix" else (False, False)
+    values, histogram = finish_grid(weight, total, mapping, narrow)
+    return Grid(width, height, mapping, values), histogram
 
 
 def slice_base(pixels, column, line, grid):
@@ -311,10 +366,13 @@ class Result:
 
 
 class StreamModel:
-    def __init__(self, range_vertices=8):
+    def __init__(self, range_vertices=8, revision="1.0"):
         if not 6 <= range_vertices <= 8:
             raise ValueError("RANGE_VERTICES must be 6 to 8")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {', '.join(REVISIONS)}")
         self.vertices = range_vertices
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -387,9 +445,7 @@ class StreamModel:
     def _finish_frame(self, frame, index):
         pixels = unpack_pixels(self.data[index])
         image = pixels.reshape(frame.height, frame.width)
-        weight, total = splat(image, frame.mapping)
-        values, histogram = finish_grid(weight, total, frame.mapping)
-        self.grid = Grid(frame.width, frame.height, frame.mapping, values)
+        self.grid, histogram = build_grid(image, frame.mapping, self.revision)
         self.knots = build_curve(histogram, frame.registers[6])
 
     # ------------------------------------------------------------------------
@@ -487,10 +543,13 @@ def main():
     parser.add_argument("output", help="expected output file to write")
     parser.add_argument("info", help="info file to write")
     parser.add_argument("--range-vertices", type=int, default=8)
+    parser.add_argument("--revision", choices=REVISIONS, default="1.0")
     args = parser.parse_args()
 
-    result = StreamModel(args.range_vertices).run(read_words(args.input))
+    result = StreamModel(args.range_vertices, args.revision).run(read_words(args.input))
     header = "// written by model/gummite_model.py"
+    if args.revision != "1.0":
+        header += f" --revision {args.revision}"
     with open(args.output, "w") as handle:
         handle.write("\n".join([header] + result.words.lines()) + "\n")
     counts = (result.input_beats, result.output_beats, result.frame_errors,

@@ -302,6 +302,48 @@ def case_backpressure():
     return s.build()
 
 
+def case_flatedge():
+    # Each geometry leaves an outer vertex empty in revision 1.0 at its value.
+    # The second and later frames of a geometry must give curve(value).
+    s = Stream()
+    s.packet(width=8, height=2, low=0, span=65535, gate=0, gain=255, plateau=131072)
+    for _ in range(3):
+        s.frame(flat_scene(8, 2, 9436))
+
+    # below and above the range, the second with the identity curve
+    s.packet(low=60000, span=5000)
+    s.frame(flat_scene(8, 2, 0))
+    s.frame(flat_scene(8, 2, 0))
+    s.packet(low=1000, span=5000, plateau=0)
+    s.frame(flat_scene(8, 2, 40000))
+    s.frame(flat_scene(8, 2, 40000))
+
+    # last cells of 8 and 4 columns, last rows of 2 lines
+    s.packet(low=0, span=65535, plateau=131072)
+    for width, height, value in ((104, 96, 9472), (104, 96, 28014), (100, 96, 9619),
+                                 (96, 98, 10277), (1920, 2, 10263)):
+        s.packet(width=width, height=height)
+        s.frame(flat_scene(width, height, value))
+        s.frame(flat_scene(width, height, value))
+
+    s.packet(width=100, height=98, low=60000, span=5000)
+    s.frame(flat_scene(100, 98, 100))
+    s.frame(flat_scene(100, 98, 100))
+    s.packet(width=8, height=1536, low=10000, span=20000)
+    s.frame(flat_scene(8, 1536, 40000))
+    s.frame(flat_scene(8, 1536, 40000))
+    s.packet(width=200, height=120, low=0, span=65535)
+    s.frame(flat_scene(200, 120, 9362))
+    s.frame(flat_scene(200, 120, 9362))
+
+    # the second frame is sliced with the first frame's mapping
+    s.packet(width=104, height=98)
+    s.frame(flat_scene(104, 98, 9436))
+    s.packet(low=9000, span=2000)
+    s.frame(flat_scene(104, 98, 9436))
+    return s.build()
+
+
 CASES = {
     "config":       case_config,
     "surplus":      case_surplus,
@@ -312,6 +354,11 @@ CASES = {
     "lines":        case_lines,
     "reset":        case_reset,
     "backpressure": case_backpressure,
+}
+
+# Cases of the edge-fix revision alone. Revision 1.0 fails them by design.
+EDGEFIX_CASES = {
+    "flatedge":     case_flatedge,
 }
 
 
@@ -343,36 +390,72 @@ def workload_crc(result, width=1920):
 # Output
 # ----------------------------------------------------------------------------
 
-def write_lines(path, lines):
+def write_lines(path, lines, header):
     with open(path, "w") as handle:
-        handle.write("\n".join([HEADER] + lines) + "\n")
+        handle.write("\n".join([header] + lines) + "\n")
+
+
+def moved_pixels(path, words):
+    # output pixels that differ from those of another case folder
+    if not os.path.exists(path):
+        return "no file to compare"
+    other = gm.read_words(path)
+    if len(other) != len(words) or (other.control != words.control).any():
+        return "other beats"
+    beats = words.control == gm.CONTROL_BEAT
+    moved = gm.unpack_pixels(other.data[beats]) != gm.unpack_pixels(words.data[beats])
+    return f"{int(moved.sum())} pixels in {int(moved.any(axis=1).sum())} beats moved"
+
+
+def moved_lines(path, crc):
+    if not os.path.exists(path):
+        return "no file to compare"
+    other = gm.read_words(path).data.tolist()
+    return f"{sum(a != b for a, b in zip(other, crc))} line checksums moved"
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--out", help="case folder, tests/cases or tests/cases_edgefix by revision")
     parser.add_argument("--range-vertices", type=int, default=8)
+    parser.add_argument("--revision", choices=gm.REVISIONS, default="1.0")
     parser.add_argument("--only", nargs="*", help="case names, workload included")
+    parser.add_argument("--compare", metavar="DIR",
+                        help="count the output pixels that differ from the cases in DIR")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
-    names = args.only or list(CASES) + ["workload"]
+
+    header = HEADER
+    out = args.out or "tests/cases"
+    cases = dict(CASES)
+    if args.revision != "1.0":
+        header += f" --revision {args.revision}"
+        out = args.out or f"tests/cases_{args.revision}"
+        cases.update(EDGEFIX_CASES)
+    os.makedirs(out, exist_ok=True)
+    names = args.only or list(cases) + ["workload"]
 
     for name in names:
         start = time.perf_counter()
+        model = gm.StreamModel(args.range_vertices, args.revision)
         if name == "workload":
-            result = gm.StreamModel(args.range_vertices).run(workload_words())
+            result = model.run(workload_words())
             crc = workload_crc(result)
-            write_lines(os.path.join(args.out, "workload_crc.hex"), [f"{c:08x}" for c in crc])
+            write_lines(os.path.join(out, "workload_crc.hex"), [f"{c:08x}" for c in crc], header)
             summary = f"{len(crc)} line checksums, {result.normal_closes} frames"
+            if args.compare:
+                summary += ", " + moved_lines(os.path.join(args.compare, "workload_crc.hex"), crc)
         else:
-            words = CASES[name]()
-            result = gm.StreamModel(args.range_vertices).run(words)
+            words = {**CASES, **EDGEFIX_CASES}[name]()
+            result = model.run(words)
             counts = (result.input_beats, result.output_beats, result.frame_errors,
                       result.normal_closes)
-            write_lines(os.path.join(args.out, f"{name}_in.hex"), words.lines())
-            write_lines(os.path.join(args.out, f"{name}_out.hex"), result.words.lines())
-            write_lines(os.path.join(args.out, f"{name}_info.hex"), [f"{c:08x}" for c in counts])
+            write_lines(os.path.join(out, f"{name}_in.hex"), words.lines(), header)
+            write_lines(os.path.join(out, f"{name}_out.hex"), result.words.lines(), header)
+            write_lines(os.path.join(out, f"{name}_info.hex"), [f"{c:08x}" for c in counts], header)
             summary = "beats {} in, {} out, {} frame errors, {} normal closes".format(*counts)
+            if args.compare:
+                summary += ", " + moved_pixels(os.path.join(args.compare, f"{name}_out.hex"),
+                                               result.words)
         print(f"{name:<13} {summary}  ({time.perf_counter() - start:.2f} s)")
     return 0
 

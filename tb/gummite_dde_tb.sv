@@ -14,6 +14,7 @@ module gummite_dde_tb;
 
   localparam int CASE_WORDS           = 1 << 18;
   localparam int MAX_SECTIONS         = 64;
+  localparam int MAX_FRAMES           = 64;
   localparam int ERROR_LIMIT          = 10;
 
   localparam int LATENCY_LIMIT        = 24;
@@ -95,7 +96,9 @@ module gummite_dde_tb;
   // --------------------------------------------------------------------------
 
   string       test_name      = "";
+  string       case_dir       = "tests/cases";
   int unsigned seed           = 1;
+  int          error_limit    = ERROR_LIMIT;
   real         period_ns      = 1.0;
   bit          workload       = 1'b0;
   bit          backpressure   = 1'b0;
@@ -157,6 +160,25 @@ module gummite_dde_tb;
   int          expect_beat    = 0;
 
   // --------------------------------------------------------------------------
+  // Flat frames
+  // --------------------------------------------------------------------------
+
+  bit          flat_check     = 1'b0;
+  int          frames_planned = 0;
+  int          frame_width [MAX_FRAMES];
+  int          frame_height [MAX_FRAMES];
+  int          frame_plateau [MAX_FRAMES];
+  bit          frame_normal [MAX_FRAMES];
+  int          flat_value [MAX_FRAMES];
+  int          flat_expect [MAX_FRAMES];
+  int          flat_seen [MAX_FRAMES];
+  int          flat_wrong [MAX_FRAMES];
+  int          flat_worst [MAX_FRAMES];
+  int          flat_worst_column [MAX_FRAMES];
+  int          flat_worst_line [MAX_FRAMES];
+  int          flat_worst_frame = -1;
+
+  // --------------------------------------------------------------------------
   // Workload data
   // --------------------------------------------------------------------------
 
@@ -172,6 +194,12 @@ module gummite_dde_tb;
   // --------------------------------------------------------------------------
 
   task automatic finish_run();
+    if (flat_worst_frame >= 0) begin
+      $display("flat frames: worst error %0d in frame %0d (%0dx%0d, value %0d) at column %0d line %0d",
+               flat_worst[flat_worst_frame], flat_worst_frame, frame_width[flat_worst_frame],
+               frame_height[flat_worst_frame], flat_value[flat_worst_frame],
+               flat_worst_column[flat_worst_frame], flat_worst_line[flat_worst_frame]);
+    end
     $display("%0d frame-start beats delivered, longest latency %0d cycles", starts_checked, start_longest);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
@@ -186,7 +214,7 @@ module gummite_dde_tb;
   task automatic error(input string reason);
     $display("ERROR cycle %0d: %s", cycle, reason);
     errors = errors + 1;
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("stopped after %0d errors", errors);
       finish_run();
     end
@@ -417,6 +445,7 @@ module gummite_dde_tb;
                       received, section, index, expect_frame, expect_line, expect_beat,
                       expected[65], expected[64], expected[63:0], got[65], got[64], got[63:0], lanes));
     end
+    if (flat_check) flat_output(got[63:0], expected[64]);
     if (expected[64]) begin
       expect_line = expect_line + 1;
       expect_beat = 0;
@@ -698,7 +727,7 @@ module gummite_dde_tb;
     int    end_index;
     int    waits;
 
-    prefix = {"tests/cases/", name};
+    prefix = {case_dir, "/", name};
     if (!file_exists({prefix, "_in.hex"}) || !file_exists({prefix, "_out.hex"}) || !file_exists({prefix, "_info.hex"})) begin
       fail($sformatf("case files %s_in.hex, _out.hex and _info.hex not all found", prefix));
       return;
@@ -775,6 +804,14 @@ module gummite_dde_tb;
   endtask
 
   task automatic case_verdict();
+    if (flat_check) begin
+      for (int frame = 0; frame < frames_planned; frame++) begin
+        if (flat_expect[frame] >= 0 && flat_seen[frame] != frame_width[frame] * frame_height[frame]) begin
+          error($sformatf("flat frame %0d: %0d of %0d pixels received", frame, flat_seen[frame],
+                          frame_width[frame] * frame_height[frame]));
+        end
+      end
+    end
     if (sections == 1 && out_count != int'(info_words[1])) begin
       error($sformatf("%0d output beats, %0d expected", out_count, info_words[1]));
     end
@@ -785,15 +822,151 @@ module gummite_dde_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Flat frame property
+  // --------------------------------------------------------------------------
+
+  // Walks the input words as the interface document reads them, and judges
+  // every frame that repeats the flat value and size of a frame before it
+  // that closed normally.
+  task automatic plan_flat_frames();
+    logic [67:0] word;
+    logic [31:0] value;
+    int          width   = 1920;
+    int          height  = 1536;
+    int          plateau = 131072;
+    bit          packet  = 1'b0;
+    bit          pixels  = 1'b0;
+    bit          damaged = 1'b0;
+    int          judged  = 0;
+    int          open    = -1;
+    int          line    = 0;
+    int          column  = 0;
+
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      word = in_words[i];
+      if (word[67:66] == 2'b10) break;
+      if (word[67:66] != 2'b00) begin
+        fail("the flat frame property is judged only in cases without reset markers");
+        return;
+      end
+
+      // frame starts, packet keys and register writes clamped as written
+      pixels = 1'b0;
+      if (word[65]) begin
+        if (open >= 0) frame_normal[open] = 1'b0;
+        open   = -1;
+        packet = word[64] && word[63:0] == CONFIG_KEY;
+        if (!word[64]) begin
+          pixels = 1'b1;
+          if (frames_planned == MAX_FRAMES) begin
+            fail($sformatf("more than %0d frames in the case", MAX_FRAMES));
+            return;
+          end
+          open    = frames_planned;
+          damaged = 1'b0;
+          line    = 0;
+          column  = 0;
+          frames_planned = frames_planned + 1;
+          frame_width[open]   = width;
+          frame_height[open]  = height;
+          frame_plateau[open] = plateau;
+          frame_normal[open]  = 1'b0;
+          flat_value[open]    = int'(word[15:0]);
+        end
+      end else if (packet) begin
+        value = word[31:0];
+        case (word[63:56])
+          8'd0: width   = (value > 1920) ? 1920 : (value < 8) ? 8 : int'(value & ~32'd3);
+          8'd1: height  = (value > 1536) ? 1536 : (value < 2) ? 2 : int'(value);
+          8'd6: plateau = (value > 4194303) ? 4194303 : int'(value);
+          default: ;
+        endcase
+        if (word[64]) packet = 1'b0;
+      end else begin
+        pixels = (open >= 0);
+      end
+
+      // pixels and line ends
+      if (pixels) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (int'(word[16 * lane +: 16]) != flat_value[open]) flat_value[open] = -1;
+        end
+        column = column + 4;
+        if (word[64]) begin
+          if (column != width) damaged = 1'b1;
+          if (line == height - 1) begin
+            frame_normal[open] = !damaged;
+            open = -1;
+          end else begin
+            line   = line + 1;
+            column = 0;
+          end
+        end
+      end
+    end
+
+    // judged frames and their curve value
+    for (int frame = 0; frame < frames_planned; frame++) begin
+      flat_expect[frame] = -1;
+      flat_seen[frame]   = 0;
+      flat_wrong[frame]  = 0;
+      flat_worst[frame]  = 0;
+      if (frame > 0 && frame_normal[frame - 1] && flat_value[frame] >= 0
+          && flat_value[frame] == flat_value[frame - 1]
+          && frame_width[frame] == frame_width[frame - 1]
+          && frame_height[frame] == frame_height[frame - 1]) begin
+        flat_expect[frame] = flat_curve(flat_value[frame], frame_plateau[frame - 1]);
+        judged = judged + 1;
+        $display("flat frame %0d: %0dx%0d, value %0d, curve value %0d", frame, frame_width[frame],
+                 frame_height[frame], flat_value[frame], flat_expect[frame]);
+      end
+    end
+    if (judged == 0) fail("no flat frame repeats the one before it");
+  endtask
+
+  task automatic flat_output(input logic [63:0] data, input bit line_end);
+    int frame;
+    int got;
+    int difference;
+
+    frame = expect_frame;
+    if (frame < 0 || frame >= frames_planned || flat_expect[frame] < 0) return;
+    for (int lane = 0; lane < 4; lane++) begin
+      got        = int'(data[16 * lane +: 16]);
+      difference = (got > flat_expect[frame]) ? got - flat_expect[frame] : flat_expect[frame] - got;
+      flat_seen[frame] = flat_seen[frame] + 1;
+      if (difference != 0) flat_wrong[frame] = flat_wrong[frame] + 1;
+      if (difference > flat_worst[frame]) begin
+        flat_worst[frame]        = difference;
+        flat_worst_column[frame] = 4 * expect_beat + lane;
+        flat_worst_line[frame]   = expect_line;
+      end
+    end
+
+    // verdict at the frame's last beat
+    if (line_end && expect_line == frame_height[frame] - 1) begin
+      if (flat_worst_frame < 0 || flat_worst[frame] > flat_worst[flat_worst_frame]) flat_worst_frame = frame;
+      if (flat_wrong[frame] != 0) begin
+        error($sformatf("flat frame %0d (%0dx%0d, value %0d): %0d pixels differ from the curve value %0d, worst by %0d at column %0d line %0d",
+                        frame, frame_width[frame], frame_height[frame], flat_value[frame], flat_wrong[frame],
+                        flat_expect[frame], flat_worst[frame], flat_worst_column[frame], flat_worst_line[frame]));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Workload run
   // --------------------------------------------------------------------------
 
   task automatic load_workload();
-    if (!file_exists("tests/cases/workload_crc.hex")) begin
-      fail("tests/cases/workload_crc.hex not found");
+    string path;
+
+    path = {case_dir, "/workload_crc.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("%s not found", path));
       return;
     end
-    $readmemh("tests/cases/workload_crc.hex", crc_words);
+    $readmemh(path, crc_words);
     foreach (tuser_cycle[i]) tuser_cycle[i] = 0;
     foreach (last_cycle[i]) last_cycle[i] = 0;
     cycle_limit = WORKLOAD_CYCLE_LIMIT;
@@ -836,6 +1009,8 @@ module gummite_dde_tb;
 
   initial begin : control
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("error_limit=%d", error_limit));
     source_random = random_start(seed);
     sink_random   = random_start(seed + 32'h5BD1_E995);
 
@@ -844,9 +1019,11 @@ module gummite_dde_tb;
     end else begin
       workload     = (test_name == "workload");
       backpressure = (test_name == "backpressure");
+      flat_check   = (test_name == "flatedge");
       $display("test %s, seed %0d", test_name, seed);
       if (workload) load_workload();
       else load_case(test_name);
+      if (flat_check) plan_flat_frames();
       source_start = 1'b1;
     end
   end

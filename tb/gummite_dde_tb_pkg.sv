@@ -52,6 +52,19 @@ package gummite_dde_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Flat frames
+  // --------------------------------------------------------------------------
+
+  localparam logic [63:0] CONFIG_KEY = 64'h4744_4445_434F_4E46;
+
+  // A flat frame puts its whole histogram into bin value >> 10, so a curve
+  // built with a plateau above zero steps from 0 to 65,535 across that bin.
+  function automatic int flat_curve(input int value, input int plateau);
+    if (plateau == 0) return value;
+    return (65535 * (value & 1023)) >> 10;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Line checksum
   // --------------------------------------------------------------------------
 
