@@ -270,6 +270,127 @@ eco_route:       $(ECO_DIR)/13_eco_route.odb
 eco:             $(ECO_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
+# Edge-fix revision
+# ----------------------------------------------------------------------------
+# The edge-fix revision is the ECO revision with the flat-field fix of the
+# finisher (specification, section 4.3), laid in by a functional ECO on the
+# routed ECO database. Its RTL is a copy of rtl/ with the patch applied, and
+# its synthesis the netlist that the patch's cone is taken from.
+#
+#   edgefix_rtl       build/edgefix/rtl        patched copy of the RTL
+#   edgefix_synth     build/edgefix/synth      synthesis of that copy
+#   edgefix_cone      build/edgefix/cone.txt   changed endpoints and the edit list
+#   edgefix_patch     14_edgefix_patch         edits, placement of new cells
+#   edgefix_repair    15_edgefix_repair        transition, hold and setup repair
+#   edgefix_route     16_edgefix_route         routing of the changed nets
+#   edgefix_repair2   17_edgefix_repair        repair again on the routed wiring
+#   edgefix_route2    18_edgefix_route         routing of the nets it changed
+#   edgefix           build/edgefix/final.*    final views and GDS
+
+EDGEFIX_DIR       := $(BUILD)/edgefix
+EDGEFIX_RTL_PATCH := designs/gummite_dde_edgefix.patch
+EDGEFIX_RTL       := $(patsubst rtl/%,$(EDGEFIX_DIR)/rtl/%,$(RTL_FILES))
+EDGEFIX_SYNTH_DIR := $(EDGEFIX_DIR)/synth
+EDGEFIX_NETLIST   := $(EDGEFIX_SYNTH_DIR)/$(TOP).v
+EDGEFIX_ENV       := TOP=$(TOP) FLOW_DIR=$(EDGEFIX_DIR) NETLIST=$(EDGEFIX_NETLIST) FUNC_SDC=$(ECO_FUNC_SDC) \
+                     SHIFT_SDC=$(ECO_SHIFT_SDC) EDGEFIX_PATCH=$(EDGEFIX_DIR)/patch.tsv STAGE_SETTINGS=flow/edgefix_settings.tcl
+
+$(EDGEFIX_DIR)/rtl.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(EDGEFIX_RTL_PATCH),patch -p1)
+
+$(EDGEFIX_DIR)/rtl/.done: $(EDGEFIX_DIR)/rtl.stamp
+	rm -rf $(EDGEFIX_DIR)/rtl
+	mkdir -p $(EDGEFIX_DIR)/rtl
+	cp $(RTL_FILES) $(EDGEFIX_DIR)/rtl/
+	cd $(EDGEFIX_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(EDGEFIX_RTL_PATCH)
+	@touch $@
+
+$(EDGEFIX_RTL): $(EDGEFIX_DIR)/rtl/.done
+
+$(EDGEFIX_SYNTH_DIR)/synth.stamp: $(EDGEFIX_DIR)/rtl/.done FORCE
+	$(call stamp,$(EDGEFIX_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk,$(SYNTH) $(PARAMETERS) $(DONT_USE))
+
+$(EDGEFIX_NETLIST): SYNTH_DIR = $(EDGEFIX_SYNTH_DIR)
+$(EDGEFIX_NETLIST): $(EDGEFIX_SYNTH_DIR)/synth.stamp
+	@mkdir -p $(EDGEFIX_SYNTH_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_DIR=$(EDGEFIX_SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_FILES="$(EDGEFIX_RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" \
+	$(SYNTH) 2>&1 | tee $(EDGEFIX_SYNTH_DIR)/synth.log
+
+# Changed endpoints against the v1.0 synthesis, and the edits that carry
+# them into the routed ECO netlist. The change must stay in the finisher.
+EDGEFIX_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+EDGEFIX_CONE := $(PYTHON) scripts/eco_cone.py patch --old $(NETLIST) --new $(EDGEFIX_NETLIST) --routed $(ECO_DIR)/final.v \
+                --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(EDGEFIX_LIBS) --units u_grid_finisher
+
+$(EDGEFIX_DIR)/cone.stamp: $(EDGEFIX_NETLIST) $(ECO_DIR)/final.odb FORCE
+	$(call stamp,scripts/eco_cone.py $(NETLIST) $(EDGEFIX_NETLIST) $(ECO_DIR)/final.v,$(EDGEFIX_CONE))
+
+$(EDGEFIX_DIR)/patch.tsv: $(EDGEFIX_DIR)/cone.stamp
+	$(EDGEFIX_CONE) --report $(EDGEFIX_DIR)/cone.txt --patch $@ --allowed $(EDGEFIX_DIR)/allowed.tsv \
+	  --command 'make edgefix_cone'
+
+# edgefix_stage NAME SCRIPT INPUT_DATABASE EXTRA_INPUTS PARASITICS
+define edgefix_stage
+$(EDGEFIX_DIR)/$(1).stamp: $(3) $(4) $(ECO_FUNC_SDC) FORCE
+	$$(call stamp,flow/$(2).tcl $(3) $(4) $(ECO_COMMON),$$(PNR))
+
+$(EDGEFIX_DIR)/$(1).odb: $(EDGEFIX_DIR)/$(1).stamp
+	$(EDGEFIX_ENV) BASE_SPEF=$(5) STAGE_INPUT=$(3) STAGE_OUTPUT=$(EDGEFIX_DIR)/$(1) /usr/bin/time -f '$(1) %e s %M kB' \
+	  -o $(EDGEFIX_DIR)/$(1).time $$(PNR) $$(PNR_LOG) $(EDGEFIX_DIR)/$(1).log flow/$(2).tcl > /dev/null
+	@cat $(EDGEFIX_DIR)/$(1).time
+	@if grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(EDGEFIX_DIR)/$(1).log; then \
+	  echo "$(1): a constraint matches nothing"; rm -f $$@; exit 1; fi
+endef
+
+# The first repair sees no wiring on the new nets, so a second round repairs
+# the routed database with its own extraction.
+$(eval $(call edgefix_stage,14_edgefix_patch,edgefix_patch,$(ECO_DIR)/final.odb,$(EDGEFIX_DIR)/patch.tsv flow/edgefix_settings.tcl,))
+$(eval $(call edgefix_stage,15_edgefix_repair,eco_repair,$(EDGEFIX_DIR)/14_edgefix_patch.odb,$(ECO_DIR)/final.spef $(ECO_SHIFT_SDC) flow/edgefix_settings.tcl,$(ECO_DIR)/final.spef))
+$(eval $(call edgefix_stage,16_edgefix_route,eco_route,$(EDGEFIX_DIR)/15_edgefix_repair.odb,,))
+$(eval $(call edgefix_stage,17_edgefix_repair,eco_repair,$(EDGEFIX_DIR)/16_edgefix_route.odb,$(ECO_SHIFT_SDC) flow/edgefix_settings.tcl,$(EDGEFIX_DIR)/16_edgefix_route.spef))
+$(eval $(call edgefix_stage,18_edgefix_route,eco_route,$(EDGEFIX_DIR)/17_edgefix_repair.odb,,))
+
+EDGEFIX_FINAL := 18_edgefix_route
+
+$(EDGEFIX_DIR)/final.odb: $(EDGEFIX_DIR)/$(EDGEFIX_FINAL).odb
+	cp $(EDGEFIX_DIR)/$(EDGEFIX_FINAL).odb $@
+	cp $(EDGEFIX_DIR)/$(EDGEFIX_FINAL).def $(EDGEFIX_DIR)/final.def
+	cp $(EDGEFIX_DIR)/$(EDGEFIX_FINAL).v $(EDGEFIX_DIR)/final.v
+	cp $(EDGEFIX_DIR)/$(EDGEFIX_FINAL).spef $(EDGEFIX_DIR)/final.spef
+
+$(EDGEFIX_DIR)/gds.stamp: $(EDGEFIX_DIR)/final.odb FORCE
+	$(call stamp,flow/stream_gds.py $(EDGEFIX_DIR)/final.def,$(PYTHON))
+
+$(EDGEFIX_DIR)/final.gds: $(EDGEFIX_DIR)/gds.stamp
+	/usr/bin/time -f 'edgefix gds %e s %M kB' -o $(EDGEFIX_DIR)/gds.time \
+	  $(PYTHON) flow/stream_gds.py --def $(EDGEFIX_DIR)/final.def --top $(TOP) --lyt $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  --black-boxes '$(subst $(space),|,$(MACRO_NAMES))' --out $@ 2>&1 | tee $(EDGEFIX_DIR)/gds.log
+	@cat $(EDGEFIX_DIR)/gds.time
+
+# Compare points that differ between the ECO revision's routed netlist and
+# the edge-fix netlist, which must all be endpoints of the changed cone
+.PHONY: edgefix_points
+edgefix_points: $(EDGEFIX_DIR)/final.odb $(EDGEFIX_DIR)/patch.tsv
+	$(EQUIV_POINTS) --dir $(EDGEFIX_DIR)/points --golden $(ECO_DIR)/final.v --candidate $(EDGEFIX_DIR)/final.v \
+	  --out $(EDGEFIX_DIR)/points.tsv
+	$(PYTHON) scripts/check_points.py --points $(EDGEFIX_DIR)/points.tsv --cone $(EDGEFIX_DIR)/cone.txt \
+	  --out $(EDGEFIX_DIR)/points.txt
+
+.PHONY: edgefix_rtl edgefix_synth edgefix_cone edgefix_patch edgefix_repair edgefix_route edgefix_repair2 \
+        edgefix_route2 edgefix
+edgefix_rtl:    $(EDGEFIX_DIR)/rtl/.done
+edgefix_synth:  $(EDGEFIX_NETLIST)
+edgefix_cone:   $(EDGEFIX_DIR)/patch.tsv
+edgefix_patch:  $(EDGEFIX_DIR)/14_edgefix_patch.odb
+edgefix_repair: $(EDGEFIX_DIR)/15_edgefix_repair.odb
+edgefix_route:  $(EDGEFIX_DIR)/16_edgefix_route.odb
+edgefix_repair2: $(EDGEFIX_DIR)/17_edgefix_repair.odb
+edgefix_route2: $(EDGEFIX_DIR)/18_edgefix_route.odb
+edgefix:        $(EDGEFIX_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------------
 
@@ -300,12 +421,21 @@ PLACED         := $(FLOW_DIR)/7_place
 .PHONY: cases check_model
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
+	$(PYTHON) model/make_cases.py --revision edgefix --out tests/cases_edgefix
 
 # The model's self-checks must pass. With --wrong each check is given its
 # deliberately wrong input, and the run exits 0 only when every check fails.
 check_model:
 	$(PYTHON) model/check_model.py
 	$(PYTHON) model/check_model.py --wrong
+	$(PYTHON) model/check_model.py --revision edgefix
+	$(PYTHON) model/check_model.py --revision edgefix --wrong
+
+# Flat frames over every last cell size in both revisions (about 15 minutes
+# on four processes; not part of CI)
+.PHONY: sweep_flat
+sweep_flat:
+	cd model && $(PYTHON) sweep_flat.py --processes 4
 
 # Layout netlist and its proof against the RTL
 $(PLACED).v: $(PLACED).odb flow/write_netlist.tcl
@@ -330,12 +460,36 @@ bench:
 mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_mutants -j 8
 
+# The edge-fix revision's bench (with the flat edge run) and mutants, on its
+# patched RTL
+EDGEFIX_SIGNOFF_CONFIG := signoff/$(TOP)_edgefix.toml
+.PHONY: mutants_edgefix test_flatedge_release
+mutants_edgefix: $(EDGEFIX_DIR)/rtl/.done
+	signoff run $(EDGEFIX_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_mutants_edgefix -j 8
+
+# The flat edge run on the release 1.0 RTL must fail on the flat frame
+# property, which the bench checks without the model. It runs the release
+# bench that make mutants built.
+FLATEDGE_BENCH := $(BUILD)/signoff_mutants/bench/obj/bench
+test_flatedge_release:
+	@test -x $(FLATEDGE_BENCH) || { echo "test_flatedge_release: no $(FLATEDGE_BENCH); run make mutants"; exit 1; }
+	$(FLATEDGE_BENCH) +verilator+seed+1 +test=flatedge +cases=tests/cases_edgefix +error_limit=1000000 \
+	  +period_ns=1 > $(BUILD)/flatedge_release.log 2>&1 || true
+	@grep -E '^flat frames: worst error' $(BUILD)/flatedge_release.log
+	@grep -q '^BENCH FAIL' $(BUILD)/flatedge_release.log && ! grep -q '^BENCH PASS' $(BUILD)/flatedge_release.log || \
+	  { echo "test_flatedge_release: release 1.0 passed the flat edge run"; exit 1; }
+	@grep -q 'pixels differ from the curve value' $(BUILD)/flatedge_release.log || \
+	  { echo "test_flatedge_release: it failed, but not on the flat frame property"; exit 1; }
+	@echo "test_flatedge_release: release 1.0 fails the flat edge run, as expected"
+
 early: $(PLACED).odb
 	$(SIGNOFF) --early $(PLACED).def --out $(BUILD)/signoff_early
 
-# Both revisions from the committed files: the base layout, the ECO on it,
-# the sign-off command on each configuration and the own checks on each
-# layout. Every step runs, and the target fails if any of them failed.
+# All three revisions from the committed files: the base layout, the ECO on
+# it, the edge-fix ECO on that, the sign-off command on each configuration,
+# the long steps' times, and the own checks on each layout. Every step runs,
+# and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--release gives the release run.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_JOBS       ?= 8
@@ -350,7 +504,7 @@ endef
 signoff:
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_LOG)
-	$(MAKE) --no-print-directory layout eco
+	$(MAKE) --no-print-directory layout eco edgefix
 	$(call signoff_step,base sign-off,$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,base step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP) \
 	  --config $(SIGNOFF_CONFIG) --out $(BUILD)/step_times_base.txt > /dev/null)
@@ -362,6 +516,13 @@ signoff:
 	$(call signoff_step,ECO own checks,$(MAKE) --no-print-directory own_checks check_eco_targets \
 	  CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def CHECK_DIR=$(BUILD)/own_checks_eco \
 	  HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
+	$(call signoff_step,edge-fix sign-off,signoff run $(EDGEFIX_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,edge-fix step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP)_edgefix \
+	  --config $(EDGEFIX_SIGNOFF_CONFIG) --out $(BUILD)/step_times_edgefix.txt > /dev/null)
+	$(call signoff_step,edge-fix own checks,$(MAKE) --no-print-directory own_checks check_edgefix_targets \
+	  CHECK_NETLIST=$(EDGEFIX_DIR)/final.v CHECK_DEF=$(EDGEFIX_DIR)/final.def CHECK_DIR=$(BUILD)/own_checks_edgefix \
+	  HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
+	$(call signoff_step,edge-fix compare points,$(MAKE) --no-print-directory edgefix_points)
 	@cat $(SIGNOFF_LOG)
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
@@ -386,8 +547,8 @@ test_step_times:
 
 # Continuous integration: function, the flow through placement, its proof,
 # the early constraint check and the floorplan targets.
-CI_STEPS := check_model mutants place equiv early test_check_floorplan check_netlist own_checks test_own_checks \
-  test_step_times
+CI_STEPS := check_model mutants test_flatedge_release mutants_edgefix place equiv early test_check_floorplan \
+  check_netlist own_checks test_own_checks test_step_times
 
 .PHONY: ci
 ci:
@@ -453,10 +614,22 @@ check_eco_targets:
 	$(CHECK_TARGETS) --def $(ECO_DEF) --netlist $(ECO_NETLIST) --start $(CHECK_START) --base $(BASE_DEF) \
 	  --moved-limit $(MOVED_LIMIT_PCT) --hold-limit $(ECO_HOLD_LIMIT_PCT)
 
+# The edge-fix layout against the routed ECO revision, with the functional
+# change's allowed list: the cone's cells may be added and removed
+EDGEFIX_DEF     ?= $(EDGEFIX_DIR)/final.def
+EDGEFIX_NETLIST_FINAL ?= $(EDGEFIX_DIR)/final.v
+
+.PHONY: check_edgefix_targets
+check_edgefix_targets:
+	$(CHECK_TARGETS) --def $(EDGEFIX_DEF) --netlist $(EDGEFIX_NETLIST_FINAL) --start $(CHECK_START) \
+	  --base $(ECO_DEF) --allowed $(EDGEFIX_DIR)/allowed.tsv --moved-limit $(MOVED_LIMIT_PCT) \
+	  --hold-limit $(ECO_HOLD_LIMIT_PCT)
+
 # Each check must fail on its bad input, and for the fault put in: a chain
 # cut in its middle, one active register flop loaded with the wrong reset
 # bit, a small layout over the Vt and hold buffer limits, and an ECO layout
-# with a flop moved, 3 of 39 cells moved and a clock buffer resized.
+# with a flop moved, 3 of 39 cells moved and a clock buffer resized, and a
+# functional ECO layout that removes a cell its allowed list does not name.
 # expect_failure NAME PATTERN COMMAND
 define expect_failure
 	@mkdir -p $(CHECK_DIR)
@@ -482,6 +655,11 @@ test_own_checks:
 	  echo "check_eco_targets_bad: the moved share was not rejected"; exit 1; }
 	@grep "FAIL frozen clock tree .*clkbuf_leaf_0_clk_core" $(CHECK_DIR)/check_eco_targets_bad.log || { \
 	  echo "check_eco_targets_bad: the resized clock buffer was not rejected"; exit 1; }
+	$(call expect_failure,check_edgefix_targets_bad,FAIL only allowed changes .*u_logic_6_c,$(CHECK_TARGETS) \
+	  --def tests/cases_edgefix/bad_edgefix.def --netlist tests/cases_edgefix/bad_edgefix.v \
+	  --start tests/cases_edgefix/bad_edgefix.def --base tests/cases/bad_eco_base.def \
+	  --allowed tests/cases_edgefix/bad_edgefix_allowed.tsv --moved-limit $(MOVED_LIMIT_PCT) \
+	  --hold-limit $(ECO_HOLD_LIMIT_PCT))
 
 # ----------------------------------------------------------------------------
 # Clock structure record
@@ -603,21 +781,25 @@ drop_share:
 #
 #   handoff_base           views of the base revision
 #   handoff_eco            views of the ECO revision, with its patched SDC
-#   handoff                both, after checking that both databases exist
+#   handoff_edgefix        views of the edge-fix revision, with the ECO SDC
+#   handoff                all three, after checking that every database exists
 #   handoff_timing_base    the base views timed alone and compared with the
 #                          sign-off run HANDOFF_SIGNOFF_base of their layout
 #   handoff_timing_eco     the same for the ECO views
+#   handoff_timing_edgefix the same for the edge-fix views
 #   test_handoff_timing    the comparison must fail on a wrong port delay
 
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_RUN       := $(HANDOFF_DIR)/run
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco edgefix
 
 # Routed database (final.odb, .def, .v, .gds) and constraint folder of each revision
 HANDOFF_DB_base   ?= $(FLOW_DIR)/final
 HANDOFF_SDC_base  ?= constraints
 HANDOFF_DB_eco    ?= $(BUILD)/eco/final
 HANDOFF_SDC_eco   ?= $(BUILD)/eco/constraints
+HANDOFF_DB_edgefix  ?= $(BUILD)/edgefix/final
+HANDOFF_SDC_edgefix ?= $(BUILD)/eco/constraints
 
 TYPICAL_LIBS      := $(subst _SS_,_TT_,$(SLOW_LIBS))
 export TYPICAL_LIBS
@@ -679,6 +861,7 @@ HANDOFF_TARGETS   := $(addprefix handoff_,$(HANDOFF_REVISIONS))
 handoff:
 	$(call handoff_inputs,base)
 	$(call handoff_inputs,eco)
+	$(call handoff_inputs,edgefix)
 	$(MAKE) --no-print-directory $(HANDOFF_TARGETS)
 
 $(HANDOFF_TARGETS): handoff_%:
@@ -724,6 +907,8 @@ HANDOFF_SIGNOFF_base ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_SIGNOFF_eco  ?= $(BUILD)/signoff/$(TOP)_eco
 HANDOFF_RECORD_base  ?= runs/05_handoff_sdc.txt
 HANDOFF_RECORD_eco   ?= $(HANDOFF_RUN)/eco/compare.txt
+HANDOFF_SIGNOFF_edgefix ?= $(BUILD)/signoff/$(TOP)_edgefix
+HANDOFF_RECORD_edgefix  ?= $(HANDOFF_RUN)/edgefix/compare.txt
 
 # handoff_session REVISION MODE CORNER SDC OUTPUT
 define handoff_session

@@ -79,3 +79,51 @@ No.  Failing case                    Severity  Fix                              
      wrapped the splat address.                A frame with a line of the
                                                wrong length closes abnormally.
 ===  ==============================  ========  ===============================  ===============================
+
+3. Edge-fix review
+==================
+
+A reading of the plan for the edge-fix revision (release 1.1) found the
+five cases below, and each is fixed in the plan. The defect that the
+revision fixes is given last, as row 17.
+
+===  ==============================  ========  ===============================  ===============================
+No.  Failing case                    Severity  Fix                              Covered by
+===  ==============================  ========  ===============================  ===============================
+12   One design file, bench and      high      Release 1.0 keeps its design     release 1.0 bench and mutants
+     case folder served every                  file, RTL, cases and the         (`make mutants`) and the
+     revision, so a run that fails             model's default output. The      edge-fix ones (`make
+     on release 1.0 by design                  edge-fix revision has its own    mutants_edgefix`) in CI; `make
+     would fail the release 1.0                design file, RTL patch, case     signoff` rebuilds and signs off
+     sign-offs and CI.                         folder (bench plusarg `cases`)   all three revisions
+                                               and model revision switch.
+13   A new run compared only with    high      A flat frame check worked from   bench run `flatedge`, seen
+     the release 1.0 model passes              the specification, in the bench  failing on the release 1.0 RTL
+     on the release 1.0 RTL, since             and the model self-check, at     (`make test_flatedge_release`);
+     that model reproduces the                 sizes and values that leave an   model self-check of both
+     defect bit for bit.                       outer vertex empty.              revisions
+14   The layout comparison script    high      An allowed-change list, written  `make check_edgefix_targets`;
+     rejects every removed or                  by the cone step and used for    its bad case in `make
+     retyped cell, so every                    the edge-fix revision alone;     test_own_checks` (a removed
+     functional ECO fails it.                  the ECO revision's call is       cell off the list)
+                                               unchanged.
+15   A 1920x1536 frame does not      medium    Two frames or more per size;     bench run `flatedge`; model
+     fit a case file, and one                  1920x1536 in the model           self-check at 1920x1536;
+     frame at a new size is sliced             self-check, and the workload     workload run in every bench and
+     with base = p and shows no                whose line checksums are the     gate-level run of the edge-fix
+     detail.                                   same in both revisions.          revision
+16   The two places for the fix      medium    The fill is in the finisher,     specification, section 14.1;
+     are a near-critical setup                 and the added delay of a splat   the sign-off equivalence check
+     cone (the splat's weight                  floor was judged at SS first.    on the first ECO netlist
+     products) and the cone whose              The first ECO netlist was        (run 10)
+     RTL proof rests on random                 proved equal to its synthesis
+     cycles (the finisher's blur               before the layout was closed.
+     word).
+17   A flat frame at 8x2, low        high      Edge fill of empty vertices in   bench run `flatedge`; model
+     60,000, span 5,000, value 0               a narrow last column or row      self-check; `make sweep_flat`
+     gave outputs up to 2,161                  (specification, section 4.3.1),
+     counts off its curve value,               in the edge-fix revision.
+     because an outer vertex of a
+     narrow last cell stayed
+     empty at its level.
+===  ==============================  ========  ===============================  ===============================

@@ -14,18 +14,25 @@ Its outline, pins, supplies and timing budgets are fixed at RTL freeze and
 given below. The functional behaviour at the ports is specified in the
 interface document (*Gummite-DDE interface*).
 
-Two revisions are handed off, and they are given in the following table.
-Engineering samples use the base revision and production uses the ECO
-revision. Both have the same RTL, outline, pins, pin order, clock tree,
-flip-flops, macros, supplies and port budgets.
+Three revisions are handed off, and they are given in the following table.
+Engineering samples use the base revision. Production uses the ECO revision
+up to release 1.0.1 and the edge-fix revision from release 1.1. All three
+have the same outline, pins, pin order, LEF pins, clock tree, flip-flops,
+macros, supplies and port budgets. The edge-fix revision differs from the
+ECO revision only in the grid finisher's logic and its wiring, and in one
+output rule of the interface document (*Gummite-DDE interface*, section 8).
 
 ==========  ============  ==================================  =================
 Revision    Use           Built by                            Sign-off
 ==========  ============  ==================================  =================
-base        engineering   `make layout`, database             runs 5 and 8 of
-            samples       `build/flow/final`                  the run table
-ECO         production    `make eco` on the base database,    runs 7 and 8 of
-                          database `build/eco/final`          the run table
+base        engineering   `make layout`, database             runs 5, 8 and 9
+            samples       `build/flow/final`                  of the run table
+ECO         production,   `make eco` on the base database,    runs 7, 8 and 9
+            release 1.0   database `build/eco/final`          of the run table
+            and 1.0.1
+edge-fix    production,   `make edgefix` on the ECO           run 11 of the run
+            release 1.1   database, database                  table
+                          `build/edgefix/final`
 ==========  ============  ==================================  =================
 
 Releases are named by their commit in the README's release table. Run 8
@@ -78,12 +85,17 @@ and the overlay path of the top must be matched to it.
 
 The block's clock insertion delay, from the `clk_core` port to its register
 clock pins, is given in the following table with the range of its memory
-clock pins beside it, in ps. The base revision was measured in run 5 and the
-ECO revision in run 6 (`make clock_report`, script
-`scripts/clock_report.tcl`, records `runs/05_clock_structure.txt` and
-`runs/06_eco_clock_structure.txt`), each arrival taken midway between the
-early and late arrival of the 5% derates. The ECO revision keeps the clock
-tree of the base, and its figures differ by at most 0.1 ps.
+clock pins beside it, in ps. The base revision was measured in run 5, the
+ECO revision in run 6 and the edge-fix revision on the layout of run 11
+(`make clock_report`, script `scripts/clock_report.tcl`, records
+`runs/05_clock_structure.txt`, `runs/06_eco_clock_structure.txt` and
+`runs/11_edgefix_clock_structure.txt`), each arrival taken midway between
+the early and late arrival of the 5% derates. The ECO and edge-fix
+revisions keep the clock tree of the base. The ECO revision's figures differ
+from the base's by at most 0.1 ps. The edge-fix revision's register mean is
+0.6 ps later at SS with the same clock cells and connections (frozen
+check); the extraction of its rerouted neighbourhood was not traced for the
+cause.
 
 ========  ======  =============  ===============  ===============
 Revision  Corner  Register mean  Register range   Memory range
@@ -94,6 +106,9 @@ base      FF      128.0          119.0 to 150.8   91.6 to 144.9
 ECO       SS      200.6          190.5 to 226.3   143.3 to 218.0
 ECO       TT      153.1          144.9 to 176.1   110.0 to 169.9
 ECO       FF      128.0          119.0 to 150.8   91.6 to 144.9
+edge-fix  SS      201.2          190.5 to 226.3   143.3 to 221.1
+edge-fix  TT      153.5          144.9 to 176.1   110.0 to 169.9
+edge-fix  FF      128.4          119.0 to 150.8   91.6 to 144.9
 ========  ======  =============  ===============  ===============
 
 4. Test
@@ -124,15 +139,17 @@ the drop budget must be taken from what remains.
 6. Hand-off views
 =================
 
-Both revisions are handed off. `make handoff_base` builds the base
+All three revisions are handed off. `make handoff_base` builds the base
 revision's views from its routed database `build/flow/final` and the
 constraints in `constraints/`. `make handoff_eco` builds the ECO revision's
-from `build/eco/final` and the patched constraints in `build/eco/constraints`.
-`make handoff` builds both, and stops before writing anything when either
-database is missing. Each file name carries its revision, and the views of
+from `build/eco/final` and the patched constraints in `build/eco/constraints`,
+and `make handoff_edgefix` the edge-fix revision's from `build/edgefix/final`
+with the same constraints as the ECO revision. `make handoff` builds all
+three, and stops before writing anything when a database is missing. Each file name carries its revision, and the views of
 the base revision are given in the following table, where CORNER is SS, TT
 or FF and MODE is `func` or `shift`. The ECO revision's files have `eco` in
-place of `base`.
+place of `base`, and the edge-fix revision's `edgefix`. The three LEF files
+have the same pins and pin shapes.
 
 ====================================  ==========================================
 File                                  Contents

@@ -207,3 +207,26 @@ transferred before reset are lost.
 the event. The events are a dropped beat, and an abnormal frame close
 (by a TUSER beat or at the end of a damaged frame). One beat gives at most
 one pulse.
+
+8. Revisions
+============
+
+The three revisions have the same ports, registers, stream rules, reset and
+errors. They differ in one output rule, as given in the following table.
+
+============  =============  ===============================================
+Revision      Release        Flat frame of a size that is not a multiple of
+                             96 in width or height
+============  =============  ===============================================
+base          1.0, 1.0.1     may show detail near the narrow edge, up to
+                             2,161 counts off the curve value in the bench
+                             case at 8x2 (*Gummite-DDE specification*,
+                             section 4.3)
+ECO           1.0, 1.0.1     as the base revision
+edge-fix      1.1            every output pixel after the first frame of a
+                             size is the curve value (edge fill, section
+                             4.3.1)
+============  =============  ===============================================
+
+At a width and a height that are both multiples of 96, 1920x1536 among
+them, every revision gives the same output for every input.

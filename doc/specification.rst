@@ -157,9 +157,70 @@ banks. Each vertex then adds `Wt >> 10` to histogram bin `b >> 10`.
 A flat area whose pixels all have one value `V` gives `v = V` at every
 vertex that it gives weight to, and `b = V` after the blur. The weight floor
 of section 4.2 can leave an outer vertex of a narrow last cell column or row
-empty, at its own level, so a flat frame is sliced exactly to `V` wherever
-all four spatial corners of the pixel carry weight. At 1920x1536 every
-vertex does, and a flat frame shows no detail.
+empty, at its own level, while the slice still weights it. In the base and
+ECO revisions (release 1.0) a flat frame whose width or height is not a
+multiple of 96 therefore shows detail near that edge. A value outside the
+configured range shows the most, because the level lies far from it: at
+16x2 with low 0, span 1 and value 65,535 the base is 148 counts off, and the
+output of the 8x2 frame at value 0 with low 60,000 and span 5,000 is 2,161
+counts off its curve value. At 1920x1536 every weighted vertex has weight,
+and a flat frame shows no detail. The edge-fix revision fills these
+vertices (section 4.3.1).
+
+4.3.1 Edge fill
+---------------
+
+The edge-fix revision adds the edge fill below, and nothing else changes.
+The last vertex column is the fill column when `W` is not a multiple of 96,
+and the last vertex row is the fill row when `H` is not a multiple of 96.
+In the x step an empty vertex of the fill column takes its left
+neighbour's value when that neighbour is not empty, and keeps that value,
+because it still counts as empty in the range blur. In the range step an
+empty vertex of the fill column or the fill row that the x step did not
+fill takes the x result of its range neighbour below, else of the one
+above, when that neighbour is not empty or was filled along x::
+
+    bx = v(X-1, r)     if (X, j) is in the fill column and (X-1, r) is not empty
+    f(r') = (X, r') is not empty, or was filled along x
+    b  = bx(X, r-1)    else, in the fill column or row, if r > 0 and f(r-1)
+    b  = bx(X, r+1)    else, in the fill column or row, if r < R-1 and f(r+1)
+    b  = level(r)      otherwise
+
+A vertex with weight, and every tap of one, follows the rules above
+unchanged, and an empty vertex adds nothing to the histogram in either
+revision. With the edge fill every vertex that the slice weights in a flat
+frame holds `V`, at every legal width and height and for every value inside
+or outside the range, so every output pixel of a flat frame after a
+normally closed flat frame of the same value and size is `curve(V)`. The
+model shows it over 8,977 sizes, every last cell width from 4 to 96 pixels
+and last row height from 1 to 96 lines with one or two cells each way, at
+27 values: the range fractions at which an outer vertex can stay empty, and
+values below and above the range (`make sweep_flat`). Over the same sizes
+and values release 1.0's worst base is 148 counts off, at 16x2.
+
+When the width and the height are multiples of 96 there is neither a fill
+column nor a fill row, so at 1920x1536 the edge-fix revision gives exactly
+the output of release 1.0 for every input. Elsewhere an output pixel moves
+only when its slice weights a filled vertex. The output pixels of the
+release 1.0 case files that move in the edge-fix revision are given in the
+following table, from `model/make_cases.py --revision edgefix --compare
+tests/cases`. Each lies in a narrow last cell column or band, or is an
+extra pixel of a long line, which is sliced at the last column.
+
+============  ======  =====  ============
+Case          Pixels  Beats  Largest step
+============  ======  =====  ============
+config        265     223    43
+surplus       0       0      0
+abort         54      49     6
+flat          0       0      0
+plateau0      186     118    15
+geometry      66      54     26
+lines         81      29     2,957
+reset         56      44     3
+backpressure  43      37     9
+workload      0       0      0
+============  ======  =====  ============
 
 4.4 Tone builder
 ----------------
@@ -895,3 +956,115 @@ Setup keeps its +17.9 ps at SS, because the ECO touched no cell of the
 worst paths, which are set by the depth of the range coordinate multiply
 (`runs/05_worst_paths.rst`). With the flip-flops and clock tree frozen,
 only sizing on those cones could widen it, and no setup repair was needed.
+
+14. Edge-fix revision
+=====================
+
+The edge-fix revision is the ECO revision with the edge fill of section
+4.3.1, laid into the routed ECO database as a functional ECO. It is the
+production revision from release 1.1 on. Its targets are those of the ECO
+revision (section 13), and its sign-off configuration is
+`signoff/gummite_dde_edgefix.toml` with the design file
+`designs/gummite_dde_edgefix.json`.
+
+14.1 Change
+-----------
+
+The RTL change is the patch `designs/gummite_dde_edgefix.patch`, which
+`make` applies to a copy of `rtl/` in `build/edgefix/rtl`. It touches the
+grid finisher and the three ports that bring it the frame width, height and
+row count from the top level. No flip-flop is added. The finisher's blur
+result is kept as one net (`word_blurred`), so that the fill is a mux in
+front of it and the blur logic of the ECO revision stays as it is. The
+finisher tells a fill column and row from the frame size without
+arithmetic on the row count: a size is a multiple of 96 when it is a
+multiple of 32 whose quotient is a multiple of 3, and the last row's slice
+base is a table of the row count.
+
+The fill went into the finisher and not the splat. A floor of one on the
+splat weight would also make a flat frame exact, but it moves 2.16 million
+pixels of each workload frame, and it puts a zero test of the weight and a
+select after the weight products, whose setup slack at SS is 16.3 and
+17.2 ps in run 5. Those are two cell levels at least, and run 5's path 4
+spends 755.8 ps on 23 cells at SS, 33 ps a cell, so the splat change would
+miss setup by about 50 ps with the flip-flops frozen. This is an estimate
+from the path record (`runs/05_worst_paths.txt`); the splat change was not
+laid out. The finisher's
+blur word is where 814 compare points of the RTL proof rest on random
+cycles, so the first ECO netlist was proved equal to its synthesis before
+the layout was finished (the sign-off equivalence check, run 10).
+
+14.2 Method
+-----------
+
+A metal-only change is not possible, because the base layout holds no spare
+cells. A later derivative would carry a spare group in each quarter of the
+core: two each of NAND2, NOR2, AO22, OA22 and INV cells and one BUFx4, with
+inputs tied, set dont_touch, and no spare flip-flop, since one stops the
+tree builder.
+
+The change runs as stages on the routed ECO database, each writing its own
+database in `build/edgefix`, as given in the following table.
+
+===================  ==========================================================
+Stage                Work
+===================  ==========================================================
+`edgefix_cone`       compares the synthesis of the patched RTL with that of
+                     release 1.0 endpoint by endpoint, and writes the edits
+                     that carry the changed endpoints into the routed ECO
+                     netlist (`scripts/eco_cone.py`)
+`14_edgefix_patch`   holds every flip-flop, adds and connects the cone's
+                     cells, reconnects the changed endpoints, removes the
+                     cells left without loads, places the new cells by their
+                     pins with two free sites each side and every other cell
+                     locked, strips the wiring of the changed nets and routes
+                     them globally
+`15_edgefix_repair`  repairs transition, hold and setup as the ECO revision
+                     does, aiming 20 ps over zero in setup and 20% under the
+                     transition limit
+`16_edgefix_route`   routes the changed nets in detail
+`17_edgefix_repair`  repairs again on the routed database's own extraction
+`18_edgefix_route`   routes the nets that the second repair changed, fills
+                     the rows and writes the views
+===================  ==========================================================
+
+Gate and net names differ between two synthesis runs and between synthesis
+and layout, so the cone is found by function. Each net is named by a
+structural signature down to registers, memories, ports and constants, with
+buffers and inverter pairs passed through and commutative pins sorted, and
+by its values over 2,048 random patterns of those sources. An endpoint
+changes when its values differ. A net of the new cone that the routed
+netlist already has, by signature or by informative values, is taken from
+there, and a cell is copied only where neither finds it. A match by values
+is a guess, and the sign-off equivalence check of the routed netlist
+against the new synthesis decides.
+
+The new synthesis differs from release 1.0's in the 128 blur word
+registers' next state alone, as given in the following table
+(`runs/11_edgefix_cone.txt`). Synthesis also builds 6,420 other endpoints
+from other gates with the same values, and the ECO keeps the routed logic
+there. The cone adds 802 cells and removes one.
+
+==================  =======  ============
+Unit                Changed  Other gates
+==================  =======  ============
+u_config_registers  0        167
+u_frame_control     0        113
+u_grid_finisher     128      444
+u_pixel_path        0        2,316
+u_stream_input      0        298
+u_stream_output     0        706
+u_tone_builder      0        2,376
+==================  =======  ============
+
+An equivalence sweep of the ECO revision's routed netlist against the
+edge-fix netlist, point by point with registers paired by name, finds that
+128 compare points differ and leaves none undecided. They are
+the data inputs of the 128 blur word registers, the changed endpoints
+above (`make edgefix_points`, `runs/11_edgefix_points.txt`).
+
+The first repair sees no wiring on the new nets, so the second repair runs
+on the routed database with its own extraction. Each repair still sees no
+wiring on the nets that it makes itself, so both aim further from the limits
+than the ECO revision's repair does. The first layouts of the
+change are recorded in run 10 of the run table.

@@ -9,6 +9,11 @@ source flow/timing_setup.tcl
 source flow/reports.tcl
 source flow/eco_settings.tcl
 
+# A later revision's stages may read their own settings over these
+if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
+    source $::env(STAGE_SETTINGS)
+}
+
 set block [ord::get_db_block]
 set base_spef $::env(BASE_SPEF)
 

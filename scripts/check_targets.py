@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from check_floorplan import (ASPECT_TOLERANCE, Checks, check_outline, check_pins,  # noqa: E402
                              check_utilization, read_def, read_lef)
-from compare_layouts import compare_layouts  # noqa: E402
+from compare_layouts import compare_layouts, read_allowed  # noqa: E402
 from gate_sim import Netlist  # noqa: E402
 from layout_files import env_list, read_settings  # noqa: E402
 
@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--base", help="base layout DEF that an ECO layout is compared with")
     parser.add_argument("--moved-limit", type=float, help="largest share of base instances moved, percent")
     parser.add_argument("--clock-port", default="clk_core")
+    parser.add_argument("--allowed", help="allowed-change list of a functional ECO, with --base")
     args = parser.parse_args()
     if args.base and args.moved_limit is None:
         parser.error("--base needs --moved-limit")
@@ -132,8 +133,9 @@ def main():
     # ------------------------------------------------------------------------
 
     if args.base:
+        allowed = read_allowed(args.allowed) if args.allowed else None
         compare_layouts(checks, read_def(args.base), layout, args.base, args.layout, masters,
-                        args.moved_limit, args.clock_port)
+                        args.moved_limit, args.clock_port, allowed)
 
     print("check_targets: %s" % ("FAIL, %d checks" % checks.failures if checks.failures else "PASS"))
     sys.exit(1 if checks.failures else 0)

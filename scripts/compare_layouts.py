@@ -5,6 +5,7 @@
 import re
 
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
+REPAIR_CELL = re.compile(r"^(BUF|INV|HB\d)")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 TREE_CELL = re.compile(r"^(BUF|INV|CKINV|HB\d|ICG)")
 MASTER_NAME = re.compile(r"^(\w+?)x(p?\d\w*?)_ASAP7_75t_(R|L|SL)$")
@@ -67,6 +68,20 @@ def connection_classes(instance, nets, clock_nets):
     return {pin: net if net in clock_nets else "signal" for pin, net in nets.get(instance, {}).items()}
 
 
+def read_allowed(path):
+    """Allowed changes of a functional ECO: added and removed cells by name."""
+    allowed = {"added": set(), "removed": set(), "reconnected": set()}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if not fields[0] or fields[0].startswith("#"):
+                continue
+            if fields[0] not in allowed or len(fields) < 2:
+                raise ValueError("%s: unread line: %s" % (path, line.strip()))
+            allowed[fields[0]].add(fields[1] if fields[0] != "reconnected" else (fields[1], fields[2]))
+    return allowed
+
+
 def pin_records(path):
     records = {}
     inside = False
@@ -91,7 +106,7 @@ def pin_records(path):
 # Comparison
 # ----------------------------------------------------------------------------
 
-def compare_layouts(checks, base, eco, base_path, eco_path, masters, moved_limit, clock_port):
+def compare_layouts(checks, base, eco, base_path, eco_path, masters, moved_limit, clock_port, allowed=None):
     def counted(design):
         return {name: component for name, component in design["components"].items()
                 if masters.get(component["master"], {}).get("class") not in PHYSICAL_CLASSES}
@@ -125,10 +140,26 @@ def compare_layouts(checks, base, eco, base_path, eco_path, masters, moved_limit
                   "%d of %d (%.2f%%), limit %.0f%% (%d), moved or removed %d%s"
                   % (len(moved), len(before), share, moved_limit, int(moved_limit * len(before) / 100),
                      len(moved) + len(removed), ", first %s" % ", ".join(moved[:3]) if share > moved_limit else ""))
-    checks.report("only allowed changes", not removed and not kinds["retyped"],
-                  "cells inserted, resized or Vt-swapped only" if not removed and not kinds["retyped"]
-                  else "%d removed %s, %d retyped %s" % (len(removed), removed[:3], len(kinds["retyped"]),
-                                                          kinds["retyped"][:3]))
+    if allowed is None:
+        checks.report("only allowed changes", not removed and not kinds["retyped"],
+                      "cells inserted, resized or Vt-swapped only" if not removed and not kinds["retyped"]
+                      else "%d removed %s, %d retyped %s" % (len(removed), removed[:3], len(kinds["retyped"]),
+                                                              kinds["retyped"][:3]))
+    else:
+        # A functional ECO: its cone's cells may be added and removed, and
+        # repair may add buffers and inverters anywhere
+        outside_removed = [name for name in removed if name not in allowed["removed"]]
+        outside_added = [name for name in added if name not in allowed["added"]
+                         and not REPAIR_CELL.match(after[name]["master"])]
+        missing = sorted(allowed["added"] - set(added))
+        faults = outside_removed + outside_added + kinds["retyped"] + missing
+        checks.report("only allowed changes", not faults,
+                      "%d cone cells added and %d removed as listed, repair buffers and inverters, resizes and "
+                      "Vt swaps" % (len(allowed["added"]), len(allowed["removed"])) if not faults
+                      else "%d removed outside the list %s, %d logic cells added outside it %s, %d retyped %s, "
+                           "%d listed cells missing %s"
+                           % (len(outside_removed), outside_removed[:3], len(outside_added), outside_added[:3],
+                              len(kinds["retyped"]), kinds["retyped"][:3], len(missing), missing[:3]))
 
     # Frozen cells: place, master and connection class
     base_nets, eco_nets = pin_nets(base), pin_nets(eco)
