@@ -336,6 +336,14 @@ def case_flatedge():
     s.frame(flat_scene(200, 120, 9362))
     s.frame(flat_scene(200, 120, 9362))
 
+    # last rows of 2 lines at every range index: a fraction of 254 leaves the
+    # row empty at ri, which takes the range vertex above, and one of 24
+    # leaves it empty at ri + 1, which takes the one below
+    s.packet(width=96, height=98)
+    for value in (9290, 18652, 28014, 37376, 46739, 56101, 65463, 19603, 28965, 38327, 47690):
+        s.frame(flat_scene(96, 98, value))
+        s.frame(flat_scene(96, 98, value))
+
     # the second frame is sliced with the first frame's mapping
     s.packet(width=104, height=98)
     s.frame(flat_scene(104, 98, 9436))
