@@ -106,9 +106,9 @@ base      FF      128.0          119.0 to 150.8   91.6 to 144.9
 ECO       SS      200.6          190.5 to 226.3   143.3 to 218.0
 ECO       TT      153.1          144.9 to 176.1   110.0 to 169.9
 ECO       FF      128.0          119.0 to 150.8   91.6 to 144.9
-edge-fix  SS      201.2          190.5 to 226.3   143.3 to 221.1
-edge-fix  TT      153.5          144.9 to 176.1   110.0 to 169.9
-edge-fix  FF      128.4          119.0 to 150.8   91.6 to 144.9
+edge-fix  SS      201.2          190.5 to 226.2   143.3 to 220.7
+edge-fix  TT      153.5          144.9 to 176.1   109.9 to 169.9
+edge-fix  FF      128.3          119.0 to 150.8   91.6 to 144.9
 ========  ======  =============  ===============  ===============
 
 4. Test
@@ -229,4 +229,7 @@ run 6 (`make handoff_timing_eco`, record `runs/06_eco_handoff_sdc.txt`). In
 both modes and at SS, TT and FF every figure agreed within 0.3 ps, and the
 timer gave no warning. Run 6 failed only its record check, which compares
 figures with `runs/signoff.csv` and had no row for the ECO revision yet.
+The edge-fix revision's views were checked against its sign-off run 11
+(`make handoff_timing_edgefix`, record `runs/11_edgefix_handoff_sdc.txt`),
+and every figure agreed within 0.2 ps in both modes at SS, TT and FF.
 

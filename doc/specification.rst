@@ -1068,3 +1068,30 @@ on the routed database with its own extraction. Each repair still sees no
 wiring on the nets that it makes itself, so both aim further from the limits
 than the ECO revision's repair does. The first layouts of the
 change are recorded in run 10 of the run table.
+
+14.3 Results
+------------
+
+The edge-fix revision's figures are given in the following table beside
+the ECO revision's, from the sign-off command unless the row says
+otherwise (run 11 of the run table, `runs/11_edgefix_signoff.rst`).
+
+======================================  ===================  ===================
+Figure                                  ECO revision         Edge-fix revision
+======================================  ===================  ===================
+Worst setup slack, SS / TT / FF         +17.9 / +232.0 /     +23.3 / +231.2 /
+                                        +323.5 ps            +322.7 ps
+Worst hold slack, SS / TT / FF          +31.0 / +18.8 /      +27.7 / +16.7 /
+                                        +8.1 ps              +7.6 ps
+Worst data transition, SS               79.9 ps              77.9 ps
+Cells added, removed, resized           21, 0, 4             1,442, 1, 479
+Instances moved                         0 of 61,551          82 of 61,572
+Hold buffers, share of cell area        1.64%                1.61%
+SLVT share                              7.0%                 7.4%
+Power, workload at TT                   87.70 mW             87.73 mW
+Drop, VDD and VSS                       1.92%, 1.54%         1.92%, 1.54%
+======================================  ===================  ===================
+
+The flip-flops, the clock tree, the macros, the pins and the outline are
+those of the ECO revision (sign-off frozen check and the own target check).
+The routed netlist is proved equal to the synthesis of the patched RTL.

@@ -24,6 +24,13 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
                                                +8.1                     8,539
 9    fb3eadf    release       +17.9   0        +13.1,  0         0      8,538,       `09_release_1_0_1.rst`
                                                +8.1                     8,539
+10   working    edge-fix      -252.3  n/a      n/a     n/a       15136  n/a          `10_edgefix_layouts.rst`
+     tree       layouts       to                                 to 0
+                              +14.9
+11   73753d7    edge-fix      +23.3   0        +7.6    0         0      8,679        `11_edgefix_signoff.rst`
+                sign-off
+12   853dbd2    edge-fix      n/a     n/a      n/a     n/a       n/a    n/a          `11_edgefix_signoff.rst`
+                tests
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 8 give sign-off's own slack over both modes and all three
@@ -41,3 +48,8 @@ clean clone and signed off with the release bars by `make signoff`. Run 9
 is release 1.0.1 (commit fb3eadf), the same with the sign-off time-outs
 tripled, after release 1.0's run timed out in the activity run on another
 machine; its record gives each long step's time against its time-out.
+Run 10 is the series of first layouts of the edge-fix revision on the routed ECO
+database, with the flow's own figures; they chose the RTL form of the fill
+and the stages' settings. Run 11 signed the edge-fix revision off whole,
+and run 12 repeated its bench, coverage, mutants and gate-level checks
+after the flat edge case was extended to kill a surviving mutant.

@@ -33,3 +33,20 @@ gummite_dde_eco,setup_slack_ns,0.017913
 gummite_dde_eco,synth_cells,61539
 gummite_dde_eco,timed_endpoints,42893
 gummite_dde_eco,wire_length_um,317259
+gummite_dde_edgefix,bench_cycles,5.90472e+06
+gummite_dde_edgefix,bench_frame_rate_fps,338.53
+gummite_dde_edgefix,bench_holdoff_cycles,3864
+gummite_dde_edgefix,bench_latency_cycles,23
+gummite_dde_edgefix,cell_area_um2,8678.77
+gummite_dde_edgefix,core_area_um2,28606.6
+gummite_dde_edgefix,die_area_um2,30175.2
+gummite_dde_edgefix,excepted_endpoints,2
+gummite_dde_edgefix,exceptions,5
+gummite_dde_edgefix,hold_slack_ns,0.007638
+gummite_dde_edgefix,max_delays_ns,1
+gummite_dde_edgefix,period_ns,1
+gummite_dde_edgefix,power_mw,87.7266
+gummite_dde_edgefix,setup_slack_ns,0.023302
+gummite_dde_edgefix,synth_cells,45832
+gummite_dde_edgefix,timed_endpoints,42893
+gummite_dde_edgefix,wire_length_um,340402

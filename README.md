@@ -7,7 +7,11 @@ the base through a tone curve built from the grid's histogram, and adds the
 cored and amplified detail back. It is one flat ASAP7 hard block,
 `gummite_dde`, at 1.0 GHz, with 45,186 standard cells at synthesis (61,539
 placed) and twelve SRAM macros, and it streams one pixel per clock on
-64-bit AXI4-Stream ports.
+64-bit AXI4-Stream ports. Three revisions are laid out: the base revision
+for engineering samples, the ECO revision for production up to release
+1.0.1, and the edge-fix revision, which makes flat frames exact at every
+legal size by a functional ECO on the routed ECO revision, for production
+from release 1.1.
 
 ![Routed layout](runs/layout.png)
 
@@ -15,18 +19,22 @@ The picture shows the routed layout of run 4 (commit 5323f72), which runs 5
 and 6 rebuilt byte for byte, with the supply straps and fill hidden: eight
 splat register files north-west in two rows around their accumulate
 channels, four slice SRAMs north-east, and the stream pins on the south
-edge. The ECO revision adds 21 small buffers to it and moves no cell.
+edge. The ECO revision adds 21 small buffers to it and moves no cell. The
+edge-fix revision adds 1,442 cells round the grid finisher (x 90 to 125 um,
+y 95 to 115 um), which do not show at this scale.
 
 ## Status
 
-The RTL is frozen at commit 39db5fd with `RANGE_VERTICES` = 8 and an
-outline of 243.486 x 123.930 um (30,175 um2 die, core 239.166 x
-119.610 um). There are two revisions, both from the same RTL:
+The RTL of release 1.0 is frozen at commit 39db5fd with `RANGE_VERTICES` =
+8 and an outline of 243.486 x 123.930 um (30,175 um2 die, core 239.166 x
+119.610 um). The base and ECO revisions are built from it, and the edge-fix
+revision from a copy with the patch `designs/gummite_dde_edgefix.patch`:
 
 | Revision | Use | Sign-off | Verdict |
 |---|---|---|---|
 | base | engineering samples | run 5, commit 4f76a67; release runs 8 (40aaf2f) and 9 (fb3eadf) | SIGNOFF PASS, 29 passed, in all three |
-| ECO | production | run 7, commit 77395c3; release runs 8 (40aaf2f) and 9 (fb3eadf) | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (runs 8 and 9) |
+| ECO | production, releases 1.0 and 1.0.1 | run 7, commit 77395c3; release runs 8 (40aaf2f) and 9 (fb3eadf) | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (runs 8 and 9) |
+| edge-fix | production from release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12 | SIGNOFF PASS, 29 passed (run 11) |
 
 Releases are named by their commit, as given in the following table.
 
@@ -34,6 +42,7 @@ Releases are named by their commit, as given in the following table.
 |---|---|---|---|---|
 | 1.0 | 40aaf2f | 8 | base and ECO revisions | SIGNOFF PASS on both with the release bars, own checks passed, on the machine that built it |
 | 1.0.1 | fb3eadf | 9 | sign-off configurations of 1.0 with patience 3; design, databases and every figure as in 1.0 | SIGNOFF PASS on both with the release bars from a clean clone, own checks passed, every simulation run within 26% of its time-out (`runs/09_release_1_0_1.rst`) |
+| 1.1 | not made | none | base, ECO and edge-fix revisions, the edge-fix revision for production | open: the edge-fix revision is signed off (run 11), but `make signoff` with the release bars has not been run on all three revisions from a clean clone |
 
 Run 8 cloned 40aaf2f into a fresh folder with no build folder and ran
 `make signoff SIGNOFF_FLAGS=--release`: it rebuilt both revisions byte for
@@ -58,6 +67,22 @@ both revisions byte for byte from a clean clone of fb3eadf and signed them
 off with the release bars; its base activity run took 31.4 minutes on a
 loaded machine, 79% of release 1.0's time-out and 26% of release 1.0.1's.
 
+The edge-fix revision makes a flat frame exact at every legal size
+(specification, section 4.3.1). In release 1.0 a flat frame whose width or
+height is not a multiple of 96 shows detail near that edge: the bench run
+`flatedge` fails on the release 1.0 RTL with an output 2,161 counts off its
+curve value at 8x2 (low 60,000, span 5,000, value 0, column 7 line 1), and
+over 8,977 sizes the model finds a base up to 148 counts off (16x2, value
+65,535 above a range of span 1). The fix is a patch of the grid finisher,
+laid into the routed ECO database as a functional ECO (specification,
+section 14): 802 cells copied from the patched RTL's synthesis, one
+removed, two repair and route rounds, no flip-flop, clock tree cell, macro
+or pin changed, and 82 cells moved (0.13%). The routed netlist is proved
+equal to that synthesis, and an equivalence sweep against the ECO revision
+finds exactly the 128 blur word registers' inputs differing. At widths and
+heights that are multiples of 96, 1920x1536 among them, its output equals
+release 1.0's for every input.
+
 The ECO revision holds data transitions to 90 ps and hold to a 10 ps
 uncertainty on the routed base database. Its first whole run (run 6)
 passed every check but the record, which had no ECO figures yet, and run 7
@@ -69,38 +94,39 @@ as signed off.
 
 Each figure names the run that measured it; the runs and their commits are
 in `runs/README.rst`. Base figures are from run 5 (commit 4f76a67), ECO
-figures from run 7 (commit 77395c3), unless the row says otherwise. The
-release run 8 (commit 40aaf2f) compared all its figures with these and
-found them equal.
+figures from run 7 (commit 77395c3) and edge-fix figures from run 11
+(commit 73753d7), unless the row says otherwise. The release runs 8 (commit
+40aaf2f) and 9 (commit fb3eadf) compared all their figures with the base
+and ECO ones and found them equal.
 
-| Target | Specification | Base (run 5) | ECO (run 7) | State |
-|---|---|---|---|---|
-| Setup | `clk_core` 1.0 GHz at SS, 5% OCV, 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst over both modes and SS, TT, FF | +17.9 ps | met |
-| Hold | every corner; uncertainty 5 ps (base), 10 ps (ECO) | +13.1 ps at FF | +8.1 ps at FF | met |
-| Scan shift | `scan_clk` 100 MHz | +5.52 ns setup slack | +5.52 ns | met |
-| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF | sdc check passed; port skew 10.7 ps | same | met |
-| Throughput | at least 240 frames/s | 338.53 frames/s (bench `workload`) | 338.53 | met |
-| Latency | at most 24 cycles | 23 cycles | 23 | met |
-| Outline | about 2:1 at 54% starting utilization, fixed at RTL freeze | die 30,175 um2 (goal passed), core 2.00:1, 53.91% | same | met |
-| Pins | streams south, clock, reset and scan west | 172 ports in the pin order file's order | unchanged (frozen check) | met |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, mesh on M8 and M9 | same | met |
-| Static drop | at most 2% a rail | VDD 1.92%, VSS 1.54% (estimate) | 1.92%, 1.54% | met |
-| SLVT share | at most 28% of cells | 7.0% | 7.0% | met |
-| Data transition | 120 ps (base), 90 ps (ECO) | worst 95.5 ps at SS | worst 79.9 ps at SS, none over 90 | met |
-| Clock transition | 80 ps | clock pin slew 42.1 ps at TT; worst clock net 69.5 ps at SS (flow census) | same | met |
-| Hold buffers | under 10% of cell area (ECO) | 1.64% | 1.64% (1,846 cells) | met |
-| Instances moved | at most 3% (ECO) | n/a | 0 of 61,551 (`cells_moved` 0) | met |
-| Frozen design | clock tree, flops, macros, pins, outline, logic (ECO) | n/a | frozen check: no change; proved equal to the base netlist | met |
-| Size | about 50,000 cells, 6 to 8 range vertices | 45,186 at synthesis with 8 range vertices | +21 cells | noted |
-| Function | bench, 90% lines and branches, mutant bars | lines 99.0%, branches 97.1%, mutants 29/30 and 18/20 | same RTL | met |
-| Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | met |
-| Equivalence | final netlist against its reference and the RTL | both passed, scan held off | both passed | met |
-| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | passed | met |
-| Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | met |
+| Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | State |
+|---|---|---|---|---|---|
+| Setup | `clk_core` 1.0 GHz at SS, 5% OCV, 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst over both modes and SS, TT, FF | +17.9 ps | +23.3 ps (TT +231.2, FF +322.7) | met |
+| Hold | every corner; uncertainty 5 ps (base), 10 ps (ECO) | +13.1 ps at FF | +8.1 ps at FF | +7.6 ps at FF | met |
+| Scan shift | `scan_clk` 100 MHz | +5.52 ns setup slack | +5.52 ns | +5.52 ns | met |
+| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF | sdc check passed; port skew 10.7 ps | same | sdc check passed; port skew 10.4 ps | met |
+| Throughput | at least 240 frames/s | 338.53 frames/s (bench `workload`) | 338.53 | 338.53 | met |
+| Latency | at most 24 cycles | 23 cycles | 23 | 23 | met |
+| Outline | about 2:1 at 54% starting utilization, fixed at RTL freeze | die 30,175 um2 (goal passed), core 2.00:1, 53.91% | same | same | met |
+| Pins | streams south, clock, reset and scan west | 172 ports in the pin order file's order | unchanged (frozen check) | unchanged (frozen check) | met |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, mesh on M8 and M9 | same | same | met |
+| Static drop | at most 2% a rail | VDD 1.92%, VSS 1.54% (estimate) | 1.92%, 1.54% | 1.92%, 1.54% | met |
+| SLVT share | at most 28% of cells | 7.0% | 7.0% | 7.4% | met |
+| Data transition | 120 ps (base), 90 ps (ECO) | worst 95.5 ps at SS | worst 79.9 ps at SS, none over 90 | worst 77.9 ps at SS, none over 90 | met |
+| Clock transition | 80 ps | clock pin slew 42.1 ps at TT; worst clock net 69.5 ps at SS (flow census) | same | clock pin slew 42.1 ps at TT | met |
+| Hold buffers | under 10% of cell area (ECO) | 1.64% | 1.64% (1,846 cells) | 1.61% (1,846 cells) | met |
+| Instances moved | at most 3% (ECO) | n/a | 0 of 61,551 (`cells_moved` 0) | 82 of 61,572 (`cells_moved` 82, own count 82) | met |
+| Frozen design | clock tree, flops, macros, pins, outline, logic (ECO) | n/a | frozen check: no change; proved equal to the base netlist | frozen check passed on ports, clock tree, pins, pin order and outline; flops and macros unchanged (own check); proved equal to the patched RTL's synthesis | met |
+| Size | about 50,000 cells, 6 to 8 range vertices | 45,186 at synthesis with 8 range vertices | +21 cells | 45,832 at synthesis; +1,441 cells on the ECO layout | noted |
+| Function | bench, 90% lines and branches, mutant bars | lines 99.0%, branches 97.1%, mutants 29/30 and 18/20 | same RTL | lines 99.0%, branches 97.2%, mutants 28/30 and 18/20 (run 11); see open items for run 12 | met |
+| Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | 22 of 22, with `flatedge` | met |
+| Equivalence | final netlist against its reference and the RTL | both passed, scan held off | both passed | both passed; 810 rtl points on random cycles | met |
+| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | passed | passed | met |
+| Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | 16 of 16 chains, no unknown control output, targets passed with the allowed-change list (run 11 layout) | met |
 
 ## Open items
 
-No check fails in either revision, so `signoff/pending` is empty and not
+No check fails in any revision, so `signoff/pending` is empty and not
 kept. The following
 are open, estimated or weak, and are listed so that they are not taken as
 closed.
@@ -115,8 +141,12 @@ closed.
 | Memory clock lead | the planned 40 ps early memory clock is not reached (57 ps early to 17 ps late at SS); setup and hold are met without it (specification, section 9.3) |
 | Clock skew | register skew is 35.7 ps at SS against the tree builder's 30 ps target, and 43% of the leaf clock wiring lies on M2 and M3 although clocks are given M4 to M7 |
 | Clock threshold voltages | the tree mixes 138 LVT, 130 SLVT and 17 RVT buffers with RVT clock gates, so its branches do not scale alike from SS to FF: the earliest register arrival falls by a factor of 1.60 and the latest by 1.50, skew falls only from 35.7 to 31.8 ps, and memory clock leads move by up to 21 ps. A re-implementation would build the tree from LVT buffers and LVT clock gates alone (specification, section 9.4) |
-| Setup margin | +17.9 ps, set by the depth of the one-cycle range coordinate multiply; the ECO could not widen it with the flops and clock tree frozen |
-| Flat-field exactness | a flat frame whose width leaves a narrow last cell column shows up to 11 counts of detail near that edge (specification, section 4.3); at 1920x1536 the field is exact |
+| Setup margin | +17.9 ps in the base and ECO revisions, set by the depth of the one-cycle range coordinate multiply; the ECO could not widen it with the flops and clock tree frozen; the edge-fix revision's repairs took it to +23.3 ps |
+| Flat-field exactness | fixed in the edge-fix revision only. In the base and ECO revisions a flat frame whose width or height is not a multiple of 96 shows detail near that edge: 2,161 counts off the curve value at 8x2 in the bench (`make test_flatedge_release`), a base up to 148 counts off over 8,977 sizes (`make sweep_flat`); the figure of 11 counts given before held only for values inside the range. At 1920x1536 the field is exact in every revision |
+| Release 1.1 | not made: `make signoff` with the release bars on all three revisions from a clean clone has not been run, so the edge-fix revision is signed off (run 11) but not released |
+| Edge-fix tests | run 11 left one mutant of the new fill alive (the range neighbour above, at range 2); the `flatedge` case was extended with last rows empty at every range index, and run 12 repeated bench, coverage, mutants and gate-level runs on it |
+| Edge-fix proof | 810 of 32,012 rtl compare points rest on random cycles, as in release 1.0; the cone was found by structure and by values over random patterns, which the equivalence proof of the routed netlist then decided; the range step reads the window's left flags again at the last column, shown by bench and gate-level runs, not proved |
+| Edge-fix layout | the repairs see no wiring on nets that they or the patch make, so both aim 20 ps and 20% further from the limits and run twice; the second round moves 82 cells (0.13%) |
 | Write mask | the register file's mask is tied to all ones, taken as active high; the kit's views do not state its polarity |
 | Hand-off shift timing | the kit's clock gate Liberty stops OpenSTA from timing mode `shift` with `scan_en` at 1; the hand-off check reads a corrected copy (integration notes, section 6) |
 
@@ -124,8 +154,8 @@ closed.
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | arithmetic, memories, pipeline, clocks and clock tree, floorplan and its sizes, power grid, ECO revision |
-| `doc/interface.rst` | ports, registers, stream rules, reset, errors |
+| `doc/specification.rst` | arithmetic, memories, pipeline, clocks and clock tree, floorplan and its sizes, power grid, ECO revision, edge-fix revision |
+| `doc/interface.rst` | ports, registers, stream rules, reset, errors, revisions |
 | `doc/verification.rst` | test plan, case files, workload scene, surviving mutants |
 | `doc/design_review.rst` | faults found in the plan and their fixes |
 | `doc/integration.rst` | revisions, pins, budgets, insertion delay, test, supplies and hand-off views |
@@ -142,14 +172,17 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model self-checks, bench with coverage and mutants, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
+| `make ci` | the test command, run by `.ci/run`: model self-checks of both model revisions, bench with coverage and mutants of release 1.0 and of the edge-fix revision, the flat edge run failing on release 1.0, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
 | `make synth`, `make place` | synthesis; layout through detailed placement |
 | `make layout` | the base revision: clock tree, routing, hold repair, fill, GDS and the routed picture |
 | `make eco` | the ECO revision on the routed base: repair, routing, GDS |
-| `make signoff` | both revisions from committed files, the sign-off command on both configurations, the long steps' times against their time-outs, and the own checks on both layouts; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of both revisions |
+| `make edgefix` | the edge-fix revision on the routed ECO revision: patched RTL, its synthesis, the cone, the ECO stages, GDS |
+| `make edgefix_points`, `make check_edgefix_targets` | the compare points that differ from the ECO revision, against the cone; the own target check with the allowed-change list |
+| `make sweep_flat` | flat frames over 8,977 sizes in both model revisions (about 15 minutes) |
+| `make signoff` | all three revisions from committed files, the sign-off command on each configuration, the long steps' times against their time-outs, the own checks on each layout and the edge-fix compare points; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of all three revisions |
 | `make clock_report`, `make worst_paths`, `make channel_usage`, `make drop_share` | the measurement records in `runs/` |
-| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make cases` | regenerates `tests/cases/` and `tests/cases_edgefix/` from the reference model |
 
 `build/` is the build folder and may be a link to a cache folder. Every
 stage keeps a database there and is redone only when its inputs' content
