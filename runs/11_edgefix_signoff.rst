@@ -91,8 +91,14 @@ undecided (`11_edgefix_points.txt`, cone in `11_edgefix_cone.txt`).
   above, in the range step at range 2 (`grid_finisher.sv` line 757 of the
   patched copy). No case emptied a whole last row at one range index with
   the row below it empty too. The `flatedge` case now holds such frames at
-  every range index, and the bench, coverage, mutants and gate-level checks
-  were run again on it (run 12 of the run table).
+  every range index (commit 853dbd2), and run 12 ran the bench, coverage,
+  mutants and gate-level checks again on it (`signoff run ... --only
+  lock,design,bench,coverage,mutants,gatesim`, excerpt in
+  `12_edgefix_tests_excerpt.txt`): bench 14 of 14, gate level 22 of 22,
+  lines 99.0% and branches 97.2%, and mutants 29 of 30 and 18 of 20, the
+  new mutant caught. The three survivors left are release 1.0's, which no
+  port can show (test plan, section 5). The other checks were not run
+  again, because the RTL, netlists and layout did not change.
 - The RTL check proves 9,263 of 10,073 next states; 810 compare points of
   the blur word rest on 64 random runs of 20,000 cycles, as 814 did in
   release 1.0.

@@ -29,7 +29,7 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
                               +14.9
 11   73753d7    edge-fix      +23.3   0        +7.6    0         0      8,679        `11_edgefix_signoff.rst`
                 sign-off
-12   853dbd2    edge-fix      n/a     n/a      n/a     n/a       n/a    n/a          `11_edgefix_signoff.rst`
+12   853dbd2    edge-fix      n/a     n/a      n/a     n/a       n/a    n/a          `12_edgefix_tests_excerpt.txt`
                 tests
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
