@@ -204,8 +204,9 @@ the output of release 1.0 for every input. Elsewhere an output pixel moves
 only when its slice weights a filled vertex. The output pixels of the
 release 1.0 case files that move in the edge-fix revision are given in the
 following table, from `model/make_cases.py --revision edgefix --compare
-tests/cases`. Each lies in a narrow last cell column or band, or is an
-extra pixel of a long line, which is sliced at the last column.
+tests/cases`. The rule puts each in a narrow last cell column or band,
+whose pixels are the only ones that weight a fill vertex, or among the
+extra pixels of a long line, which are sliced at the last column.
 
 ============  ======  =====  ============
 Case          Pixels  Beats  Largest step
@@ -219,8 +220,9 @@ geometry      66      54     26
 lines         81      29     2,957
 reset         56      44     3
 backpressure  43      37     9
-workload      0       0      0
 ============  ======  =====  ============
+
+The workload's 3,072 line checksums are the same in both revisions.
 
 4.4 Tone builder
 ----------------
@@ -989,10 +991,10 @@ select after the weight products, whose setup slack at SS is 16.3 and
 spends 755.8 ps on 23 cells at SS, 33 ps a cell, so the splat change would
 miss setup by about 50 ps with the flip-flops frozen. This is an estimate
 from the path record (`runs/05_worst_paths.txt`); the splat change was not
-laid out. The finisher's
-blur word is where 814 compare points of the RTL proof rest on random
-cycles, so the first ECO netlist was proved equal to its synthesis before
-the layout was finished (the sign-off equivalence check, run 10).
+laid out. The finisher's blur word is where 814 compare points of the RTL
+proof rest on random cycles, so the first ECO netlist was proved equal to
+its synthesis before the layout was finished (the sign-off equivalence
+check, run 10).
 
 14.2 Method
 -----------
