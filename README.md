@@ -128,9 +128,8 @@ and ECO ones and found them equal.
 ## Open items
 
 No check fails in any revision, so `signoff/pending` is empty and not
-kept. The following
-are open, estimated or weak, and are listed so that they are not taken as
-closed.
+kept. The following are open, estimated or weak, and are listed so that
+they are not taken as closed.
 
 | Item | State |
 |---|---|
@@ -147,7 +146,7 @@ closed.
 | Release 1.1 | not made: `make signoff` with the release bars on all three revisions from a clean clone has not been run, so the edge-fix revision is signed off (run 11) but not released |
 | Edge-fix tests | run 11 left one mutant of the new fill alive (the range neighbour above, at range 2); the `flatedge` case was extended with last rows empty at every range index, and run 12 repeated bench, coverage, mutants and gate-level runs on it and caught it. Run 11's other checks were not repeated on the extended case, which changes no RTL, netlist or layout |
 | Edge-fix proof | 810 of 32,012 rtl compare points rest on random cycles, as in release 1.0; the cone was found by structure and by values over random patterns, which the equivalence proof of the routed netlist then decided; the range step reads the window's left flags again at the last column, shown by bench and gate-level runs, not proved |
-| Edge-fix layout | the repairs see no wiring on nets that they or the patch make, so both aim 20 ps and 20% further from the limits and run twice; the second round moves 82 cells (0.13%) |
+| Edge-fix layout | the repairs see no wiring on nets that they or the patch make, so both aim 20 ps and 20% further from the limits and run twice; their legalisation moved 82 cells of the ECO revision (0.13%), none of them a flip-flop, clock tree cell or macro |
 | Write mask | the register file's mask is tied to all ones, taken as active high; the kit's views do not state its polarity |
 | Hand-off shift timing | the kit's clock gate Liberty stops OpenSTA from timing mode `shift` with `scan_en` at 1; the hand-off check reads a corrected copy (integration notes, section 6) |
 
