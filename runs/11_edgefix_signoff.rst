@@ -107,3 +107,13 @@ undecided (`11_edgefix_points.txt`, cone in `11_edgefix_cone.txt`).
   runs and the gate-level runs show it; no proof covers it.
 - The layout picture was not renewed: at the README's scale the added cells
   do not show.
+
+5. Rebuild
+==========
+
+`make edgefix` in a fresh clone of commit 7697cd5 with an empty build
+folder rebuilt the edge-fix revision from the committed files: its
+synthesis, the edit list, and `final.def`, `final.v` and `final.spef` were
+byte for byte those of this run, as were the base and ECO DEF files. The
+sign-off command was not run on that rebuild; that is the release run of
+release 1.1, which has not been made.
