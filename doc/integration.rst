@@ -25,13 +25,14 @@ output rule of the interface document (*Gummite-DDE interface*, section 8).
 ==========  ============  ==================================  =================
 Revision    Use           Built by                            Sign-off
 ==========  ============  ==================================  =================
-base        engineering   `make layout`, database             runs 5, 8 and 9
-            samples       `build/flow/final`                  of the run table
-ECO         production,   `make eco` on the base database,    runs 7, 8 and 9
-            release 1.0   database `build/eco/final`          of the run table
-            and 1.0.1
-edge-fix    production,   `make edgefix` on the ECO           run 11 of the run
-            release 1.1   database, database                  table
+base        engineering   `make layout`, database             runs 5, 8, 9 and
+            samples       `build/flow/final`                  13 of the run
+                                                              table
+ECO         production,   `make eco` on the base database,    runs 7, 8, 9 and
+            release 1.0   database `build/eco/final`          13 of the run
+            and 1.0.1                                         table
+edge-fix    production,   `make edgefix` on the ECO           runs 11 and 13 of
+            release 1.1   database, database                  the run table
                           `build/edgefix/final`
 ==========  ============  ==================================  =================
 
@@ -39,7 +40,10 @@ Releases are named by their commit in the README's release table. Run 8
 is release 1.0 (commit 40aaf2f), in which `make signoff` rebuilt both
 revisions in a clean clone and signed them off with the release bars.
 Release 1.0.1 changes the sign-off configurations only (their time-outs),
-so its databases and views are those of release 1.0.
+so its databases and views are those of release 1.0. Run 13 is release 1.1
+(commit 210dc55), in which `make signoff` rebuilt all three revisions in a
+clean clone and signed them off with the release bars; its base and ECO
+databases are those of release 1.0.
 
 The ECO revision holds data transitions to 90 ps instead of 120 ps and is
 signed off with a hold uncertainty of 10 ps instead of 5 ps. To reach these

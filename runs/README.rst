@@ -31,6 +31,9 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
                 sign-off
 12   853dbd2    edge-fix      n/a     n/a      n/a     n/a       n/a    n/a          `12_edgefix_tests_excerpt.txt`
                 tests
+13   210dc55    release       +17.9,  0        +13.1,  0         0      8,538,       `13_release_1_1.rst`
+                              +17.9,           +8.1,                    8,539,
+                              +23.3            +7.6                     8,679
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 8 give sign-off's own slack over both modes and all three
@@ -52,4 +55,7 @@ Run 10 is the series of first layouts of the edge-fix revision on the routed ECO
 database, with the flow's own figures; they chose the RTL form of the fill
 and the stages' settings. Run 11 signed the edge-fix revision off whole,
 and run 12 repeated its bench, coverage, mutants and gate-level checks
-after the flat edge case was extended to kill a surviving mutant.
+after the flat edge case was extended to kill a surviving mutant. Run 13
+is release 1.1 (commit 210dc55): all three revisions rebuilt in a clean
+clone and signed off with the release bars by `make signoff`, with each
+long step's time against its time-out.

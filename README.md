@@ -33,9 +33,9 @@ revision from a copy with the patch `designs/gummite_dde_edgefix.patch`:
 
 | Revision | Use | Sign-off | Verdict |
 |---|---|---|---|
-| base | engineering samples | run 5, commit 4f76a67; release runs 8 (40aaf2f) and 9 (fb3eadf) | SIGNOFF PASS, 29 passed, in all three |
-| ECO | production, releases 1.0 and 1.0.1 | run 7, commit 77395c3; release runs 8 (40aaf2f) and 9 (fb3eadf) | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (runs 8 and 9) |
-| edge-fix | production from release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12 | SIGNOFF PASS, 29 passed (run 11) |
+| base | engineering samples | run 5, commit 4f76a67; release runs 8 (40aaf2f), 9 (fb3eadf) and 13 (210dc55) | SIGNOFF PASS, 29 passed, in all four |
+| ECO | production, releases 1.0 and 1.0.1 | run 7, commit 77395c3; release runs 8 (40aaf2f), 9 (fb3eadf) and 13 (210dc55) | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (runs 8, 9 and 13) |
+| edge-fix | production from release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12; release run 13 (210dc55) | SIGNOFF PASS, 29 passed (run 11, figures recorded) and 30 passed (run 13) |
 
 Releases are named by their commit, as given in the following table.
 
@@ -43,7 +43,7 @@ Releases are named by their commit, as given in the following table.
 |---|---|---|---|---|
 | 1.0 | 40aaf2f | 8 | base and ECO revisions | SIGNOFF PASS on both with the release bars, own checks passed, on the machine that built it |
 | 1.0.1 | fb3eadf | 9 | sign-off configurations of 1.0 with patience 3; design, databases and every figure as in 1.0 | SIGNOFF PASS on both with the release bars from a clean clone, own checks passed, every simulation run within 26% of its time-out (`runs/09_release_1_0_1.rst`) |
-| 1.1 | not made | none | base, ECO and edge-fix revisions, the edge-fix revision for production | open: the edge-fix revision is signed off (run 11), but `make signoff` with the release bars has not been run on all three revisions from a clean clone |
+| 1.1 | 210dc55 | 13 | base, ECO and edge-fix revisions, the edge-fix revision for production; base and ECO databases as in 1.0 | SIGNOFF PASS on all three with the release bars from a clean clone (29, 30 and 30 passed), own checks passed, 128 differing compare points all in the changed cone, every simulation run within 26% of its time-out (`runs/13_release_1_1.rst`) |
 
 Run 8 cloned 40aaf2f into a fresh folder with no build folder and ran
 `make signoff SIGNOFF_FLAGS=--release`: it rebuilt both revisions byte for
@@ -67,6 +67,17 @@ and fails when a step has less than twice its time in hand. Run 9 rebuilt
 both revisions byte for byte from a clean clone of fb3eadf and signed them
 off with the release bars; its base activity run took 31.4 minutes on a
 loaded machine, 79% of release 1.0's time-out and 26% of release 1.0.1's.
+
+Release 1.1 adds the edge-fix revision and changes nothing in the other
+two. Run 13 cloned 210dc55 into a fresh folder with no build folder and
+ran `make signoff SIGNOFF_FLAGS=--release` from 10:25 to 12:54: it rebuilt
+all three revisions, whose databases have the sha256 digests recorded in
+runs 5, 6 and 11, and all three configurations ended SIGNOFF PASS with the
+release bars, their record checks finding every figure equal to the
+recorded one. Every own check passed, and the equivalence sweep found the
+128 compare points that differ between the ECO and edge-fix netlists, all
+of them in the changed cone. The longest simulation run used 26% of its
+time-out.
 
 The edge-fix revision makes a flat frame exact at every legal size
 (specification, section 4.3.1). In release 1.0 a flat frame whose width or
@@ -98,7 +109,8 @@ in `runs/README.rst`. Base figures are from run 5 (commit 4f76a67), ECO
 figures from run 7 (commit 77395c3) and edge-fix figures from run 11
 (commit 73753d7), unless the row says otherwise. The release runs 8 (commit
 40aaf2f) and 9 (commit fb3eadf) compared all their figures with the base
-and ECO ones and found them equal.
+and ECO ones, and release run 13 (commit 210dc55) with those of all three
+revisions, and found them equal.
 
 | Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | State |
 |---|---|---|---|---|---|
@@ -143,7 +155,6 @@ they are not taken as closed.
 | Clock threshold voltages | the tree mixes 138 LVT, 130 SLVT and 17 RVT buffers with RVT clock gates, so its branches do not scale alike from SS to FF: the earliest register arrival falls by a factor of 1.60 and the latest by 1.50, skew falls only from 35.7 to 31.8 ps, and memory clock leads move by up to 21 ps. A re-implementation would build the tree from LVT buffers and LVT clock gates alone (specification, section 9.4) |
 | Setup margin | +17.9 ps in the base and ECO revisions, set by the depth of the one-cycle range coordinate multiply; the ECO could not widen it with the flops and clock tree frozen; the edge-fix revision's repairs took it to +23.3 ps |
 | Flat-field exactness | fixed in the edge-fix revision only. In the base and ECO revisions a flat frame whose width or height is not a multiple of 96 shows detail near that edge: 2,161 counts off the curve value at 8x2 in the bench (`make test_flatedge_release`), a base up to 148 counts off over 8,977 sizes (`make sweep_flat`); the figure of 11 counts given before held only for values inside the range. At 1920x1536 the field is exact in every revision |
-| Release 1.1 | not made: `make signoff` with the release bars on all three revisions from a clean clone has not been run, so the edge-fix revision is signed off (run 11) but not released |
 | Edge-fix tests | run 11 left one mutant of the new fill alive (the range neighbour above, at range 2); the `flatedge` case was extended with last rows empty at every range index, and run 12 repeated bench, coverage, mutants and gate-level runs on it and caught it. Run 11's other checks were not repeated on the extended case, which changes no RTL, netlist or layout |
 | Edge-fix proof | 810 of 32,012 rtl compare points rest on random cycles, as in release 1.0; the cone was found by structure and by values over random patterns, which the equivalence proof of the routed netlist then decided; the range step reads the window's left flags again at the last column, shown by bench and gate-level runs, not proved |
 | Edge-fix layout | the repairs see no wiring on nets that they or the patch make, so both aim 20 ps and 20% further from the limits and run twice; their legalisation moved 82 cells of the ECO revision (0.13%), none of them a flip-flop, clock tree cell or macro |
