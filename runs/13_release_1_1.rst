@@ -115,12 +115,37 @@ configurations'; the cause was not looked into. The checks' own
 totals were up to 59 minutes (ir in the base, which waits for the activity
 run); the command sets no time-out on a check as a whole.
 
-4. Not checked
+4. Hand-off views
+=================
+
+The hand-off views are not part of `make signoff`. In the same folder,
+after the run, `make handoff` built them from this run's databases for all
+three revisions (GDS, LEF, Liberty at SS, TT and FF each in a session of
+its own corner, netlist, SPEF per corner and the self-contained SDC per
+mode and corner, every name carrying the revision), and `make
+handoff_timing_base`, `handoff_timing_eco` and `handoff_timing_edgefix`
+timed each revision's views alone and compared them with this run's
+sign-off folders, as given in the following table. All four targets
+exited with 0.
+
+==========  ==============================  ================================
+Revision    Views against sign-off          LEF pins
+==========  ==============================  ================================
+base        PASS, 6 mode and corner pairs,  174 pins
+            worst difference 0.5 ps
+ECO         PASS, 6 pairs, worst 0.3 ps     the same as the base's, byte for
+                                            byte
+edge-fix    PASS, 6 pairs, worst 0.2 ps     the same as the base's, byte for
+                                            byte
+==========  ==============================  ================================
+
+The LEF pins were compared as the text of every PIN block. The worst
+differences equal those of runs 5, 6 and 11.
+
+5. Not checked
 ==============
 
-The run was not repeated on a second machine. The hand-off views are not
-part of `make signoff`; they were built afterwards from this run's
-databases, as section 5 gives. The DRC deck again ran on 65 of the die's
-325 windows, the memory paths, power and drop rest on typical-only memory
+The run was not repeated on a second machine. The DRC deck again ran on 65
+of the die's 325 windows, the memory paths, power and drop rest on typical-only memory
 views, and 810 compare points of the edge-fix revision's rtl check (814 in
 the base and ECO revisions) rest on random cycles.
