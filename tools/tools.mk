@@ -14,6 +14,8 @@ SYNTH           = SYNTH_THREADS=$(THREADS) gatesyn --run-record $(SYNTH_DIR)/run
 SYNTH_REF       = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
                   $(addprefix -G,$(PARAMETERS)) --threads $(THREADS)
 SYNTH_REF_SCAN  = $(SYNTH_REF) --remove-port scan_out
+SYNTH_REF_LP    = gatesyn ref --top $(TOP) $(addprefix --lib ,$(LP_SLOW_LIBS) $(MACRO_LIBS)) \
+                  $(addprefix -G,$(PARAMETERS)) --threads $(THREADS)
 
 # Layout: PNR STAGE.tcl LOG
 PNR             = laypnr -threads $(THREADS) -no_splash -exit
@@ -30,6 +32,11 @@ TIMER           = sta -no_splash -exit -threads $(THREADS)
 SIM             = poppy sim
 EQUIV           = eqcheck --config
 
+# Bench tops of the project's own, compiled as sign-off compiles the locked
+# bench (two states, random start), with one simulation thread
+SIM_VERILATE    = poppy verilate --binary --timing -O2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+                  --x-initial unique --x-assign unique
+
 # Equivalence of a layout netlist with the RTL reference. Scan is held off
 # and its outputs left out, as the chains are not in the RTL.
 EQUIV_PLACED    = $(PYTHON) tools/equiv.py --top $(TOP) --clock clk_core --threads $(THREADS) \
@@ -44,3 +51,7 @@ SIM_GATE        = poppy sim -nospecify --threads $(GATE_SIM_THREADS) --top {top}
 # Compare points that differ between two layout netlists, by eqcheck's sweep
 EQUIV_POINTS    = $(PYTHON) tools/equiv_points.py --top $(TOP) --clock clk_core --threads 4 \
                   --libs $(SLOW_LIBS) $(MACRO_LIBS) --constant scan_en=0
+
+# The same sweep between two RTL references; the libraries follow --libs
+EQUIV_RTL_POINTS = $(PYTHON) tools/equiv_rtl_points.py --top $(TOP) --clock clk_core --threads 4 \
+                   --constant scan_en=0
