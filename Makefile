@@ -103,7 +103,8 @@ outline: $(NETLIST)
 #   gds         final.gds     final DEF streamed with the cell layouts
 #   layout      everything through final.gds, and routed.png
 
-FLOW_COMMON  := flow/load.tcl flow/timing_setup.tcl flow/settings.tcl flow/outline.tcl \
+STAGE_SETTINGS ?=
+FLOW_COMMON  := flow/load.tcl flow/timing_setup.tcl flow/settings.tcl $(STAGE_SETTINGS) flow/outline.tcl \
                 flow/kit.mk tools/tools.mk $(FUNC_SDC)
 PNR_ENV      := TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
@@ -391,6 +392,252 @@ edgefix_route2: $(EDGEFIX_DIR)/18_edgefix_route.odb
 edgefix:        $(EDGEFIX_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
+# Low-power revision
+# ----------------------------------------------------------------------------
+# The low-power revision has the edge-fix revision's function with the
+# memory clocks gated to the accesses that they serve (specification,
+# section 15). Its RTL is a copy of rtl/ with the edge-fix patch and then its
+# own patch applied, and it is laid out afresh by the stages above, in
+# build/lp, with the ECO revision's constraints, the LVT clock gates'
+# views and its own settings.
+#
+#   lp_rtl      build/lp/rtl         patched copy of the RTL
+#   lp_synth    build/lp/synth       its synthesis
+#   lp_place    build/lp/flow        layout through detailed placement
+#   lp          build/lp/flow        the whole layout, GDS and pictures
+
+LP_DIR        := $(BUILD)/lp
+LP_RTL_PATCH  := designs/gummite_dde_lp.patch
+LP_RTL        := $(patsubst rtl/%,$(LP_DIR)/rtl/%,$(RTL_FILES))
+LP_FLOW_DIR   := $(LP_DIR)/flow
+LP_SYNTH_DIR  := $(LP_DIR)/synth
+LP_NETLIST    := $(LP_SYNTH_DIR)/$(TOP).v
+
+# The clock gates are LVT, whose views sit in the LVT sequential library.
+# Its flip-flops and the other flavours' clock gates stay unused.
+LP_SLOW_LIBS  := $(firstword $(SLOW_LIBS)) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(wordlist 2,99,$(SLOW_LIBS))
+LP_FAST_LIBS  := $(subst _SS_,_FF_,$(LP_SLOW_LIBS))
+LP_DONT_USE   := $(DONT_USE) DFF*_ASAP7_75t_L ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+
+$(LP_DIR)/rtl.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(EDGEFIX_RTL_PATCH) $(LP_RTL_PATCH),patch -p1)
+
+$(LP_DIR)/rtl/.done: $(LP_DIR)/rtl.stamp
+	rm -rf $(LP_DIR)/rtl
+	mkdir -p $(LP_DIR)/rtl
+	cp $(RTL_FILES) $(LP_DIR)/rtl/
+	cd $(LP_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(EDGEFIX_RTL_PATCH)
+	cd $(LP_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(LP_RTL_PATCH)
+	@touch $@
+
+$(LP_RTL): $(LP_DIR)/rtl/.done
+
+# The stages above, run again with the revision's folders and views
+LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_FLOW_DIR) SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(LP_RTL)" \
+          FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" \
+          DONT_USE="$(LP_DONT_USE)" STAGE_SETTINGS=flow/lp_settings.tcl
+
+.PHONY: lp_rtl lp_synth lp_place lp
+lp_rtl: $(LP_DIR)/rtl/.done
+
+lp_synth: $(LP_DIR)/rtl/.done
+	$(LP_MAKE) synth
+
+lp_place: $(LP_DIR)/rtl/.done $(ECO_FUNC_SDC)
+	$(LP_MAKE) place
+
+lp: $(LP_DIR)/rtl/.done $(ECO_FUNC_SDC)
+	$(LP_MAKE) layout
+	$(MAKE) --no-print-directory $(LP_DIR)/final.gds $(LP_DIR)/routed.png
+
+# Sign-off reads a few routed data nets some ps over the 90 ps limit that
+# the flow's own extraction leaves under it, so the ECO revision's repair
+# and routing stages run once more on the routed database, in build/lp.
+LP_ECO_ENV   := TOP=$(TOP) FLOW_DIR=$(LP_DIR) NETLIST=$(LP_NETLIST) FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
+                SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" DONT_USE="$(LP_DONT_USE)" \
+                STAGE_SETTINGS=flow/lp_settings.tcl
+
+# lp_stage NAME SCRIPT INPUT_DATABASE EXTRA_INPUTS PARASITICS
+define lp_stage
+$(LP_DIR)/$(1).stamp: $(3) $(4) $(ECO_FUNC_SDC) FORCE
+	$$(call stamp,flow/$(2).tcl $(3) $(4) $(ECO_COMMON) flow/lp_settings.tcl,$$(PNR) $(LP_DONT_USE))
+
+$(LP_DIR)/$(1).odb: $(LP_DIR)/$(1).stamp
+	$(LP_ECO_ENV) BASE_SPEF=$(5) STAGE_INPUT=$(3) STAGE_OUTPUT=$(LP_DIR)/$(1) /usr/bin/time -f '$(1) %e s %M kB' \
+	  -o $(LP_DIR)/$(1).time $$(PNR) $$(PNR_LOG) $(LP_DIR)/$(1).log flow/$(2).tcl > /dev/null
+	@cat $(LP_DIR)/$(1).time
+	@if grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(LP_DIR)/$(1).log; then \
+	  echo "$(1): a constraint matches nothing"; rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call lp_stage,12_eco_repair,eco_repair,$(LP_FLOW_DIR)/final.odb,$(LP_FLOW_DIR)/final.spef $(ECO_SHIFT_SDC),$(LP_FLOW_DIR)/final.spef))
+$(eval $(call lp_stage,13_eco_route,eco_route,$(LP_DIR)/12_eco_repair.odb,,))
+
+$(LP_DIR)/final.odb: $(LP_DIR)/13_eco_route.odb
+	cp $(LP_DIR)/13_eco_route.odb $@
+	cp $(LP_DIR)/13_eco_route.def $(LP_DIR)/final.def
+	cp $(LP_DIR)/13_eco_route.v $(LP_DIR)/final.v
+	cp $(LP_DIR)/13_eco_route.spef $(LP_DIR)/final.spef
+
+$(LP_DIR)/gds.stamp: $(LP_DIR)/final.odb FORCE
+	$(call stamp,flow/stream_gds.py $(LP_DIR)/final.def,$(PYTHON))
+
+$(LP_DIR)/final.gds: $(LP_DIR)/gds.stamp
+	/usr/bin/time -f 'lp gds %e s %M kB' -o $(LP_DIR)/gds.time \
+	  $(PYTHON) flow/stream_gds.py --def $(LP_DIR)/final.def --top $(TOP) --lyt $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  --black-boxes '$(subst $(space),|,$(MACRO_NAMES))' --out $@ 2>&1 | tee $(LP_DIR)/gds.log
+	@cat $(LP_DIR)/gds.time
+
+$(LP_DIR)/routed_picture.stamp: $(LP_DIR)/final.odb FORCE
+	$(call stamp,flow/routed_picture.tcl $(LP_DIR)/final.def,$(VIEWER))
+
+$(LP_DIR)/routed.png: $(LP_DIR)/routed_picture.stamp
+	FLOW_DIR=$(LP_DIR) $(VIEWER) flow/routed_picture.tcl > $(LP_DIR)/routed_picture.log 2>&1
+
+# Clock structure record of the routed layout, at SS, TT and FF
+.PHONY: lp_clock_report
+lp_clock_report:
+	$(LP_MAKE) clock_report CLOCK_DATABASE=$(LP_DIR)/final.odb CLOCK_SPEF=$(LP_DIR)/final.spef \
+	  CLOCK_SDC=$(ECO_FUNC_SDC) CLOCK_DIR=$(LP_DIR)/clock_report CLOCK_RECORD=runs/14_lp_clock_structure.txt
+
+# ----------------------------------------------------------------------------
+# Memory clock gating check of the low-power revision
+# ----------------------------------------------------------------------------
+# The locked testbench runs unchanged inside a bench top of the project's own,
+# which keeps a shadow of each memory on the ungated clock, checks every read
+# that the design uses against it and counts the memory clock edges. Every
+# bench run of the revision's design file is run, four at a time.
+#
+#   gating_check        build/gating_check/summary.txt   counts of the workload
+#   memory_clock_power  runs/14_lp_memory_clocks.txt     expected memory power
+
+LP_DESIGN      := designs/gummite_dde_lp.json
+GATING_DIR     := $(BUILD)/gating_check
+GATING_BENCH   := $(GATING_DIR)/obj/gating_check
+GATING_MODELS  := models/fakeregfile_128x64.v models/fakeram_256x128.v
+GATING_FILES   := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(LP_DESIGN)")); \
+                  print(" ".join(d["bench"]["files"] + d["files"]))')
+GATING_PERIOD  := $(shell $(PYTHON) -c 'import json; print("%g" % json.load(open("$(LP_DESIGN)"))["clocks"][0]["period_ns"])')
+GATING_JOBS    ?= 4
+GATING_TIMEOUT ?= 1200
+
+# One line per run, its name and its plusargs, e.g. "backpressure_seed1 +test=backpressure +seed=1 ..."
+GATING_RUN_LIST = $(PYTHON) -c 'import json; \
+  [print("_".join(w[1:].replace("test=", "").replace("=", "") for w in a.split() if not w.startswith("+cases=")), a) \
+   for a in json.load(open("$(LP_DESIGN)"))["bench"]["plusargs"]]'
+
+$(GATING_DIR)/bench.stamp: $(LP_DIR)/rtl/.done FORCE
+	$(call stamp,scripts/gating_check.sv $(GATING_FILES) $(GATING_MODELS),$(SIM_VERILATE))
+
+$(GATING_BENCH): $(GATING_DIR)/bench.stamp
+	rm -rf $(GATING_DIR)/obj
+	$(SIM_VERILATE) --Mdir $(GATING_DIR)/obj --top-module gating_check -o gating_check -Itb \
+	  scripts/gating_check.sv $(GATING_FILES) $(GATING_MODELS) > $(GATING_DIR)/build.log 2>&1 || \
+	  { tail -20 $(GATING_DIR)/build.log; exit 1; }
+
+# A run writes its log, its table of counts, its exit code and its times. The
+# verdict below reads them, so a run that crashes or is cut off fails.
+GATING_RUN = name=$$1; shift; rm -f $(GATING_DIR)/runs/$$name.*; \
+  /usr/bin/time -f "%U %e" -o $(GATING_DIR)/runs/$$name.time timeout $(GATING_TIMEOUT) \
+  $(GATING_BENCH) +verilator+seed+1 "$$@" +period_ns=$(GATING_PERIOD) +gating_table=$(GATING_DIR)/runs/$$name.tsv \
+  > $(GATING_DIR)/runs/$$name.log 2>&1; echo $$? > $(GATING_DIR)/runs/$$name.rc
+
+.PHONY: gating_check memory_clock_power
+gating_check: $(LP_DIR)/rtl/.done $(GATING_BENCH)
+	@rm -rf $(GATING_DIR)/runs $(GATING_DIR)/summary.txt
+	@mkdir -p $(GATING_DIR)/runs
+	@$(GATING_RUN_LIST) > $(GATING_DIR)/runs.txt
+	@xargs -P $(GATING_JOBS) -L 1 sh -c '$(GATING_RUN)' sh < $(GATING_DIR)/runs.txt
+	@failed=0; while read -r name args; do \
+	  log=$(GATING_DIR)/runs/$$name.log; \
+	  read -r cpu wall < $(GATING_DIR)/runs/$$name.time 2>/dev/null || cpu=-; \
+	  if [ "$$(cat $(GATING_DIR)/runs/$$name.rc 2>/dev/null)" = 0 ] && grep -q '^BENCH PASS' $$log && \
+	     ! grep -q '^BENCH FAIL' $$log && [ "$$(grep '^GATING [PF]A' $$log)" = "GATING PASS" ]; then \
+	    echo "PASS  $$name  cpu $$cpu s"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL  $$name  $$(grep -m1 '^GATING FAIL' $$log || echo "no verdict, exit $$(cat $(GATING_DIR)/runs/$$name.rc 2>/dev/null)")"; \
+	  fi; \
+	done < $(GATING_DIR)/runs.txt > $(GATING_DIR)/verdicts.txt; \
+	cat $(GATING_DIR)/verdicts.txt; \
+	runs=$$(wc -l < $(GATING_DIR)/runs.txt); \
+	{ echo "# Generated by make gating_check (scripts/gating_check.sv) from $(LP_DESIGN)"; \
+	  echo "# runs: $$runs, failed: $$failed"; \
+	  sed 's/^/# /' $(GATING_DIR)/verdicts.txt; \
+	  echo "# hazard cases met in each run"; \
+	  while read -r name args; do sed -n "s/^GATING hazards /# $$name /p" $(GATING_DIR)/runs/$$name.log; \
+	  done < $(GATING_DIR)/runs.txt; \
+	  echo "# counts of the run workload, every clk_core edge of the run included"; \
+	  cat $(GATING_DIR)/runs/workload.tsv; } > $(GATING_DIR)/summary.txt; \
+	if [ $$runs = 0 ] || [ ! -s $(GATING_DIR)/runs/workload.tsv ]; then echo "gating_check: no workload run"; exit 1; fi; \
+	if [ $$failed != 0 ]; then echo "gating_check: $$failed of $$runs runs failed"; exit 1; fi; \
+	echo "gating_check: $$runs runs passed"
+
+# Expected view power of the memories from the workload's edges and the
+# memories' Liberty views, with the edge-fix sign-off as the reference
+EDGEFIX_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_edgefix
+
+memory_clock_power: gating_check
+	$(PYTHON) scripts/memory_clock_power.py --summary $(GATING_DIR)/summary.txt --period-ns $(GATING_PERIOD) \
+	  --liberty $(MACRO_LIBS) --limits signoff/$(TOP).limits.toml --config signoff/$(TOP)_lp.toml \
+	  --reference $(EDGEFIX_SIGNOFF_DIR) --command 'make memory_clock_power' --out runs/14_lp_memory_clocks.txt
+
+# ----------------------------------------------------------------------------
+# Low-power revision: compare points against the edge-fix revision
+# ----------------------------------------------------------------------------
+# The RTL of both revisions is written as references for the equivalence
+# checker and swept point by point, with registers paired by name and scan
+# held off. Only the memory clocks, their clock gates and the gates' own
+# state may differ (designs/gummite_dde_lp_points.txt).
+#
+#   lp_points       build/lp_points/points.txt   the sweep, judged against the list
+#   test_lp_points  the judgement seen failing on a doctored sweep
+
+LP_POINTS_DIR   := $(BUILD)/lp_points
+LP_POINTS_LIST  := designs/gummite_dde_lp_points.txt
+
+$(LP_POINTS_DIR)/%: THREADS = 4
+
+$(LP_POINTS_DIR)/edgefix_reference.v: $(EDGEFIX_DIR)/rtl/.done tools/tools.mk flow/kit.mk
+	@mkdir -p $(LP_POINTS_DIR)
+	$(SYNTH_REF) -o $@ --findings $(LP_POINTS_DIR)/edgefix_reference.findings $(EDGEFIX_RTL) \
+	  2>&1 | tee $(LP_POINTS_DIR)/edgefix_reference.log
+
+$(LP_POINTS_DIR)/lp_reference.v: $(LP_DIR)/rtl/.done tools/tools.mk flow/kit.mk
+	@mkdir -p $(LP_POINTS_DIR)
+	$(SYNTH_REF_LP) -o $@ --findings $(LP_POINTS_DIR)/lp_reference.findings $(LP_RTL) \
+	  2>&1 | tee $(LP_POINTS_DIR)/lp_reference.log
+
+$(LP_POINTS_DIR)/points.tsv: $(LP_POINTS_DIR)/edgefix_reference.v $(LP_POINTS_DIR)/lp_reference.v \
+                             tools/equiv_rtl_points.py
+	$(EQUIV_RTL_POINTS) --libs $(LP_SLOW_LIBS) $(MACRO_LIBS) --dir $(LP_POINTS_DIR)/sweep \
+	  --golden $(LP_POINTS_DIR)/edgefix_reference.v --candidate $(LP_POINTS_DIR)/lp_reference.v --out $@
+
+.PHONY: lp_points test_lp_points
+lp_points: $(LP_POINTS_DIR)/points.tsv
+	$(PYTHON) scripts/check_lp_points.py --points $< --allowed $(LP_POINTS_LIST) --out $(LP_POINTS_DIR)/points.txt
+
+# Each doctored copy must fail with its own message: one memory address pin
+# and one flip-flop that differ, and one point left undecided.
+LP_POINTS_BAD   := $(LP_POINTS_DIR)/bad
+LP_POINTS_CHECK  = ! cmp -s $< $(LP_POINTS_BAD)/$(1).tsv && \
+                   { $(PYTHON) scripts/check_lp_points.py --points $(LP_POINTS_BAD)/$(1).tsv --allowed $(LP_POINTS_LIST) \
+                     --out $(LP_POINTS_BAD)/$(1).txt > $(LP_POINTS_BAD)/$(1).log 2>&1; test $$? -eq 1; } && \
+                   grep -F '$(2)' $(LP_POINTS_BAD)/$(1).log
+
+test_lp_points: $(LP_POINTS_DIR)/points.tsv
+	@mkdir -p $(LP_POINTS_BAD)
+	sed 's/^equal\tpin\t\(u_pixel_path\.u_splat_bank_3\.u_ram\.waddr_in\[0\]\)$$/differs\tpin\t\1/' $< > $(LP_POINTS_BAD)/address.tsv
+	$(call LP_POINTS_CHECK,address,1 points that differ or have no partner are outside the allowed list: u_pixel_path.u_splat_bank_3.u_ram.waddr_in[0])
+	sed 's/^equal\tregister\t\(u_pixel_path\.u_enhance\.base_s12\[3\]\)$$/differs\tregister\t\1:data/' $< > $(LP_POINTS_BAD)/register.tsv
+	$(call LP_POINTS_CHECK,register,1 points that differ or have no partner are outside the allowed list: u_pixel_path.u_enhance.base_s12[3]:data)
+	sed -e 's/^# undecided 0$$/# undecided 1/' -e 's/^equal\t\(register\tu_pixel_path\.u_enhance\.base_s12\[3\]\)$$/open\t\1/' \
+	  $< > $(LP_POINTS_BAD)/undecided.tsv
+	$(call LP_POINTS_CHECK,undecided,1 points undecided)
+	@echo "test_lp_points: each doctored sweep failed with its message"
+
+# ----------------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------------
 
@@ -463,10 +710,17 @@ mutants:
 # The edge-fix revision's bench (with the flat edge run) and mutants, on its
 # patched RTL
 EDGEFIX_SIGNOFF_CONFIG := signoff/$(TOP)_edgefix.toml
+LP_SIGNOFF_CONFIG      := signoff/$(TOP)_lp.toml
 .PHONY: mutants_edgefix test_flatedge_release
 mutants_edgefix: $(EDGEFIX_DIR)/rtl/.done
 	signoff run $(EDGEFIX_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff_mutants_edgefix -j 8
+
+# The low-power revision's bench and mutants, on its patched RTL
+.PHONY: mutants_lp
+mutants_lp: $(LP_DIR)/rtl/.done
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_mutants_lp -j 8
 
 # The flat edge run on the release 1.0 RTL must fail on the flat frame
 # property, which the bench checks without the model. It runs the release
@@ -486,10 +740,12 @@ test_flatedge_release:
 early: $(PLACED).odb
 	$(SIGNOFF) --early $(PLACED).def --out $(BUILD)/signoff_early
 
-# All three revisions from the committed files: the base layout, the ECO on
-# it, the edge-fix ECO on that, the sign-off command on each configuration,
-# the long steps' times, and the own checks on each layout. Every step runs,
-# and the target fails if any of them failed.
+# All four revisions from the committed files: the base layout, the ECO on
+# it, the edge-fix ECO on that and the low-power layout, the sign-off command
+# on each configuration, the long steps' times, the own checks on each
+# layout, the edge-fix compare points and the low-power gating check and
+# compare points. Every step runs, and the target fails if any of them
+# failed.
 # SIGNOFF_FLAGS=--release gives the release run.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_JOBS       ?= 8
@@ -504,7 +760,7 @@ endef
 signoff:
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_LOG)
-	$(MAKE) --no-print-directory layout eco edgefix
+	$(MAKE) --no-print-directory layout eco edgefix lp
 	$(call signoff_step,base sign-off,$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,base step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP) \
 	  --config $(SIGNOFF_CONFIG) --out $(BUILD)/step_times_base.txt > /dev/null)
@@ -523,6 +779,14 @@ signoff:
 	  CHECK_NETLIST=$(EDGEFIX_DIR)/final.v CHECK_DEF=$(EDGEFIX_DIR)/final.def CHECK_DIR=$(BUILD)/own_checks_edgefix \
 	  HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
 	$(call signoff_step,edge-fix compare points,$(MAKE) --no-print-directory edgefix_points)
+	$(call signoff_step,low-power sign-off,signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,low-power step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP)_lp \
+	  --config $(LP_SIGNOFF_CONFIG) --out $(BUILD)/step_times_lp.txt > /dev/null)
+	$(call signoff_step,low-power own checks,$(MAKE) --no-print-directory own_checks CHECK_NETLIST=$(LP_DIR)/final.v \
+	  CHECK_DEF=$(LP_DIR)/final.def CHECK_START=$(LP_FLOW_DIR)/4_scan.def CHECK_CHAINS=$(LP_FLOW_DIR)/scan_chains.txt \
+	  CHECK_DIR=$(BUILD)/own_checks_lp HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
+	$(call signoff_step,low-power gating check,$(MAKE) --no-print-directory gating_check)
+	$(call signoff_step,low-power compare points,$(MAKE) --no-print-directory lp_points)
 	@cat $(SIGNOFF_LOG)
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
@@ -547,8 +811,8 @@ test_step_times:
 
 # Continuous integration: function, the flow through placement, its proof,
 # the early constraint check and the floorplan targets.
-CI_STEPS := check_model mutants test_flatedge_release mutants_edgefix place equiv early test_check_floorplan \
-  check_netlist own_checks test_own_checks test_step_times
+CI_STEPS := check_model mutants test_flatedge_release mutants_edgefix mutants_lp gating_check test_lp_points place equiv \
+  early test_check_floorplan check_netlist own_checks test_own_checks test_step_times
 
 .PHONY: ci
 ci:
@@ -782,16 +1046,19 @@ drop_share:
 #   handoff_base           views of the base revision
 #   handoff_eco            views of the ECO revision, with its patched SDC
 #   handoff_edgefix        views of the edge-fix revision, with the ECO SDC
-#   handoff                all three, after checking that every database exists
+#   handoff_lp             views of the low-power revision, with the ECO SDC
+#   handoff                all four, after checking that every database exists,
+#                          and their LEF pin blocks compared with the base's
 #   handoff_timing_base    the base views timed alone and compared with the
 #                          sign-off run HANDOFF_SIGNOFF_base of their layout
 #   handoff_timing_eco     the same for the ECO views
 #   handoff_timing_edgefix the same for the edge-fix views
+#   handoff_timing_lp      the same for the low-power views
 #   test_handoff_timing    the comparison must fail on a wrong port delay
 
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_RUN       := $(HANDOFF_DIR)/run
-HANDOFF_REVISIONS := base eco edgefix
+HANDOFF_REVISIONS := base eco edgefix lp
 
 # Routed database (final.odb, .def, .v, .gds) and constraint folder of each revision
 HANDOFF_DB_base   ?= $(FLOW_DIR)/final
@@ -800,6 +1067,9 @@ HANDOFF_DB_eco    ?= $(BUILD)/eco/final
 HANDOFF_SDC_eco   ?= $(BUILD)/eco/constraints
 HANDOFF_DB_edgefix  ?= $(BUILD)/edgefix/final
 HANDOFF_SDC_edgefix ?= $(BUILD)/eco/constraints
+HANDOFF_DB_lp     ?= $(LP_DIR)/final
+HANDOFF_SDC_lp    ?= $(BUILD)/eco/constraints
+HANDOFF_ENV_lp    := SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" TYPICAL_LIBS="$(subst _SS_,_TT_,$(LP_SLOW_LIBS))"
 
 TYPICAL_LIBS      := $(subst _SS_,_TT_,$(SLOW_LIBS))
 export TYPICAL_LIBS
@@ -829,7 +1099,7 @@ endef
 # read at its own corner as sign-off reads it.
 # handoff_sdc REVISION MODE CORNER
 define handoff_sdc
-	HANDOFF_CORNER=$(HANDOFF_CORNER_$(3)) HANDOFF_DB=$(HANDOFF_DB_$(1)).odb HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1)_$(3).spef \
+	$(HANDOFF_ENV_$(1)) HANDOFF_CORNER=$(HANDOFF_CORNER_$(3)) HANDOFF_DB=$(HANDOFF_DB_$(1)).odb HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1)_$(3).spef \
 	  HANDOFF_SOURCE_SDC=$(HANDOFF_SDC_$(1))/$(2).sdc HANDOFF_PICKS=$(HANDOFF_RUN)/$(1)/$(2)_$(3).picks \
 	  HANDOFF_EFFECTIVE_SDC=$(HANDOFF_RUN)/$(1)/$(2)_$(3).effective.sdc \
 	  $(PNR) $(PNR_LOG) $(HANDOFF_RUN)/$(1)/$(2)_$(3).log flow/handoff_sdc.tcl > /dev/null
@@ -847,7 +1117,7 @@ endef
 # handoff_view REVISION CORNER LEF
 define handoff_view
 	grep -v '^ *set_driving_cell' $(HANDOFF_DIR)/$(TOP)_$(1)_func_$(2).sdc > $(HANDOFF_RUN)/$(1)/func_$(2)_without_driver.sdc
-	$(PNR_ENV) FUNC_SDC=$(HANDOFF_RUN)/$(1)/func_$(2)_without_driver.sdc STAGE_INPUT=$(HANDOFF_DB_$(1)).odb \
+	$(PNR_ENV) $(HANDOFF_ENV_$(1)) FUNC_SDC=$(HANDOFF_RUN)/$(1)/func_$(2)_without_driver.sdc STAGE_INPUT=$(HANDOFF_DB_$(1)).odb \
 	  STAGE_OUTPUT=$(HANDOFF_DIR)/$(TOP)_$(1)_$(2) HANDOFF_CORNER=$(HANDOFF_CORNER_$(2)) \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).spef HANDOFF_LEF=$(3) \
 	  /usr/bin/time -f 'handoff_$(1) $(2) %e s %M kB' -o $(HANDOFF_RUN)/$(1)/view_$(2).time \
@@ -862,7 +1132,24 @@ handoff:
 	$(call handoff_inputs,base)
 	$(call handoff_inputs,eco)
 	$(call handoff_inputs,edgefix)
+	$(call handoff_inputs,lp)
 	$(MAKE) --no-print-directory $(HANDOFF_TARGETS)
+	$(MAKE) --no-print-directory handoff_pins
+
+# The neighbours are built against the base revision's pins, so every
+# revision's LEF must hold the same PIN blocks, byte for byte.
+lef_pins = awk '/^ *PIN /{keep=1} keep{print} /^ *END /{if (keep && $$2 != "") keep=0}' $(1)
+
+.PHONY: handoff_pins
+handoff_pins:
+	@$(call lef_pins,$(HANDOFF_DIR)/$(TOP)_base.lef) > $(HANDOFF_RUN)/base_pins.lef
+	@test -s $(HANDOFF_RUN)/base_pins.lef || { echo "handoff_pins: no PIN block in the base LEF"; exit 1; }
+	@for revision in $(filter-out base,$(HANDOFF_REVISIONS)); do \
+	  $(call lef_pins,$(HANDOFF_DIR)/$(TOP)_$$revision.lef) > $(HANDOFF_RUN)/$${revision}_pins.lef; \
+	  cmp -s $(HANDOFF_RUN)/base_pins.lef $(HANDOFF_RUN)/$${revision}_pins.lef || { \
+	    echo "handoff_pins: the $$revision revision's LEF pins differ from the base's"; exit 1; }; \
+	  echo "handoff_pins: $$revision pins equal the base's, $$(grep -c '^ *PIN ' $(HANDOFF_RUN)/base_pins.lef) PIN blocks"; \
+	done
 
 $(HANDOFF_TARGETS): handoff_%:
 	$(call handoff_inputs,$*)
@@ -896,6 +1183,13 @@ HANDOFF_LIBS_SS      := $(call handoff_timing_libs,$(SLOW_LIBS)) $(MACRO_LIBS)
 HANDOFF_LIBS_TT      := $(call handoff_timing_libs,$(TYPICAL_LIBS)) $(MACRO_LIBS)
 HANDOFF_LIBS_FF      := $(call handoff_timing_libs,$(FAST_LIBS)) $(MACRO_LIBS)
 
+# The low-power revision's LVT clock gates need the LVT sequential views
+LP_TYPICAL_LIBS      := $(subst _SS_,_TT_,$(LP_SLOW_LIBS))
+HANDOFF_LIBS_lp_SS   := $(call handoff_timing_libs,$(LP_SLOW_LIBS)) $(MACRO_LIBS)
+HANDOFF_LIBS_lp_TT   := $(call handoff_timing_libs,$(LP_TYPICAL_LIBS)) $(MACRO_LIBS)
+HANDOFF_LIBS_lp_FF   := $(call handoff_timing_libs,$(LP_FAST_LIBS)) $(MACRO_LIBS)
+handoff_libs          = $(or $(HANDOFF_LIBS_$(1)_$(2)),$(HANDOFF_LIBS_$(2)))
+
 $(HANDOFF_LIBERTY)/%.lib: $(LIB_DIR)/%.lib scripts/handoff_liberty.py
 	@mkdir -p $(HANDOFF_LIBERTY)
 	$(PYTHON) scripts/handoff_liberty.py --liberty $< --out $@
@@ -909,17 +1203,19 @@ HANDOFF_RECORD_base  ?= runs/05_handoff_sdc.txt
 HANDOFF_RECORD_eco   ?= $(HANDOFF_RUN)/eco/compare.txt
 HANDOFF_SIGNOFF_edgefix ?= $(BUILD)/signoff/$(TOP)_edgefix
 HANDOFF_RECORD_edgefix  ?= $(HANDOFF_RUN)/edgefix/compare.txt
+HANDOFF_SIGNOFF_lp   ?= $(BUILD)/signoff/$(TOP)_lp
+HANDOFF_RECORD_lp    ?= $(HANDOFF_RUN)/lp/compare.txt
 
 # handoff_session REVISION MODE CORNER SDC OUTPUT
 define handoff_session
-	TOP=$(TOP) HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP)_$(1).v \
+	TOP=$(TOP) HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP)_$(1).v \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1)_$(3).spef HANDOFF_SDC=$(4) HANDOFF_OUTPUT=$(5) \
 	  $(TIMER) scripts/handoff_timing.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
 endef
 
 # handoff_timing_rule REVISION MODE CORNER
 define handoff_timing_rule
-$(HANDOFF_RUN)/$(1)/timing/$(2)_$(3).tsv: $(filter $(HANDOFF_LIBERTY)/%,$(HANDOFF_LIBS_$(3))) FORCE
+$(HANDOFF_RUN)/$(1)/timing/$(2)_$(3).tsv: $(filter $(HANDOFF_LIBERTY)/%,$(call handoff_libs,$(1),$(3))) FORCE
 	@mkdir -p $(HANDOFF_RUN)/$(1)/timing
 	$(call handoff_session,$(1),$(2),$(3),$(HANDOFF_DIR)/$(TOP)_$(1)_$(2)_$(3).sdc,$(HANDOFF_RUN)/$(1)/timing/$(2)_$(3))
 endef

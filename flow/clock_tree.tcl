@@ -163,8 +163,24 @@ foreach iterm [$clock_net getITerms] {
 }
 foreach iterm $macro_clock_pins { $iterm disconnect }
 
+# A memory behind a clock gate of its own comes off the tree by its gate,
+# for the same reason, and the gate is hung on the tree below.
+set macro_gate_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [cell_kind $inst] ne "gate"} continue
+    foreach load [[output_net $inst] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} { dict set macro_gate_pins [$inst getName] $load }
+    }
+}
+dict for {name pin} $macro_gate_pins { [[$block findInst $name] findITerm CLK] disconnect }
+
+# The tree's own cells, where a revision lists them
+set tree_options {}
+if {[info exists clock_buffers]} { lappend tree_options -buf_list $clock_buffers }
+
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
 detailed_placement
 report_cts -out_file $reports/8_cts_tree.rpt
 
@@ -239,12 +255,30 @@ proc nearest_tap {x y delay} {
 set mean_arrival [mean_clock_arrival clk_core slow]
 set macro_target [expr {$mean_arrival - $macro_clock_early}]
 set macro_pins {}
-foreach iterm $macro_clock_pins { dict lappend macro_pins [[$iterm getInst] getName] $iterm }
+set macro_probes {}
+foreach iterm $macro_clock_pins {
+    set name [[$iterm getInst] getName]
+    dict lappend macro_pins $name $iterm
+    if {![dict exists $macro_probes $name]} { dict set macro_probes $name $iterm }
+}
+
+# A memory behind clock gates of its own hangs by its gates instead, which
+# are placed at its clock pins and sized for their load.
+set dbu [$block getDbUnitsPerMicron]
+dict for {gate_name pin} $macro_gate_pins {
+    set gate [$block findInst $gate_name]
+    $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+    lassign [location $pin] x y
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set name [[$pin getInst] getName]
+    dict lappend macro_pins $name [$gate findITerm CLK]
+    if {![dict exists $macro_probes $name]} { dict set macro_probes $name $pin }
+}
 
 set macro_buffers {}
 set macro_taps {}
 dict for {name pins} $macro_pins {
-    set place [location [lindex $pins 0]]
+    set place [location [dict get $macro_probes $name]]
     set tap [nearest_tap {*}$place $macro_clock_early]
     dict set macro_taps $name $tap
     set net [lindex $tap 0]
@@ -260,8 +294,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set moved 0
     dict for {name pins} $macro_pins {
         set input [[dict get $macro_buffers $name] findITerm A]
-        set delay [expr {[clock_arrival [sta_pin [lindex $pins 0]] slow] - [lindex [dict get $macro_taps $name] 3]}]
-        set tap [nearest_tap {*}[location [lindex $pins 0]] $delay]
+        set probe [dict get $macro_probes $name]
+        set delay [expr {[clock_arrival [sta_pin $probe] slow] - [lindex [dict get $macro_taps $name] 3]}]
+        set tap [nearest_tap {*}[location $probe] $delay]
         set net [lindex $tap 0]
         if {$tap ne [dict get $macro_taps $name]} {
             dict set macro_taps $name $tap
@@ -278,7 +313,7 @@ set handle [open $reports/8_cts_macro_clocks.rpt w]
 puts $handle [format "%-44s %-6s %9s %9s" pin corner arrival early]
 foreach corner {slow fast} {
     set mean [mean_clock_arrival clk_core $corner]
-    foreach iterm $macro_clock_pins {
+    foreach iterm [concat $macro_clock_pins [dict values $macro_gate_pins]] {
         set arrival [clock_arrival [sta_pin $iterm] $corner]
         puts $handle [format "%-44s %-6s %9.1f %9.1f" [get_full_name [sta_pin $iterm]] $corner $arrival [expr {$mean - $arrival}]]
     }

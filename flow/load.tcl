@@ -5,6 +5,11 @@
 source flow/settings.tcl
 source flow/outline.tcl
 
+# A revision's own settings
+if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
+    source $::env(STAGE_SETTINGS)
+}
+
 set flow_dir $::env(FLOW_DIR)
 set top      $::env(TOP)
 
