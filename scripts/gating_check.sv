@@ -191,15 +191,24 @@ module register_file_shadow #(
                     mismatch($sformatf("read of word 0x%02h at cycle %0d gives 0x%016h, the shadow 0x%016h",
                                        edge_raddr, cycle, rdata, shadow_rdata));
             end
+            if (hit && read_fired != 0)
+                mismatch($sformatf("read of word 0x%02h at cycle %0d is forwarded and has an rclk edge", edge_raddr, cycle));
+            if (!edge_read && read_fired != 0)
+                mismatch($sformatf("cycle %0d has no read and has an rclk edge", cycle));
 
             // write of the edge before, and the write of the op issued there
             if (edge_write) write_accesses = write_accesses + 1;
+            if (!waiting && waiting_judged && waiting_fired)
+                mismatch($sformatf("cycle %0d has no write and has a wclk edge", waiting_cycle));
             if (waiting && waiting_judged) begin
                 superseded = edge_write && edge_waddr == waiting_address && !waiting_rst;
                 if (superseded) begin
                     if (edge_write_update) over_update = over_update + 1;
                     else if (waiting_read) over_finisher = over_finisher + 1;
                     else over_clear = over_clear + 1;
+                    if (waiting_fired)
+                        mismatch($sformatf("write of word 0x%02h at cycle %0d is superseded and has a wclk edge",
+                                           waiting_address, waiting_cycle));
                 end else begin
                     write_needed = write_needed + 1;
                     if (waiting_update && !edge_write) kept_stall = kept_stall + 1;
@@ -375,6 +384,11 @@ module sram_shadow #(
                 needed = needed + 1;
                 if (fired == 0)
                     mismatch($sformatf("access of word 0x%02h at cycle %0d is needed and has no clk edge", edge_address, cycle));
+            end else if (fired != 0) begin
+                if (edge_access)
+                    mismatch($sformatf("read of the held word 0x%02h at cycle %0d has a clk edge", edge_address, cycle));
+                else
+                    mismatch($sformatf("cycle %0d has no access and has a clk edge", cycle));
             end
             if (edge_read) begin
                 reads = reads + 1;

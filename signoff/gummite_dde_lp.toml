@@ -97,3 +97,15 @@ name    = "lp_drop_read"
 patch   = "tests/faults/lp_drop_read.patch"
 command = "make gating_check"
 says    = "is needed and has no clk edge"
+
+[[fault]]
+name    = "lp_mutant_wen"
+patch   = "tests/faults/lp_mutant_wen.patch"
+command = "make gating_check"
+says    = "splat bank 7 write of word 0x00 at cycle 4 is needed and has no wclk edge"
+
+[[fault]]
+name    = "lp_mutant_held_address"
+patch   = "tests/faults/lp_mutant_held_address.patch"
+command = "make gating_check"
+says    = "slice bank 3 read of the held word"
