@@ -127,3 +127,57 @@ No.  Failing case                    Severity  Fix                              
      narrow last cell stayed
      empty at its level.
 ===  ==============================  ========  ===============================  ===============================
+
+4. Low-power review
+===================
+
+A reading of the plan for the low-power revision (release 1.2) against the
+memories' loops, their sign-off models, the kit's views, the locked bench
+and the sign-off command's rules for benches found the four cases below,
+and each is fixed in the plan.
+
+===  ==============================  ========  ===============================  ===============================
+No.  Failing case                    Severity  Fix                              Covered by
+===  ==============================  ========  ===============================  ===============================
+18   Pixel N reads front word F of   high      A read is needed when the word   the gating check (`make
+     slice bank 0, and a finisher              differs from the bank's last     gating_check`) and its planted
+     bubble then writes the bank               read or the bank was written,    fault that keeps the held word
+     at a back slot address. The               reset or aborted since, with a   over a write, which also fails
+     write clocks the memory and               held-word valid bit per bank     seven runs of the locked
+     leaves X (sign-off model) or              that a write clears              testbench; the workload's line
+     another word on its output,               (specification, section 15.1).   checksums alone pass it
+                                                                                (specification, section 15.4)
+     so pixel N+1, which wants F
+     and gets no edge, loads a
+     wrong word for up to 192
+     pixels, about 357 times in
+     workload frame 1.
+19   A checker listed only among     high      The checker is an own bench      the two planted faults of the
+     the bench files is never                  top of the project, with its     low-power configuration, one
+     instantiated, and the sign-off            own make target, run by `make    dropping a needed write and one
+     bench may not reach inside                signoff` and CI. Its planted     a needed read, caught through
+     the design, so the checker                faults are entries of the        sign-off's faults check
+     can never fail. An extra bench            sign-off configuration.
+     does not count at a release.              Survivors at a release are
+                                               judged on the locked bench.
+20   A parameter whose default       medium    The revision is a patch applied  sign-off's rtl check of the
+     keeps the released netlists               after the edge-fix patch to a    low-power revision; the bench's
+     leaves the locked bench,                  copy of the RTL, with its own    activity showing the gated
+     coverage and mutants on the               design file.                     memory clocks
+     ungated RTL, because the
+     bench instantiates the top
+     without overrides and the
+     design file has no parameter
+     key.
+21   Gating the slice's read-data    medium    The read-data word stays         the equivalence sweep of the
+     register (512 flip-flops)                 ungated, so no register is       two revisions' RTL (`make
+     with its memory makes its                 named in the sweep's allowed     lp_points`), with its differing
+     next state `en ? rd : q`                  list.                            points judged against that
+     against the edge-fix                                                       list; the gating check
+     revision's `rd`, and the
+     sweep's bar cannot pass,
+     because the equality rests on
+     the memory holding its
+     output, which the prover
+     cannot see.
+===  ==============================  ========  ===============================  ===============================

@@ -211,7 +211,7 @@ one pulse.
 8. Revisions
 ============
 
-The three revisions have the same ports, registers, stream rules, reset and
+The four revisions have the same ports, registers, stream rules, reset and
 errors. They differ in one output rule, as given in the following table.
 
 ============  =============  ===============================================
@@ -226,6 +226,8 @@ ECO           1.0, 1.0.1     as the base revision
 edge-fix      1.1            every output pixel after the first frame of a
                              size is the curve value (edge fill, section
                              4.3.1)
+low-power     1.2            as the edge-fix revision, with the memory clocks
+                             stopped where no access needs them (section 15)
 ============  =============  ===============================================
 
 At a width and a height that are both multiples of 96, 1920x1536 among

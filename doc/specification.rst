@@ -1097,3 +1097,244 @@ Drop, VDD and VSS                       1.92%, 1.54%         1.92%, 1.54%
 The flip-flops, the clock tree, the macros, the pins and the outline are
 those of the ECO revision (sign-off frozen check and the own target check).
 The routed netlist is proved equal to the synthesis of the patched RTL.
+
+15. Low-power revision
+======================
+
+The low-power revision has the edge-fix revision's function at every output
+bit and stops the memory clocks in the cycles that need no edge. It is the
+production revision from release 1.2 on. Its targets are those of the ECO
+revision (section 13) and one of its own, a workload power of at most
+50 mW at TT. Its sign-off configuration is `signoff/gummite_dde_lp.toml`
+with the design file `designs/gummite_dde_lp.json`.
+
+All of the memories' view power is clock-pin energy. The Liberty views
+charge 2.69 pJ on every cycle of a register file's `rclk` and `wclk` and of
+an SRAM's `clk`, whatever the enables, so the edge-fix revision spends
+55.5 mW of its 87.7 mW there (run 11). Successive pixels nearly always meet
+the same eight splat words and the same four slice words, because a grid
+cell spans 96 pixels and a range cell about 9,360 counts, so most of those
+edges serve no access.
+
+15.1 Memory clock rule
+----------------------
+
+The RTL change is the patch `designs/gummite_dde_lp.patch`, which `make`
+applies after the edge-fix patch to a copy of `rtl/` in `build/lp/rtl`.
+Each memory clock gets an LVT clock gate in its bank wrapper, and every
+other clock gate of the block becomes the LVT cell too. The memories'
+enable, address and data pins carry the edge-fix revision's signals
+unchanged. Every gate enable comes from registers, through a compare of
+registered addresses, and no logic is added to the accumulate loop's
+read-add-forward-write path. The rule of each clock is given in the
+following table. The op issued in cycle c reads at edge c and writes at
+edge c+1 (section 5.1).
+
+=================  ==============================  ===================================
+Clock              Runs at edge c when             A stopped edge changes nothing because
+=================  ==============================  ===================================
+Register file      the op reads and is not         the forward mux takes the loop's last
+`rclk`             forwarded                       result, and the read data is not used
+Register file      a write is pending, and the     the next write is to the same word with
+`wclk`             op of cycle c does not write    the forwarded sum, and no read of the word
+                   the same word, or a reset is    can reach the memory before it, because
+                   asserted                        a read meets it forwarded
+Slice bank `clk`   the bank is selected for a      the SRAM keeps its read data while its
+                   write, or for a read of a word  clock is stopped, and the held word is
+                   other than the bank's last      what a read would return, because the
+                   read, or the held word is not   bank has not been written since
+                   valid
+=================  ==============================  ===================================
+
+A slice write clocks the SRAM and leaves X on its output in the sign-off
+model, and the old word of the written location in the kit's Verilog model,
+so a per-bank valid bit marks the held word. A write cycle, a reset and a
+frame abort clear it, and a read cycle sets it with the held address. The
+slice's read-data word loads the memory output every cycle and is not
+gated, so that it stays equal to the edge-fix revision's.
+
+The hazard cases are given in the following table, with the rule's answer.
+
+==================================  ===============================================
+Case                                Outcome
+==================================  ===============================================
+Forward hit                         no read edge; the forward mux serves the op
+Update followed by a stall          the write is kept, since no op writes the word next
+Update followed by a finisher read  the write is dropped, the finisher's read takes the
+or clear of the same word           forwarded word, and its zero write is the next write
+Sink back-pressure                  none to the memories: the internal pipeline never
+                                    stalls, and an empty slot is a cycle without an op
+End of a line, row or frame         a finisher bubble is an op like a pixel's and
+                                    follows the same rule
+Abort and its clean-up              the clear sweep writes zero words one after
+                                    another, each kept; the abort clears the held word
+Reset                               a write pending at a reset is kept; the reset
+                                    clears the held word
+Read data with the clock stopped    held by the register file and SRAM models, the
+                                    sign-off models and the kit's Verilog models alike;
+                                    the Liberty views state no function
+Scan shift                          the test enable opens every gate, so the memories
+                                    see every edge, as in the edge-fix revision; a
+                                    reset must follow a shift, as for all control state
+==================================  ===============================================
+
+15.2 Expected power
+-------------------
+
+Before the layout, the edges that the rule needs were counted on the
+workload by the gating check (section 15.4), and priced with the views'
+clock-pin energy and leakage (`make memory_clock_power`,
+`runs/14_lp_memory_clocks.txt`). The count is given in the following table
+for the whole workload run of 5,904,723 cycles.
+
+============  ==========  ==============  ============  =========  ==========
+Memories      Clock pins  Edge-fix edges  Needed edges  Share (%)  Power (mW)
+============  ==========  ==============  ============  =========  ==========
+Splat banks   16          94,475,568      1,473,168     1.56       1.85
+Slice banks   4           23,618,892      65,505        0.28       0.55
+============  ==========  ==============  ============  =========  ==========
+
+The twelve memories' view power falls from 55.49 mW to 2.39 mW, of which
+1.55 mW is leakage and 0.70 mW clock pins. With the standard cells taken
+from the edge-fix sign-off (14.63 mW) and the per-macro figures of section
+11.1 (17.6 mW), the block was expected at 34.6 mW, against the goal of
+50 mW. The revision's own clock gates, enable registers and clock tree
+were not priced in that estimate. The sign-off figure is compared with it
+in section 15.5.
+
+15.3 Clock structure
+--------------------
+
+The revision is laid out afresh, from its own synthesis, by the stages of
+the base revision in `build/lp/flow`, with the ECO revision's constraints,
+the same outline, pins, pin order, bump plan and layers, and the settings
+`flow/lp_settings.tcl`. Macro placement is that of section 10, since the
+data flow between the banks and their loops is unchanged. The ECO
+revision's repair and routing stages then run once on the routed database,
+in `build/lp`, because sign-off read 13 routed data nets up to 96.3 ps
+against the 90 ps limit that the flow's own extraction left under it.
+
+The tree builder is given LVT buffers alone, and every clock gate is the
+LVT cell, so the tree holds no other flavour. Each memory's gates come off
+the tree before it is built, as the memories do in the other revisions
+(section 9.3). They are placed at the memory's clock pins and sized to the
+x8 gate, and each memory's gates hang on an LVT BUFx16f buffer of their
+own, tapped from the tree by the rule of section 9.3 with the buffer and
+gate delay measured to the memory pin. The x1 gate drove the 25 fF clock
+pin with a slew of 143 ps at SS, and the x8 gate's 5.7 fF clock input,
+tapped directly, slowed a shared tap to 153 ps.
+
+The insertion delay and skew are given in the following table, in ps,
+taken as in section 9.4 (`make lp_clock_report`,
+`runs/14_lp_clock_structure.txt`).
+
+======  =========  =====  =====  =====  =====
+Corner  Pins       Min    Mean   Max    Skew
+======  =========  =====  =====  =====  =====
+SS      registers  224.5  236.5  264.6   40.1
+SS      memories   169.0  227.3  278.5  109.5
+TT      registers  167.9  177.1  201.3   33.5
+TT      memories   128.0  172.3  208.4   80.5
+FF      registers  136.3  144.4  167.5   31.2
+FF      memories   105.1  141.8  169.4   64.3
+======  =========  =====  =====  =====  =====
+
+From SS to FF the earliest register arrival falls by a factor of 1.65, the
+mean by 1.64 and the latest by 1.58, against 1.60, 1.57 and 1.50 in the
+mixed tree of release 1.1, and the skew falls from 40.1 to 31.2 ps. The
+LVT tree is 36 ps slower at SS than the mixed one, and its register skew
+is above the tree builder's 30 ps target, as in release 1.1. The memory
+clock leads range from 42.0 ps late to 67.5 ps early at SS and move by at
+most 28 ps between SS and FF. The planned 40 ps lead is reached by none,
+as in release 1.1.
+
+15.4 Verification
+-----------------
+
+The locked testbench runs unchanged on the revision's RTL with the edge-fix
+case folder, and its workload run gives 338.53 frames/s and a latency of
+23 cycles, as in release 1.1, because the bubble schedule is unchanged.
+
+The gated clocks are checked by a bench top of the project's own
+(`make gating_check`, `scripts/gating_check.sv`), which runs the locked
+testbench inside it unchanged with every run of the revision's design file.
+It keeps a shadow of each memory, clocked by `clk_core` with the sign-off
+models' ungated behaviour and fed the same port signals, and fails when a
+register file read that the design uses differs from the shadow or is
+unknown, when a slice bank read differs from the shadow, when a finisher
+read finds a stored word other than the shadow's, when an edge that the
+rule needs is missing, or when an edge runs that the rule does not need.
+The needed edges are computed from the port signals, the reset and the
+abort alone, so the edge checks restate the rule and confirm the gate
+logic. The data checks are the independent ones. Four faults are planted
+through the sign-off configuration: a write clock whose compare of the
+next write's address leaves out bit 0, a held word that a write does not
+clear (review row 18), and the two gating mutants below. The check fails
+on all four.
+
+The hazard cases that the runs meet are given in the following table.
+
+===============================================  ===============================
+Case                                             Runs
+===============================================  ===============================
+Forward hit, read clock stopped                  every run
+Update replaced by an update of its word         every run
+Update followed by a stall, write kept           every run, most in backpressure
+Write kept when a reset cancels the next one     reset
+Sink back-pressure                               backpressure
+Line, row and frame ends                         every run
+Abort, its clear and a slice reread after it     abort, lines
+Reset in mid-frame                               reset
+Slice reread after a write (held word cleared)   every run but flat
+Slice read of the held word, clock stopped       every run
+===============================================  ===============================
+
+No run meets an update followed by a finisher read or a clear of the same
+word, because the finisher reads only rows that no pixel of the current
+band updates. No run rereads a held word after a reset, and none shifts
+scan, because the testbench holds `scan_en` at 0. These cases rest on the
+rule's reasoning in section 15.1. That a memory keeps its read data while
+its clock is stopped rests on the simulation models.
+
+The locked workload alone does not catch the planted held-word fault in
+two-state simulation, because the wrong word lands on a corner of zero
+weight. Seven other runs of the locked testbench and the gating check do.
+
+The RTL of the revision is swept point by point against the RTL of the
+edge-fix revision by the equivalence checker, with registers paired by
+name, the memories compared at their pins and `scan_en` held at 0
+(`make lp_points`). The new clock gates have no partner, so the sweep ties
+their outputs low, and any load of a gated clock other than a memory clock
+pin would then differ. The enable logic itself is left to the gating
+check. Every point that differs or lacks a partner must be listed with its
+reason in `designs/gummite_dde_lp_points.txt`. The result is given in the
+following table.
+
+==================================  ======  ====================================
+Compare points                      Count   Result
+==================================  ======  ====================================
+Flip-flops                          10,101  equal
+Clock gates of both revisions           26  equal
+Memory address, data and enables     1,704  equal (8 x 144 and 4 x 138 pins)
+Outputs                                 85  equal
+Memory clock pins                       20  differ (8 `rclk`, 8 `wclk`, 4 `clk`)
+Clock gates of this revision            20  no partner
+Held-word flip-flops                    36  no partner
+Flip-flops that nothing reads           14  not compared, in both revisions
+Undecided                                0
+==================================  ======  ====================================
+
+No register that loads a memory output is gated, so the list names no
+register. `make test_lp_points` shows the check failing on a differing
+address pin, a differing flip-flop and an undecided point.
+
+The sign-off mutant run on the revision's RTL passes both bars, with 27 of
+30 mutants caught over all modules and 19 of 20 in control logic (one more
+proved equivalent). Two survivors are those of release 1.1 that no port
+can show (verification plan, section 5). The other two are in the gating
+and change no output at the ports. With a register file's write enable pin
+stuck at 1, the memory still writes only on the edges of its gated write
+clock, which runs only when a write is pending. With a slice bank's held
+address never loaded, the bank's clock runs on every access, which shows
+only in the power. The gating check catches both, through the shadow's
+write enable and through the edge that the rule does not need.

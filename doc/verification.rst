@@ -165,3 +165,41 @@ in the frame-start condition                together only in the cycle after a f
                                             transfer, when the input register still holds that
                                             beat and the start condition is low either way.
 ==========================================  ====================================================
+
+6. Low-power revision
+=====================
+
+The low-power revision runs the locked testbench unchanged, with the
+edge-fix case folder, because its function is the edge-fix revision's at
+every output bit. The testbench cannot see inside the design, so the
+gated memory clocks are checked by a bench top of the project's own,
+`scripts/gating_check.sv`, which instantiates the testbench and shadows
+the twelve memories on the ungated clock (`make gating_check`, run by
+`make signoff` and CI). It runs every run of the revision's design file,
+and its checks and the hazard cases that the runs meet are given in the
+specification, section 15.4. It is seen to fail on four faults that the
+sign-off configuration plants: a dropped write, a dropped read and the two
+gating mutants below.
+
+The sign-off mutant run on the revision's RTL caught 27 of 30 mutants over
+all modules and 19 of 20 in control logic, with one more proved to change
+no output. The survivors are given in the following table. The first two
+are those of section 5.
+
+==========================================  ====================================================
+Mutant                                      Why no port shows it
+==========================================  ====================================================
+`config_registers`, reset dropped from      as in section 5
+the active set's clock gate enable
+`frame_control`, `last_row_room` stuck      as in section 5
+at 1
+`splat_bank`, register file write enable    The memory writes only on an edge of its gated write
+pin stuck at 1                              clock, which runs only when a write is pending, so
+                                            the pin is redundant outside scan shift. The gating
+                                            check catches it, because its shadow memory takes
+                                            the pin.
+`slice_bank`, held address never loaded     The bank's clock then runs on every access, and the
+                                            memory returns the same words, so only the power
+                                            shows it. The gating check catches the edges that
+                                            the rule does not need.
+==========================================  ====================================================

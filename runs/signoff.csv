@@ -50,3 +50,20 @@ gummite_dde_edgefix,setup_slack_ns,0.023302
 gummite_dde_edgefix,synth_cells,45832
 gummite_dde_edgefix,timed_endpoints,42893
 gummite_dde_edgefix,wire_length_um,340402
+gummite_dde_lp,bench_cycles,5.90472e+06
+gummite_dde_lp,bench_frame_rate_fps,338.53
+gummite_dde_lp,bench_holdoff_cycles,3864
+gummite_dde_lp,bench_latency_cycles,23
+gummite_dde_lp,cell_area_um2,9176.05
+gummite_dde_lp,core_area_um2,28606.6
+gummite_dde_lp,die_area_um2,30175.2
+gummite_dde_lp,excepted_endpoints,2
+gummite_dde_lp,exceptions,5
+gummite_dde_lp,hold_slack_ns,0.010208
+gummite_dde_lp,max_delays_ns,1
+gummite_dde_lp,period_ns,1
+gummite_dde_lp,power_mw,34.9316
+gummite_dde_lp,setup_slack_ns,0.025309
+gummite_dde_lp,synth_cells,46913
+gummite_dde_lp,timed_endpoints,43077
+gummite_dde_lp,wire_length_um,336656

@@ -7,11 +7,13 @@ the base through a tone curve built from the grid's histogram, and adds the
 cored and amplified detail back. It is one flat ASAP7 hard block,
 `gummite_dde`, at 1.0 GHz, with 45,186 standard cells at synthesis (61,539
 placed) and twelve SRAM macros, and it streams one pixel per clock on
-64-bit AXI4-Stream ports. Three revisions are laid out: the base revision
+64-bit AXI4-Stream ports. Four revisions are laid out: the base revision
 for engineering samples, the ECO revision for production up to release
-1.0.1, and the edge-fix revision, which makes flat frames exact at every
-legal size by a functional ECO on the routed ECO revision, for production
-from release 1.1.
+1.0.1, the edge-fix revision, which makes flat frames exact at every legal
+size by a functional ECO on the routed ECO revision, for production in
+release 1.1, and the low-power revision, which has the edge-fix revision's
+function with the memory clocks stopped where no access needs them, laid
+out afresh from its RTL, for production from release 1.2.
 
 ![Routed layout](runs/layout.png)
 
