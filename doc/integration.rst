@@ -14,13 +14,17 @@ Its outline, pins, supplies and timing budgets are fixed at RTL freeze and
 given below. The functional behaviour at the ports is specified in the
 interface document (*Gummite-DDE interface*).
 
-Three revisions are handed off, and they are given in the following table.
+Four revisions are handed off, and they are given in the following table.
 Engineering samples use the base revision. Production uses the ECO revision
-up to release 1.0.1 and the edge-fix revision from release 1.1. All three
-have the same outline, pins, pin order, LEF pins, clock tree, flip-flops,
-macros, supplies and port budgets. The edge-fix revision differs from the
-ECO revision only in the grid finisher's logic and its wiring, and in one
-output rule of the interface document (*Gummite-DDE interface*, section 8).
+up to release 1.0.1, the edge-fix revision in release 1.1 and the low-power
+revision from release 1.2. All four have the same outline, pins, pin order,
+LEF pins, macros, supplies and port budgets. The base, ECO and edge-fix
+revisions also share the clock tree and flip-flops. The edge-fix revision
+differs from the ECO revision only in the grid finisher's logic and its
+wiring, and in one output rule of the interface document (*Gummite-DDE
+interface*, section 8). The low-power revision has the edge-fix revision's
+function and is laid out afresh, with its own clock tree, logic and
+placement.
 
 ==========  ============  ==================================  =================
 Revision    Use           Built by                            Sign-off
@@ -34,6 +38,9 @@ ECO         production,   `make eco` on the base database,    runs 7, 8, 9 and
 edge-fix    production,   `make edgefix` on the ECO           runs 11 and 13 of
             release 1.1   database, database                  the run table
                           `build/edgefix/final`
+low-power   production    `make lp` from its patched RTL,     run 14 of the run
+            from          database `build/lp/final`           table
+            release 1.2
 ==========  ============  ==================================  =================
 
 Releases are named by their commit in the README's release table. Run 8
@@ -44,6 +51,15 @@ so its databases and views are those of release 1.0. Run 13 is release 1.1
 (commit 210dc55), in which `make signoff` rebuilt all three revisions in a
 clean clone and signed them off with the release bars; its base and ECO
 databases are those of release 1.0.
+
+The low-power revision changes three things for the integrator. Its
+workload power at TT is 34.93 mW instead of 87.73 mW: 17.60 mW of the
+memories' per-macro figures, 2.25 mW of the memories' own views, and
+15.08 mW of standard cells, 2.75 mW of them in the clock tree (run 14). Its
+clock insertion delay is about 36 ps longer at SS (section 3), because its
+tree is built from LVT cells alone. Its static drop is 0.67% on VDD and
+0.66% on VSS instead of 1.92% and 1.54%, so it leaves the top more of the
+drop budget (section 5).
 
 The ECO revision holds data transitions to 90 ps instead of 120 ps and is
 signed off with a hold uncertainty of 10 ps instead of 5 ps. To reach these
@@ -90,7 +106,9 @@ and the overlay path of the top must be matched to it.
 The block's clock insertion delay, from the `clk_core` port to its register
 clock pins, is given in the following table with the range of its memory
 clock pins beside it, in ps. The base revision was measured in run 5, the
-ECO revision in run 6 and the edge-fix revision on the layout of run 11
+ECO revision in run 6, the edge-fix revision on the layout of run 11 and
+the low-power revision on that of run 14 (record
+`runs/14_lp_clock_structure.txt`)
 (`make clock_report`, script `scripts/clock_report.tcl`, records
 `runs/05_clock_structure.txt`, `runs/06_eco_clock_structure.txt` and
 `runs/11_edgefix_clock_structure.txt`), each arrival taken midway between
@@ -101,19 +119,22 @@ from the base's by at most 0.1 ps. The edge-fix revision's register mean is
 check); the extraction of its rerouted neighbourhood was not traced for the
 cause.
 
-========  ======  =============  ===============  ===============
-Revision  Corner  Register mean  Register range   Memory range
-========  ======  =============  ===============  ===============
-base      SS      200.6          190.5 to 226.2   143.3 to 218.0
-base      TT      153.1          144.9 to 176.1   110.0 to 170.0
-base      FF      128.0          119.0 to 150.8   91.6 to 144.9
-ECO       SS      200.6          190.5 to 226.3   143.3 to 218.0
-ECO       TT      153.1          144.9 to 176.1   110.0 to 169.9
-ECO       FF      128.0          119.0 to 150.8   91.6 to 144.9
-edge-fix  SS      201.2          190.5 to 226.2   143.3 to 220.7
-edge-fix  TT      153.5          144.9 to 176.1   109.9 to 169.9
-edge-fix  FF      128.3          119.0 to 150.8   91.6 to 144.9
-========  ======  =============  ===============  ===============
+=========  ======  =============  ===============  ===============
+Revision   Corner  Register mean  Register range   Memory range
+=========  ======  =============  ===============  ===============
+base       SS      200.6          190.5 to 226.2   143.3 to 218.0
+base       TT      153.1          144.9 to 176.1   110.0 to 170.0
+base       FF      128.0          119.0 to 150.8   91.6 to 144.9
+ECO        SS      200.6          190.5 to 226.3   143.3 to 218.0
+ECO        TT      153.1          144.9 to 176.1   110.0 to 169.9
+ECO        FF      128.0          119.0 to 150.8   91.6 to 144.9
+edge-fix   SS      201.2          190.5 to 226.2   143.3 to 220.7
+edge-fix   TT      153.5          144.9 to 176.1   109.9 to 169.9
+edge-fix   FF      128.3          119.0 to 150.8   91.6 to 144.9
+low-power  SS      236.5          224.5 to 264.6   169.0 to 278.5
+low-power  TT      177.1          167.9 to 201.3   128.0 to 208.4
+low-power  FF      144.4          136.3 to 167.5   105.1 to 169.4
+=========  ======  =============  ===============  ===============
 
 4. Test
 =======
@@ -138,22 +159,30 @@ port (*Gummite-DDE specification*, section 9.6).
 VDD and VSS are fed from bumps over the macro band on the M9 mesh. M8 and
 M9 carry only power, and no signal of the block uses them. The block's own
 static drop is held to 2% of the supply on each rail, so the top's share of
-the drop budget must be taken from what remains.
+the drop budget must be taken from what remains. Sign-off reads 1.92% on VDD
+and 1.54% on VSS in the base, ECO and edge-fix revisions, and 0.67% and
+0.66% in the low-power revision (runs 5, 11 and 14), all estimates on
+typical-only memory views.
 
 6. Hand-off views
 =================
 
-All three revisions are handed off. `make handoff_base` builds the base
+All four revisions are handed off. `make handoff_base` builds the base
 revision's views from its routed database `build/flow/final` and the
 constraints in `constraints/`. `make handoff_eco` builds the ECO revision's
 from `build/eco/final` and the patched constraints in `build/eco/constraints`,
-and `make handoff_edgefix` the edge-fix revision's from `build/edgefix/final`
-with the same constraints as the ECO revision. `make handoff` builds all
-three, and stops before writing anything when a database is missing. Each file name carries its revision, and the views of
-the base revision are given in the following table, where CORNER is SS, TT
-or FF and MODE is `func` or `shift`. The ECO revision's files have `eco` in
-place of `base`, and the edge-fix revision's `edgefix`. The three LEF files
-have the same pins and pin shapes.
+`make handoff_edgefix` the edge-fix revision's from `build/edgefix/final`
+with the same constraints as the ECO revision, and `make handoff_lp` the
+low-power revision's from `build/lp/final` with those constraints too and
+the LVT sequential views of its clock gates. `make handoff` builds all
+four, stops before writing anything when a database is missing, and
+compares every LEF's PIN blocks with the base revision's (`make
+handoff_pins`). Each file name carries its revision, and the views of the
+base revision are given in the following table, where CORNER is SS, TT or
+FF and MODE is `func` or `shift`. The ECO revision's files have `eco` in
+place of `base`, the edge-fix revision's `edgefix` and the low-power
+revision's `lp`. The four LEF files have the same PIN blocks, byte for
+byte (run 14).
 
 ====================================  ==========================================
 File                                  Contents
@@ -235,5 +264,10 @@ timer gave no warning. Run 6 failed only its record check, which compares
 figures with `runs/signoff.csv` and had no row for the ECO revision yet.
 The edge-fix revision's views were checked against its sign-off run 11
 (`make handoff_timing_edgefix`, record `runs/11_edgefix_handoff_sdc.txt`),
-and every figure agreed within 0.2 ps in both modes at SS, TT and FF.
+and every figure agreed within 0.2 ps in both modes at SS, TT and FF. The
+low-power revision's views were checked against its sign-off run 14 (`make
+handoff_timing_lp`, record `runs/14_lp_handoff_sdc.txt`), and every figure
+agreed within 0.2 ps in both modes at SS, TT and FF. A top that times the
+low-power views in OpenSTA reads the LVT sequential Liberty beside the RVT
+one, for its clock gates.
 

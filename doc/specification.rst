@@ -1338,3 +1338,42 @@ clock, which runs only when a write is pending. With a slice bank's held
 address never loaded, the bank's clock runs on every access, which shows
 only in the power. The gating check catches both, through the shadow's
 write enable and through the edge that the rule does not need.
+
+15.5 Results
+------------
+
+The low-power revision's figures against the production targets are given
+in the following table, from the sign-off command unless the row says
+otherwise (run 14 of the run table, `runs/14_lp_signoff.rst`).
+
+======================================  ==================  ===================
+Target                                  Limit               Low-power revision
+======================================  ==================  ===================
+Setup slack, `func`, SS / TT / FF       at least 0          +25.3 / +211.5 /
+                                                            +310.8 ps
+Setup slack, `shift`, SS / TT / FF      at least 0          +5.46 / +5.62 /
+                                                            +5.71 ns
+Hold slack, SS / TT / FF                at least 0, 10 ps   +38.8 / +23.4 /
+                                        uncertainty         +10.2 ps
+Data transition                         90 ps               78.2 ps at SS
+Clock transition                        80 ps               41.9 ps at the
+                                                            clock pins, TT
+SLVT share                              at most 28%         3.6% (own check)
+Hold buffers                            under 10% of cell   1.97% (own check)
+                                        area
+Static drop, VDD and VSS                at most 2%          0.67%, 0.66%
+Throughput, latency                     240 frames/s, 24    338.53 frames/s, 23
+                                        cycles              cycles
+Workload power at TT                    at most 50 mW       34.93 mW
+======================================  ==================  ===================
+
+The power is 0.9% over the 34.6 mW expected before the layout. The memory
+clocks' view power is 0.14 mW under its expectation and the standard cells
+0.45 mW over theirs, because the estimate priced none of the layout's 6,010
+cells more than the edge-fix revision's, the new clock gates and their
+buffers among them. The drop falls with the power. The LVT tree's clock
+cells take 2.75 mW, 18.2% of the standard cells' 15.08 mW, and 5,635 of the
+10,109 flip-flops sit behind a clock gate. Five groups of enable registers
+(1,354 flip-flops, 1.62 mW) are clocked while they hold and are not gated,
+because a clock gate that the edge-fix revision lacks leaves its registers
+unproved in the equivalence sweep of section 15.4.

@@ -34,6 +34,8 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
 13   210dc55    release       +17.9,  0        +13.1,  0         0      8,538,       `13_release_1_1.rst`
                               +17.9,           +8.1,                    8,539,
                               +23.3            +7.6                     8,679
+14   ef8ee42    low-power     +25.3   0        +10.2   0         0      9,176        `14_lp_signoff.rst`
+                sign-off
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 8 give sign-off's own slack over both modes and all three
@@ -58,4 +60,9 @@ and run 12 repeated its bench, coverage, mutants and gate-level checks
 after the flat edge case was extended to kill a surviving mutant. Run 13
 is release 1.1 (commit 210dc55): all three revisions rebuilt in a clean
 clone and signed off with the release bars by `make signoff`, with each
-long step's time against its time-out.
+long step's time against its time-out. Run 14 is the low-power revision,
+laid out afresh from its patched RTL and signed off whole on the layout of
+commit ef8ee42 (SIGNOFF PASS, 30 passed, 34.93 mW on the workload). Its
+record gives the layout series, the expected and measured power and the
+hand-off views, and its other files the clock structure, the expected
+memory power, the hand-off timing, the verdict lines and the step times.

@@ -17,27 +17,30 @@ out afresh from its RTL, for production from release 1.2.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of run 4 (commit 5323f72), which runs 5
-and 6 rebuilt byte for byte, with the supply straps and fill hidden: eight
-splat register files north-west in two rows around their accumulate
-channels, four slice SRAMs north-east, and the stream pins on the south
-edge. The ECO revision adds 21 small buffers to it and moves no cell. The
-edge-fix revision adds 1,442 cells, the 802 of its logic change round the
-grid finisher (nine in ten within x 98 to 133 um and y 73 to 114 um), which
-do not show at this scale.
+The picture shows the routed layout of the low-power revision, run 14
+(layout of commit ef8ee42, made by `make lp`), with the supply straps and
+fill hidden: eight splat register files north-west in two rows around their
+accumulate channels, four slice SRAMs north-east, and the stream pins on the
+south edge, as in the other revisions, whose floorplan it keeps. The base
+layout of run 4 (commit 5323f72) has the same floorplan. The ECO revision
+adds 21 small buffers to it and moves no cell, and the edge-fix revision
+adds 1,442 cells round the grid finisher.
 
 ## Status
 
 The RTL of release 1.0 is frozen at commit 39db5fd with `RANGE_VERTICES` =
 8 and an outline of 243.486 x 123.930 um (30,175 um2 die, core 239.166 x
-119.610 um). The base and ECO revisions are built from it, and the edge-fix
-revision from a copy with the patch `designs/gummite_dde_edgefix.patch`:
+119.610 um). The base and ECO revisions are built from it, the edge-fix
+revision from a copy with the patch `designs/gummite_dde_edgefix.patch`,
+and the low-power revision from a copy with that patch and then
+`designs/gummite_dde_lp.patch`:
 
 | Revision | Use | Sign-off | Verdict |
 |---|---|---|---|
 | base | engineering samples | run 5, commit 4f76a67; release runs 8 (40aaf2f), 9 (fb3eadf) and 13 (210dc55) | SIGNOFF PASS, 29 passed, in all four |
 | ECO | production, releases 1.0 and 1.0.1 | run 7, commit 77395c3; release runs 8 (40aaf2f), 9 (fb3eadf) and 13 (210dc55) | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (runs 8, 9 and 13) |
-| edge-fix | production from release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12; release run 13 (210dc55) | SIGNOFF PASS, 29 passed (run 11, figures recorded) and 30 passed (run 13) |
+| edge-fix | production in release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12; release run 13 (210dc55) | SIGNOFF PASS, 29 passed (run 11, figures recorded) and 30 passed (run 13) |
+| low-power | production from release 1.2 | run 14, commit ef8ee42 (faults check with the gating check of 2b85e16), figures recorded | SIGNOFF PASS, 30 passed |
 
 Releases are named by their commit, as given in the following table.
 
@@ -97,6 +100,23 @@ finds exactly the 128 blur word registers' inputs differing. At widths and
 heights that are multiples of 96, 1920x1536 among them, its output equals
 release 1.0's for every input.
 
+The low-power revision stops each memory clock in the cycles that need no
+edge (specification, section 15): a register file's read clock runs for
+reads that the accumulate loop uses and its write clock for writes that no
+later write replaces, and a slice SRAM's clock runs for writes and for
+reads of a word other than the one that it holds. The memories then see
+1.30% of their clock edges on the workload, and the workload's power falls
+from 87.73 mW to 34.93 mW at TT (run 14), 0.9% over the 34.6 mW expected
+from the edge count before the layout. It was laid out afresh from its own
+synthesis, with a clock tree of LVT buffers and clock gates alone, and the
+ECO revision's repair stages on the routed database. A bench top of the
+project's own checks every memory read that the design uses against a
+shadow of the memories on the ungated clock (`make gating_check`), and an
+equivalence sweep of its RTL against the edge-fix revision's finds only the
+20 memory clock pins differing (`make lp_points`). Release 1.2, which
+builds and signs off all four revisions from a clean clone, was started on
+commit 83875f8 and is open until it is recorded.
+
 The ECO revision holds data transitions to 90 ps and hold to a 10 ps
 uncertainty on the routed base database. Its first whole run (run 6)
 passed every check but the record, which had no ECO figures yet, and run 7
@@ -108,36 +128,38 @@ as signed off.
 
 Each figure names the run that measured it; the runs and their commits are
 in `runs/README.rst`. Base figures are from run 5 (commit 4f76a67), ECO
-figures from run 7 (commit 77395c3) and edge-fix figures from run 11
-(commit 73753d7), unless the row says otherwise. The release runs 8 (commit
+figures from run 7 (commit 77395c3), edge-fix figures from run 11
+(commit 73753d7) and low-power figures from run 14 (layout of commit
+ef8ee42), unless the row says otherwise. The release runs 8 (commit
 40aaf2f) and 9 (commit fb3eadf) compared all their figures with the base
 and ECO ones, and release run 13 (commit 210dc55) with those of all three
 revisions, and found them equal.
 
-| Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | State |
-|---|---|---|---|---|---|
-| Setup | `clk_core` 1.0 GHz at SS, 5% OCV, 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst over both modes and SS, TT, FF | +17.9 ps | +23.3 ps (TT +231.2, FF +322.7) | met |
-| Hold | every corner; uncertainty 5 ps (base), 10 ps (ECO) | +13.1 ps at FF | +8.1 ps at FF | +7.6 ps at FF | met |
-| Scan shift | `scan_clk` 100 MHz | +5.52 ns setup slack | +5.52 ns | +5.52 ns | met |
-| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF | sdc check passed; port skew 10.7 ps | same | sdc check passed; port skew 10.4 ps | met |
-| Throughput | at least 240 frames/s | 338.53 frames/s (bench `workload`) | 338.53 | 338.53 | met |
-| Latency | at most 24 cycles | 23 cycles | 23 | 23 | met |
-| Outline | about 2:1 at 54% starting utilization, fixed at RTL freeze | die 30,175 um2 (goal passed), core 2.00:1, 53.91% | same | same | met |
-| Pins | streams south, clock, reset and scan west | 172 ports in the pin order file's order | unchanged (frozen check) | unchanged (frozen check) | met |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, mesh on M8 and M9 | same | same | met |
-| Static drop | at most 2% a rail | VDD 1.92%, VSS 1.54% (estimate) | 1.92%, 1.54% | 1.92%, 1.54% | met |
-| SLVT share | at most 28% of cells | 7.0% | 7.0% | 7.4% | met |
-| Data transition | 120 ps (base), 90 ps (ECO) | worst 95.5 ps at SS | worst 79.9 ps at SS, none over 90 | worst 77.9 ps at SS, none over 90 | met |
-| Clock transition | 80 ps | clock pin slew 42.1 ps at TT; worst clock net 69.5 ps at SS (flow census) | same | clock pin slew 42.1 ps at TT | met |
-| Hold buffers | under 10% of cell area (ECO) | 1.64% | 1.64% (1,846 cells) | 1.61% (1,846 cells) | met |
-| Instances moved | at most 3% (ECO) | n/a | 0 of 61,551 (`cells_moved` 0) | 82 of 61,572 (`cells_moved` 82, own count 82) | met |
-| Frozen design | clock tree, flops, macros, pins, outline, logic (ECO) | n/a | frozen check: no change; proved equal to the base netlist | frozen check passed on ports, clock tree, pins, pin order and outline; flops and macros unchanged (own check); proved equal to the patched RTL's synthesis | met |
-| Size | about 50,000 cells, 6 to 8 range vertices | 45,186 at synthesis with 8 range vertices | +21 cells | 45,832 at synthesis; +1,441 cells on the ECO layout | noted |
-| Function | bench, 90% lines and branches, mutant bars | lines 99.0%, branches 97.1%, mutants 29/30 and 18/20 | same RTL | lines 99.0%, branches 97.2%, mutants 29/30 and 18/20 (run 12, after run 11 left one new survivor at 28/30) | met |
-| Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | 22 of 22, with `flatedge` (runs 11 and 12) | met |
-| Equivalence | final netlist against its reference and the RTL | both passed, scan held off | both passed | both passed; 810 rtl points on random cycles | met |
-| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | passed | passed | met |
-| Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | 16 of 16 chains, no unknown control output, targets passed with the allowed-change list (run 11 layout) | met |
+| Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | Low-power (run 14) | State |
+|---|---|---|---|---|---|---|
+| Setup | `clk_core` 1.0 GHz at SS, 5% OCV, 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst over both modes and SS, TT, FF | +17.9 ps | +23.3 ps (TT +231.2, FF +322.7) | +25.3 ps (TT +211.5, FF +310.8) | met |
+| Hold | every corner; uncertainty 5 ps (base), 10 ps (ECO) | +13.1 ps at FF | +8.1 ps at FF | +7.6 ps at FF | +10.2 ps at FF (SS +38.8, TT +23.4) | met |
+| Scan shift | `scan_clk` 100 MHz | +5.52 ns setup slack | +5.52 ns | +5.52 ns | +5.46 ns | met |
+| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF | sdc check passed; port skew 10.7 ps | same | sdc check passed; port skew 10.4 ps | sdc check passed; port skew 21.1 ps | met |
+| Throughput | at least 240 frames/s | 338.53 frames/s (bench `workload`) | 338.53 | 338.53 | 338.53 | met |
+| Latency | at most 24 cycles | 23 cycles | 23 | 23 | 23 | met |
+| Outline | about 2:1 at 54% starting utilization, fixed at RTL freeze | die 30,175 um2 (goal passed), core 2.00:1, 53.91% | same | same | same (frozen check against the edge-fix layout) | met |
+| Pins | streams south, clock, reset and scan west | 172 ports in the pin order file's order | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against the edge-fix layout) | met |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, mesh on M8 and M9 | same | same | same | met |
+| Static drop | at most 2% a rail | VDD 1.92%, VSS 1.54% (estimate) | 1.92%, 1.54% | 1.92%, 1.54% | 0.67%, 0.66% | met |
+| Workload power | at most 50 mW at TT (low-power revision) | 87.70 mW (estimate) | 87.70 mW | 87.73 mW | 34.93 mW (goal passed; 34.6 expected) | met |
+| SLVT share | at most 28% of cells | 7.0% | 7.0% | 7.4% | 3.6% | met |
+| Data transition | 120 ps (base), 90 ps (ECO) | worst 95.5 ps at SS | worst 79.9 ps at SS, none over 90 | worst 77.9 ps at SS, none over 90 | worst 78.2 ps at SS, none over 90 | met |
+| Clock transition | 80 ps | clock pin slew 42.1 ps at TT; worst clock net 69.5 ps at SS (flow census) | same | clock pin slew 42.1 ps at TT | clock pin slew 41.9 ps at TT | met |
+| Hold buffers | under 10% of cell area (ECO) | 1.64% | 1.64% (1,846 cells) | 1.61% (1,846 cells) | 1.97% (2,407 cells) | met |
+| Instances moved | at most 3% (ECO) | n/a | 0 of 61,551 (`cells_moved` 0) | 82 of 61,572 (`cells_moved` 82, own count 82) | n/a (laid out afresh) | met |
+| Frozen design | clock tree, flops, macros, pins, outline, logic (ECO) | n/a | frozen check: no change; proved equal to the base netlist | frozen check passed on ports, clock tree, pins, pin order and outline; flops and macros unchanged (own check); proved equal to the patched RTL's synthesis | frozen check passed on ports, pins, pin order and outline; clock tree, logic and placement built afresh | met |
+| Size | about 50,000 cells, 6 to 8 range vertices | 45,186 at synthesis with 8 range vertices | +21 cells | 45,832 at synthesis; +1,441 cells on the ECO layout | 46,913 at synthesis (69,011 placed) | noted |
+| Function | bench, 90% lines and branches, mutant bars | lines 99.0%, branches 97.1%, mutants 29/30 and 18/20 | same RTL | lines 99.0%, branches 97.2%, mutants 29/30 and 18/20 (run 12, after run 11 left one new survivor at 28/30) | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20; gating check 11 of 11 runs | met |
+| Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | 22 of 22, with `flatedge` (runs 11 and 12) | 22 of 22 | met |
+| Equivalence | final netlist against its reference and the RTL | both passed, scan held off | both passed | both passed; 810 rtl points on random cycles | both passed; 804 rtl points on random cycles; RTL sweep against the edge-fix revision: only the 20 memory clock pins differ | met |
+| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | passed | passed | passed | met |
+| Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | 16 of 16 chains, no unknown control output, targets passed with the allowed-change list (run 11 layout) | 16 of 16 chains, no unknown control output, targets passed (run 14 layout) | met |
 
 ## Open items
 
@@ -147,14 +169,20 @@ they are not taken as closed.
 
 | Item | State |
 |---|---|
-| Memory views | the two memories have typical-only views, so every path through them, the power (87.7 mW, 73.1 mW of it in the memories) and the drop are estimates; the memory power is each view's own plus the specification's per-macro figure, which alone adds 0.32 points of the VDD drop (specification, section 11.1) |
+| Memory views | the two memories have typical-only views, so every path through them, the power (87.7 mW in the released revisions, 73.1 mW of it in the memories; 34.9 mW in the low-power revision, 19.9 mW of it in the memories) and the drop are estimates; the memory power is each view's own plus the specification's per-macro figure, which alone adds 0.32 points of the VDD drop (specification, section 11.1) |
+| Release 1.2 | all four revisions rebuilt from a clean clone and signed off with the release bars by one `make signoff`; started on commit 83875f8 and not recorded yet |
 | Drop share | the layout tool's own drop analysis reproduces sign-off's VDD drop but reads VSS 0.30 points higher, so its VSS split is its own estimate |
-| Surviving mutants | three mutants that no port can show survive; the reasons are in the test plan, section 5 |
+| Surviving mutants | three mutants that no port can show survive; the reasons are in the test plan, section 5. In the low-power revision two of them and two in the gating survive the locked testbench; the gating check catches the two in the gating (test plan, section 6) |
 | RTL proof | 814 of 32,012 compare points (the finisher's blur word) rest on 20,000 random cycles, not a proof |
 | DRC | the command ran the kit's deck on 65 of the die's 325 windows, as it samples a large die |
 | Memory clock lead | the planned 40 ps early memory clock is not reached (57 ps early to 17 ps late at SS); setup and hold are met without it (specification, section 9.3) |
 | Clock skew | register skew is 35.7 ps at SS against the tree builder's 30 ps target, and 43% of the leaf clock wiring lies on M2 and M3 although clocks are given M4 to M7 |
-| Clock threshold voltages | the tree mixes 138 LVT, 130 SLVT and 17 RVT buffers with RVT clock gates, so its branches do not scale alike from SS to FF: the earliest register arrival falls by a factor of 1.60 and the latest by 1.50, skew falls only from 35.7 to 31.8 ps, and memory clock leads move by up to 21 ps. A re-implementation would build the tree from LVT buffers and LVT clock gates alone (specification, section 9.4) |
+| Clock threshold voltages | in the base, ECO and edge-fix revisions the tree mixes 138 LVT, 130 SLVT and 17 RVT buffers with RVT clock gates, so its branches do not scale alike from SS to FF: the earliest register arrival falls by a factor of 1.60 and the latest by 1.50, skew falls only from 35.7 to 31.8 ps, and memory clock leads move by up to 21 ps. The low-power revision builds it from LVT buffers and LVT clock gates alone: the factors are then 1.65 and 1.58, skew falls from 40.1 to 31.2 ps, and the leads move by up to 28 ps, so the wires still keep the branches from scaling alike; its tree is 36 ps slower at SS and its register skew is further over the 30 ps target (specification, section 15.3) |
+| Low-power gating proof | the equivalence sweep against the edge-fix revision ties the new clock gates' outputs low, because the checker only simulates with unpaired registers, so the gate enables and held-word registers are checked by the gating check's simulation, not proved; the sweep compares memory pins, not memory contents |
+| Low-power hazards | the gating check's runs never meet an update followed by a finisher read or clear of the same word, a slice reread after a reset, or scan shift; these rest on the rule's reasoning (specification, sections 15.1 and 15.4). That a memory keeps its read data while its clock is stopped rests on the simulation models, since the Liberty views state no function. The locked workload's line checksums alone pass the planted held-word fault, because the wrong word lands on a corner of zero weight |
+| Low-power registers | five groups of enable registers (1,354 flip-flops, 1.62 mW) are clocked while they hold and are not gated, because a new clock gate would leave its registers unproved in the equivalence sweep; the power goal is met without them (specification, section 15.5) |
+| Low-power memory clock lead | the memories' gates hang on taps chosen for a 40 ps lead, which is reached by none: 67.5 ps early to 42.0 ps late at SS (specification, section 15.3) |
+| CI time | the continuous integration grew to about 30 minutes with the low-power revision's mutants, gating check and sweep, over the 20 minutes aimed at |
 | Setup margin | +17.9 ps in the base and ECO revisions, set by the depth of the one-cycle range coordinate multiply; the ECO could not widen it with the flops and clock tree frozen; the edge-fix revision's repairs took it to +23.3 ps |
 | Flat-field exactness | fixed in the edge-fix revision only. In the base and ECO revisions a flat frame whose width or height is not a multiple of 96 shows detail near that edge: 2,161 counts off the curve value at 8x2 in the bench (`make test_flatedge_release`), a base up to 148 counts off over 8,977 sizes (`make sweep_flat`); the figure of 11 counts given before held only for values inside the range. At 1920x1536 the field is exact in every revision |
 | Edge-fix tests | run 11 left one mutant of the new fill alive (the range neighbour above, at range 2); the `flatedge` case was extended with last rows empty at every range index, and run 12 repeated bench, coverage, mutants and gate-level runs on it and caught it. Run 11's other checks were not repeated on the extended case, which changes no RTL, netlist or layout |
@@ -167,9 +195,9 @@ they are not taken as closed.
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | arithmetic, memories, pipeline, clocks and clock tree, floorplan and its sizes, power grid, ECO revision, edge-fix revision |
+| `doc/specification.rst` | arithmetic, memories, pipeline, clocks and clock tree, floorplan and its sizes, power grid, ECO revision, edge-fix revision, low-power revision |
 | `doc/interface.rst` | ports, registers, stream rules, reset, errors, revisions |
-| `doc/verification.rst` | test plan, case files, workload scene, surviving mutants |
+| `doc/verification.rst` | test plan, case files, workload scene, surviving mutants, the low-power revision's gating check |
 | `doc/design_review.rst` | faults found in the plan and their fixes |
 | `doc/integration.rst` | revisions, pins, budgets, insertion delay, test, supplies and hand-off views |
 | `runs/README.rst` | table of layout and sign-off runs, with a record of each |
@@ -185,15 +213,17 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model self-checks of both model revisions, bench with coverage and mutants of release 1.0 and of the edge-fix revision, the flat edge run failing on release 1.0, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
+| `make ci` | the test command, run by `.ci/run`: model self-checks of both model revisions, bench with coverage and mutants of release 1.0, of the edge-fix revision and of the low-power revision, the flat edge run failing on release 1.0, the gating check, the RTL sweep against the edge-fix revision and its bad inputs, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
 | `make synth`, `make place` | synthesis; layout through detailed placement |
 | `make layout` | the base revision: clock tree, routing, hold repair, fill, GDS and the routed picture |
 | `make eco` | the ECO revision on the routed base: repair, routing, GDS |
 | `make edgefix` | the edge-fix revision on the routed ECO revision: patched RTL, its synthesis, the cone, the ECO stages, GDS |
 | `make edgefix_points`, `make check_edgefix_targets` | the compare points that differ from the ECO revision, against the cone; the own target check with the allowed-change list |
+| `make lp`, `make lp_clock_report` | the low-power revision from its patched RTL: synthesis, the base stages, the ECO repair and routing stages, GDS and the routed picture; its clock structure record |
+| `make gating_check`, `make lp_points`, `make memory_clock_power` | the low-power gating check on every bench run; the RTL sweep against the edge-fix revision; the expected memory power from the gating check's edge counts |
 | `make sweep_flat` | flat frames over 8,977 sizes in both model revisions (about 15 minutes) |
-| `make signoff` | all three revisions from committed files, the sign-off command on each configuration, the long steps' times against their time-outs, the own checks on each layout and the edge-fix compare points; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of all three revisions |
+| `make signoff` | all four revisions from committed files, the sign-off command on each configuration, the long steps' times against their time-outs, the own checks on each layout, the edge-fix compare points, the gating check and the low-power RTL sweep; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of all four revisions, and their LEF pins compared with the base's |
 | `make clock_report`, `make worst_paths`, `make channel_usage`, `make drop_share` | the measurement records in `runs/` |
 | `make cases` | regenerates `tests/cases/` and `tests/cases_edgefix/` from the reference model |
 
