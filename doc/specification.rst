@@ -617,7 +617,8 @@ between the corners (section 9.3). The records do not separate the share of
 the mix from that of the wires. A re-implementation would build the tree
 from one flavour, LVT buffers and the kit's LVT clock gates, by giving the
 tree builder an LVT buffer list and keeping clock cells out of threshold
-voltage swaps, so that every branch scales alike.
+voltage swaps, so that every branch scales alike. The low-power revision
+does so, and its figures are given in section 15.3.
 
 9.5 Scan enable tree
 --------------------
@@ -1365,6 +1366,18 @@ Static drop, VDD and VSS                at most 2%          0.67%, 0.66%
 Throughput, latency                     240 frames/s, 24    338.53 frames/s, 23
                                         cycles              cycles
 Workload power at TT                    at most 50 mW       34.93 mW
+Layers                                  signals M1 to M7    signals M2 to M7
+Testbench, coverage                     every run, 90%      14 of 14 runs,
+                                        lines and branches  99.0% and 97.2%
+Mutants caught, all and control         85% and 70%         27 of 30, 19 of 20
+Gate-level runs                         synthesis and       22 of 22
+                                        final netlists
+Equivalence                             final netlist to    passed; 804 rtl
+                                        synthesis and RTL   points on random
+                                                            cycles
+DRC and LVS                             no error class      passed (DRC on 65
+                                        beyond a stock      of 325 windows)
+                                        block's
 ======================================  ==================  ===================
 
 The power is 0.9% over the 34.6 mW expected before the layout. The memory
