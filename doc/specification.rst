@@ -1159,24 +1159,27 @@ The hazard cases are given in the following table, with the rule's answer.
 ==================================  ===============================================
 Case                                Outcome
 ==================================  ===============================================
-Forward hit                         no read edge; the forward mux serves the op
+Forward hit                         no read edge, as the forward mux serves the op
 Update followed by a stall          the write is kept, since no op writes the word next
 Update followed by a finisher read  the write is dropped, the finisher's read takes the
 or clear of the same word           forwarded word, and its zero write is the next write
-Sink back-pressure                  none to the memories: the internal pipeline never
-                                    stalls, and an empty slot is a cycle without an op
+Sink back-pressure                  no effect on the memories, because the internal
+                                    pipeline never stalls and an empty slot is a
+                                    cycle without an op
 End of a line, row or frame         a finisher bubble is an op like a pixel's and
                                     follows the same rule
 Abort and its clean-up              the clear sweep writes zero words one after
-                                    another, each kept; the abort clears the held word
-Reset                               a write pending at a reset is kept; the reset
-                                    clears the held word
-Read data with the clock stopped    held by the register file and SRAM models, the
-                                    sign-off models and the kit's Verilog models alike;
-                                    the Liberty views state no function
+                                    another, each kept, and the abort clears the
+                                    held word
+Reset                               a write pending at a reset is kept, and the
+                                    reset clears the held word
+Read data with the clock stopped    held by the sign-off models and the kit's
+                                    Verilog models alike, while the Liberty views
+                                    state no function
 Scan shift                          the test enable opens every gate, so the memories
-                                    see every edge, as in the edge-fix revision; a
-                                    reset must follow a shift, as for all control state
+                                    see every edge, as in the edge-fix revision, and
+                                    a reset must follow a shift, as for all control
+                                    state
 ==================================  ===============================================
 
 15.2 Expected power
@@ -1372,7 +1375,7 @@ Testbench, coverage                     every run, 90%      14 of 14 runs,
 Mutants caught, all and control         85% and 70%         27 of 30, 19 of 20
 Gate-level runs                         synthesis and       22 of 22
                                         final netlists
-Equivalence                             final netlist to    passed; 804 rtl
+Equivalence                             final netlist to    passed, with 804 rtl
                                         synthesis and RTL   points on random
                                                             cycles
 DRC and LVS                             no error class      passed (DRC on 65
