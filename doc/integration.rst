@@ -29,17 +29,17 @@ placement.
 ==========  ============  ==================================  =================
 Revision    Use           Built by                            Sign-off
 ==========  ============  ==================================  =================
-base        engineering   `make layout`, database             runs 5, 8, 9 and
-            samples       `build/flow/final`                  13 of the run
+base        engineering   `make layout`, database             runs 5, 8, 9, 13
+            samples       `build/flow/final`                  and 15 of the run
                                                               table
-ECO         production,   `make eco` on the base database,    runs 7, 8, 9 and
-            release 1.0   database `build/eco/final`          13 of the run
+ECO         production,   `make eco` on the base database,    runs 7, 8, 9, 13
+            release 1.0   database `build/eco/final`          and 15 of the run
             and 1.0.1                                         table
-edge-fix    production,   `make edgefix` on the ECO           runs 11 and 13 of
-            release 1.1   database, database                  the run table
+edge-fix    production,   `make edgefix` on the ECO           runs 11, 13 and 15
+            release 1.1   database, database                  of the run table
                           `build/edgefix/final`
-low-power   production    `make lp` from its patched RTL,     run 14 of the run
-            from          database `build/lp/final`           table
+low-power   production    `make lp` from its patched RTL,     runs 14 and 15 of
+            from          database `build/lp/final`           the run table
             release 1.2
 ==========  ============  ==================================  =================
 
@@ -50,7 +50,10 @@ Release 1.0.1 changes the sign-off configurations only (their time-outs),
 so its databases and views are those of release 1.0. Run 13 is release 1.1
 (commit 210dc55), in which `make signoff` rebuilt all three revisions in a
 clean clone and signed them off with the release bars; its base and ECO
-databases are those of release 1.0.
+databases are those of release 1.0. Run 15 is release 1.2 (commit 83875f8),
+in which `make signoff` rebuilt all four revisions in a clean clone and
+signed them off with the release bars; its base, ECO and edge-fix databases
+are those of release 1.1 and its low-power database that of run 14.
 
 The low-power revision changes three things for the integrator. Its
 workload power at TT is 34.93 mW instead of 87.73 mW: 17.60 mW of the

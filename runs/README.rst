@@ -36,6 +36,10 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
                               +23.3            +7.6                     8,679
 14   ef8ee42    low-power     +25.3   0        +10.2   0         0      9,176        `14_lp_signoff.rst`
                 sign-off
+15   83875f8    release       +17.9,  0        +13.1,  0         0      8,538,       `15_release_1_2.rst`
+                              +17.9,           +8.1,                    8,539,
+                              +23.3,           +7.6,                    8,679,
+                              +25.3            +10.2                    9,176
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 8 give sign-off's own slack over both modes and all three
@@ -66,3 +70,5 @@ commit ef8ee42 (SIGNOFF PASS, 30 passed, 34.93 mW on the workload). Its
 record gives the layout series, the expected and measured power and the
 hand-off views, and its other files the clock structure, the expected
 memory power, the hand-off timing, the verdict lines and the step times.
+Run 15 is release 1.2 (commit 83875f8): all four revisions rebuilt in a
+clean clone and signed off with the release bars by `make signoff`.

@@ -37,10 +37,10 @@ and the low-power revision from a copy with that patch and then
 
 | Revision | Use | Sign-off | Verdict |
 |---|---|---|---|
-| base | engineering samples | run 5, commit 4f76a67; release runs 8 (40aaf2f), 9 (fb3eadf) and 13 (210dc55) | SIGNOFF PASS, 29 passed, in all four |
-| ECO | production, releases 1.0 and 1.0.1 | run 7, commit 77395c3; release runs 8 (40aaf2f), 9 (fb3eadf) and 13 (210dc55) | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (runs 8, 9 and 13) |
-| edge-fix | production in release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12; release run 13 (210dc55) | SIGNOFF PASS, 29 passed (run 11, figures recorded) and 30 passed (run 13) |
-| low-power | production from release 1.2 | run 14, commit ef8ee42 (faults check with the gating check of 2b85e16), figures recorded | SIGNOFF PASS, 30 passed |
+| base | engineering samples | run 5, commit 4f76a67; release runs 8 (40aaf2f), 9 (fb3eadf), 13 (210dc55) and 15 (83875f8) | SIGNOFF PASS, 29 passed, in all five |
+| ECO | production, releases 1.0 and 1.0.1 | run 7, commit 77395c3; release runs 8 (40aaf2f), 9 (fb3eadf), 13 (210dc55) and 15 (83875f8) | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (runs 8, 9, 13 and 15) |
+| edge-fix | production in release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12; release runs 13 (210dc55) and 15 (83875f8) | SIGNOFF PASS, 29 passed (run 11, figures recorded) and 30 passed (runs 13 and 15) |
+| low-power | production from release 1.2 | run 14, commit ef8ee42 (faults check with the gating check of 2b85e16), figures recorded; release run 15 (83875f8) | SIGNOFF PASS, 30 passed (run 14, figures recorded) and 31 passed (run 15) |
 
 Releases are named by their commit, as given in the following table.
 
@@ -49,6 +49,7 @@ Releases are named by their commit, as given in the following table.
 | 1.0 | 40aaf2f | 8 | base and ECO revisions | SIGNOFF PASS on both with the release bars, own checks passed, on the machine that built it |
 | 1.0.1 | fb3eadf | 9 | sign-off configurations of 1.0 with patience 3; design, databases and every figure as in 1.0 | SIGNOFF PASS on both with the release bars from a clean clone, own checks passed, every simulation run within 26% of its time-out (`runs/09_release_1_0_1.rst`) |
 | 1.1 | 210dc55 | 13 | base, ECO and edge-fix revisions, the edge-fix revision for production; base and ECO databases as in 1.0 | SIGNOFF PASS on all three with the release bars from a clean clone (29, 30 and 30 passed), own checks passed, 128 differing compare points all in the changed cone, every simulation run within 26% of its time-out (`runs/13_release_1_1.rst`) |
+| 1.2 | 83875f8 | 15 | base, ECO, edge-fix and low-power revisions, the low-power revision for production; base, ECO and edge-fix databases as in 1.1 | SIGNOFF PASS on all four with the release bars from a clean clone (29, 30, 30 and 31 passed), own checks passed, the gating check's 11 runs and the low-power RTL sweep passed, every simulation run within 23% of its time-out (`runs/15_release_1_2.rst`) |
 
 Run 8 cloned 40aaf2f into a fresh folder with no build folder and ran
 `make signoff SIGNOFF_FLAGS=--release`: it rebuilt both revisions byte for
@@ -113,9 +114,10 @@ ECO revision's repair stages on the routed database. A bench top of the
 project's own checks every memory read that the design uses against a
 shadow of the memories on the ungated clock (`make gating_check`), and an
 equivalence sweep of its RTL against the edge-fix revision's finds only the
-20 memory clock pins differing (`make lp_points`). Release 1.2, which
-builds and signs off all four revisions from a clean clone, was started on
-commit 83875f8 and is open until it is recorded.
+20 memory clock pins differing (`make lp_points`). Release 1.2 (commit
+83875f8, run 15) rebuilt all four revisions from a clean clone, the first
+three with the sha256 digests of runs 5, 6 and 11 and the low-power one with
+that of run 14, and signed them off with the release bars.
 
 The ECO revision holds data transitions to 90 ps and hold to a 10 ps
 uncertainty on the routed base database. Its first whole run (run 6)
@@ -132,8 +134,9 @@ figures from run 7 (commit 77395c3), edge-fix figures from run 11
 (commit 73753d7) and low-power figures from run 14 (layout of commit
 ef8ee42), unless the row says otherwise. The release runs 8 (commit
 40aaf2f) and 9 (commit fb3eadf) compared all their figures with the base
-and ECO ones, and release run 13 (commit 210dc55) with those of all three
-revisions, and found them equal.
+and ECO ones, release run 13 (commit 210dc55) with those of all three
+revisions, and release run 15 (commit 83875f8) with those of all four, and
+found them equal.
 
 | Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | Low-power (run 14) | State |
 |---|---|---|---|---|---|---|
@@ -170,7 +173,6 @@ they are not taken as closed.
 | Item | State |
 |---|---|
 | Memory views | the two memories have typical-only views, so every path through them, the power (87.7 mW in the released revisions, 73.1 mW of it in the memories; 34.9 mW in the low-power revision, 19.9 mW of it in the memories) and the drop are estimates; the memory power is each view's own plus the specification's per-macro figure, which alone adds 0.32 points of the VDD drop (specification, section 11.1) |
-| Release 1.2 | all four revisions rebuilt from a clean clone and signed off with the release bars by one `make signoff`; started on commit 83875f8 and not recorded yet |
 | Drop share | the layout tool's own drop analysis reproduces sign-off's VDD drop but reads VSS 0.30 points higher, so its VSS split is its own estimate |
 | Surviving mutants | three mutants that no port can show survive; the reasons are in the test plan, section 5. In the low-power revision two of them and two in the gating survive the locked testbench; the gating check catches the two in the gating (test plan, section 6) |
 | RTL proof | 814 of 32,012 compare points (the finisher's blur word) rest on 20,000 random cycles, not a proof |
