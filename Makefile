@@ -103,8 +103,10 @@ outline: $(NETLIST)
 #   gds         final.gds     final DEF streamed with the cell layouts
 #   layout      everything through final.gds, and routed.png
 
+# STAGE_FILES lists the files that a revision's settings source in turn.
 STAGE_SETTINGS ?=
-FLOW_COMMON  := flow/load.tcl flow/timing_setup.tcl flow/settings.tcl $(STAGE_SETTINGS) flow/outline.tcl \
+STAGE_FILES    ?=
+FLOW_COMMON  := flow/load.tcl flow/timing_setup.tcl flow/settings.tcl $(STAGE_SETTINGS) $(STAGE_FILES) flow/outline.tcl \
                 flow/kit.mk tools/tools.mk $(FUNC_SDC)
 PNR_ENV      := TOP=$(TOP) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
@@ -501,33 +503,52 @@ lp_clock_report:
 	$(LP_MAKE) clock_report CLOCK_DATABASE=$(LP_DIR)/final.odb CLOCK_SPEF=$(LP_DIR)/final.spef \
 	  CLOCK_SDC=$(ECO_FUNC_SDC) CLOCK_DIR=$(LP_DIR)/clock_report CLOCK_RECORD=runs/14_lp_clock_structure.txt
 
+# Clock structure record of the grade's routed layout, at SS, TT and FF
+.PHONY: fast_clock_report
+fast_clock_report:
+	$(FAST_MAKE) clock_report CLOCK_DATABASE=$(FAST_DIR)/final.odb CLOCK_SPEF=$(FAST_DIR)/final.spef \
+	  CLOCK_SDC=$(FAST_FUNC_SDC) CLOCK_DIR=$(FAST_DIR)/clock_report CLOCK_RECORD=runs/16_fast_clock_structure.txt
+
 # ----------------------------------------------------------------------------
 # Memory clock gating check of the low-power revision
 # ----------------------------------------------------------------------------
 # The locked testbench runs unchanged inside a bench top of the project's own,
 # which keeps a shadow of each memory on the ungated clock, checks every read
-# that the design uses against it and counts the memory clock edges. Every
-# bench run of the revision's design file is run, four at a time.
+# that the design uses against it and counts the memory clock edges. It also
+# asserts at every op that the two hazards of the rule that no stimulus can
+# reach never happen. Every bench run of the revision's design file is run,
+# four at a time. The 1.2 GHz grade has the same rule and takes the same
+# check on its own RTL, with its design file's period.
 #
-#   gating_check        build/gating_check/summary.txt   counts of the workload
-#   memory_clock_power  runs/14_lp_memory_clocks.txt     expected memory power
+#   gating_check        build/gating_check/summary.txt       counts of the workload
+#   gating_check_fast   build/gating_check_fast/summary.txt  the same on the grade
+#   test_gating_check   build/gating_dev/                    the hazard assertions seen failing
+#   memory_clock_power  runs/14_lp_memory_clocks.txt         expected memory power
 
 LP_DESIGN      := designs/gummite_dde_lp.json
+FAST_DESIGN    := designs/gummite_dde_fast.json
+
+# The revision under check, which gating_check_fast sets
+GATING_DESIGN  := $(LP_DESIGN)
+GATING_RTL     := $(LP_DIR)/rtl/.done
 GATING_DIR     := $(BUILD)/gating_check
+GATING_TARGET  := gating_check
+
 GATING_BENCH   := $(GATING_DIR)/obj/gating_check
 GATING_MODELS  := models/fakeregfile_128x64.v models/fakeram_256x128.v
-GATING_FILES   := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(LP_DESIGN)")); \
+GATING_FILES   := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(GATING_DESIGN)")); \
                   print(" ".join(d["bench"]["files"] + d["files"]))')
-GATING_PERIOD  := $(shell $(PYTHON) -c 'import json; print("%g" % json.load(open("$(LP_DESIGN)"))["clocks"][0]["period_ns"])')
+GATING_PERIOD  := $(shell $(PYTHON) -c 'import json; print("%g" % json.load(open("$(GATING_DESIGN)"))["clocks"][0]["period_ns"])')
 GATING_JOBS    ?= 4
 GATING_TIMEOUT ?= 1200
 
 # One line per run, its name and its plusargs, e.g. "backpressure_seed1 +test=backpressure +seed=1 ..."
 GATING_RUN_LIST = $(PYTHON) -c 'import json; \
-  [print("_".join(w[1:].replace("test=", "").replace("=", "") for w in a.split() if not w.startswith("+cases=")), a) \
-   for a in json.load(open("$(LP_DESIGN)"))["bench"]["plusargs"]]'
+  [print("_".join(w[1:].replace("test=", "").replace("=", "") for w in a.split() \
+                  if not w.startswith(("+cases=", "+period_ns="))), a) \
+   for a in json.load(open("$(GATING_DESIGN)"))["bench"]["plusargs"]]'
 
-$(GATING_DIR)/bench.stamp: $(LP_DIR)/rtl/.done FORCE
+$(GATING_DIR)/bench.stamp: $(GATING_RTL) FORCE
 	$(call stamp,scripts/gating_check.sv $(GATING_FILES) $(GATING_MODELS),$(SIM_VERILATE))
 
 $(GATING_BENCH): $(GATING_DIR)/bench.stamp
@@ -537,14 +558,15 @@ $(GATING_BENCH): $(GATING_DIR)/bench.stamp
 	  { tail -20 $(GATING_DIR)/build.log; exit 1; }
 
 # A run writes its log, its table of counts, its exit code and its times. The
-# verdict below reads them, so a run that crashes or is cut off fails.
+# verdict below reads them, so a run that crashes or is cut off fails, and so
+# does a run that prints no line of either hazard assertion.
 GATING_RUN = name=$$1; shift; rm -f $(GATING_DIR)/runs/$$name.*; \
   /usr/bin/time -f "%U %e" -o $(GATING_DIR)/runs/$$name.time timeout $(GATING_TIMEOUT) \
   $(GATING_BENCH) +verilator+seed+1 "$$@" +period_ns=$(GATING_PERIOD) +gating_table=$(GATING_DIR)/runs/$$name.tsv \
   > $(GATING_DIR)/runs/$$name.log 2>&1; echo $$? > $(GATING_DIR)/runs/$$name.rc
 
-.PHONY: gating_check memory_clock_power
-gating_check: $(LP_DIR)/rtl/.done $(GATING_BENCH)
+.PHONY: gating_check gating_check_fast test_gating_check memory_clock_power
+gating_check: $(GATING_RTL) $(GATING_BENCH)
 	@rm -rf $(GATING_DIR)/runs $(GATING_DIR)/summary.txt
 	@mkdir -p $(GATING_DIR)/runs
 	@$(GATING_RUN_LIST) > $(GATING_DIR)/runs.txt
@@ -553,7 +575,8 @@ gating_check: $(LP_DIR)/rtl/.done $(GATING_BENCH)
 	  log=$(GATING_DIR)/runs/$$name.log; \
 	  read -r cpu wall < $(GATING_DIR)/runs/$$name.time 2>/dev/null || cpu=-; \
 	  if [ "$$(cat $(GATING_DIR)/runs/$$name.rc 2>/dev/null)" = 0 ] && grep -q '^BENCH PASS' $$log && \
-	     ! grep -q '^BENCH FAIL' $$log && [ "$$(grep '^GATING [PF]A' $$log)" = "GATING PASS" ]; then \
+	     ! grep -q '^BENCH FAIL' $$log && [ "$$(grep '^GATING [PF]A' $$log)" = "GATING PASS" ] && \
+	     grep -q '^GATING asserted splat: ' $$log && grep -q '^GATING asserted slice: ' $$log; then \
 	    echo "PASS  $$name  cpu $$cpu s"; \
 	  else \
 	    failed=$$((failed + 1)); \
@@ -562,17 +585,56 @@ gating_check: $(LP_DIR)/rtl/.done $(GATING_BENCH)
 	done < $(GATING_DIR)/runs.txt > $(GATING_DIR)/verdicts.txt; \
 	cat $(GATING_DIR)/verdicts.txt; \
 	runs=$$(wc -l < $(GATING_DIR)/runs.txt); \
-	{ echo "# Generated by make gating_check (scripts/gating_check.sv) from $(LP_DESIGN)"; \
+	{ echo "# Generated by make $(GATING_TARGET) (scripts/gating_check.sv) from $(GATING_DESIGN)"; \
 	  echo "# runs: $$runs, failed: $$failed"; \
 	  sed 's/^/# /' $(GATING_DIR)/verdicts.txt; \
 	  echo "# hazard cases met in each run"; \
 	  while read -r name args; do sed -n "s/^GATING hazards /# $$name /p" $(GATING_DIR)/runs/$$name.log; \
+	  done < $(GATING_DIR)/runs.txt; \
+	  echo "# hazards asserted never to happen, in each run"; \
+	  while read -r name args; do sed -n "s/^GATING asserted /# $$name /p" $(GATING_DIR)/runs/$$name.log; \
 	  done < $(GATING_DIR)/runs.txt; \
 	  echo "# counts of the run workload, every clk_core edge of the run included"; \
 	  cat $(GATING_DIR)/runs/workload.tsv; } > $(GATING_DIR)/summary.txt; \
 	if [ $$runs = 0 ] || [ ! -s $(GATING_DIR)/runs/workload.tsv ]; then echo "gating_check: no workload run"; exit 1; fi; \
 	if [ $$failed != 0 ]; then echo "gating_check: $$failed of $$runs runs failed"; exit 1; fi; \
 	echo "gating_check: $$runs runs passed"
+
+# The grade's RTL is made by its own section below
+gating_check_fast:
+	$(MAKE) --no-print-directory gating_check GATING_DESIGN=$(FAST_DESIGN) GATING_RTL=$(FAST_DIR)/rtl/.done \
+	  GATING_DIR=$(BUILD)/gating_check_fast GATING_TARGET=gating_check_fast
+
+# Each doctored copy of the low-power RTL must fail the reset run with its
+# assertion's message. In one, a band's end is announced a line early, so
+# the finisher reads a row that the band's last line still updates. In the
+# other, the slice reads the banks without waiting for a grid, so it reads
+# them after a reset before the finisher has written them.
+GATING_DEV     := $(BUILD)/gating_dev
+
+# gating_doctored NAME MESSAGE, on the copy in build/gating_dev/NAME/rtl
+define gating_doctored
+	$(SIM_VERILATE) --Mdir $(GATING_DEV)/$(1)/obj --top-module gating_check -o gating_check -Itb scripts/gating_check.sv \
+	  $(patsubst $(LP_DIR)/rtl/%,$(GATING_DEV)/$(1)/rtl/%,$(GATING_FILES)) $(GATING_MODELS) \
+	  > $(GATING_DEV)/$(1)/build.log 2>&1 || { tail -20 $(GATING_DEV)/$(1)/build.log; exit 1; }
+	! timeout $(GATING_TIMEOUT) $(GATING_DEV)/$(1)/obj/gating_check +verilator+seed+1 +test=reset \
+	  +cases=tests/cases_edgefix +period_ns=$(GATING_PERIOD) > $(GATING_DEV)/$(1)/reset.log 2>&1
+	grep '^GATING asserted' $(GATING_DEV)/$(1)/reset.log
+	grep -F 'GATING FAIL: $(2)' $(GATING_DEV)/$(1)/reset.log
+endef
+
+test_gating_check: $(LP_DIR)/rtl/.done
+	@rm -rf $(GATING_DEV)/band_end $(GATING_DEV)/slice_enable
+	@mkdir -p $(GATING_DEV)/band_end $(GATING_DEV)/slice_enable
+	cp -r $(LP_DIR)/rtl $(GATING_DEV)/band_end/rtl
+	sed -i "/in_band_end *<=/s/7'd95/7'd94/" $(GATING_DEV)/band_end/rtl/stream_input.sv
+	! cmp -s $(LP_DIR)/rtl/stream_input.sv $(GATING_DEV)/band_end/rtl/stream_input.sv
+	$(call gating_doctored,band_end,splat bank 1 finisher read of word 0x00 at cycle 19192 directly follows an update)
+	cp -r $(LP_DIR)/rtl $(GATING_DEV)/slice_enable/rtl
+	sed -i "s/(pixel_valid\[1\] & slice_enable)/pixel_valid[1]/" $(GATING_DEV)/slice_enable/rtl/coordinates.sv
+	! cmp -s $(LP_DIR)/rtl/coordinates.sv $(GATING_DEV)/slice_enable/rtl/coordinates.sv
+	$(call gating_doctored,slice_enable,slice bank 0 read of word 0x00 at cycle 185 comes after a reset and before any write)
+	@echo "test_gating_check: each doctored copy failed with its hazard assertion"
 
 # Expected view power of the memories from the workload's edges and the
 # memories' Liberty views, with the edge-fix sign-off as the reference
@@ -636,6 +698,209 @@ test_lp_points: $(LP_POINTS_DIR)/points.tsv
 	  $< > $(LP_POINTS_BAD)/undecided.tsv
 	$(call LP_POINTS_CHECK,undecided,1 points undecided)
 	@echo "test_lp_points: each doctored sweep failed with its message"
+
+# ----------------------------------------------------------------------------
+# 1.2 GHz speed grade of the low-power revision
+# ----------------------------------------------------------------------------
+# The low-power RTL, with the grade's own patch once there is one, and the
+# ECO revision's constraints with the grade's period, laid out afresh in
+# build/fast by the stages above.
+#
+#   fast_constraints  build/fast/constraints  func.sdc and shift.sdc, patched
+#   fast_rtl          build/fast/rtl          patched copy of the RTL
+#   fast_synth        build/fast/synth        its synthesis
+#   fast_place        build/fast/flow         layout through detailed placement
+#   fast              build/fast/flow         the whole layout, GDS and pictures
+
+FAST_DIR        := $(BUILD)/fast
+FAST_SDC_PATCH  := designs/gummite_dde_fast_constraints.patch
+FAST_RTL_PATCH  := $(wildcard designs/gummite_dde_fast.patch)
+FAST_FUNC_SDC   := $(FAST_DIR)/constraints/func.sdc
+FAST_SHIFT_SDC  := $(FAST_DIR)/constraints/shift.sdc
+FAST_RTL        := $(patsubst rtl/%,$(FAST_DIR)/rtl/%,$(RTL_FILES))
+FAST_FLOW_DIR   := $(FAST_DIR)/flow
+FAST_SYNTH_DIR  := $(FAST_DIR)/synth
+FAST_NETLIST    := $(FAST_SYNTH_DIR)/$(TOP).v
+
+$(FAST_DIR)/constraints.stamp: FORCE
+	$(call stamp,$(FAST_SDC_PATCH) $(ECO_PATCH) $(FUNC_SDC) $(SHIFT_SDC),patch -p1)
+
+$(FAST_FUNC_SDC): $(FAST_DIR)/constraints.stamp $(ECO_FUNC_SDC)
+	rm -rf $(FAST_DIR)/constraints
+	mkdir -p $(FAST_DIR)/constraints
+	cp $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) $(FAST_DIR)/constraints/
+	cd $(FAST_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(FAST_SDC_PATCH)
+
+$(FAST_SHIFT_SDC): $(FAST_FUNC_SDC)
+
+$(FAST_DIR)/rtl.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(EDGEFIX_RTL_PATCH) $(LP_RTL_PATCH) $(FAST_RTL_PATCH),patch -p1)
+
+$(FAST_DIR)/rtl/.done: $(FAST_DIR)/rtl.stamp
+	rm -rf $(FAST_DIR)/rtl
+	mkdir -p $(FAST_DIR)/rtl
+	cp $(RTL_FILES) $(FAST_DIR)/rtl/
+	cd $(FAST_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(EDGEFIX_RTL_PATCH)
+	cd $(FAST_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(LP_RTL_PATCH)
+	$(if $(FAST_RTL_PATCH),cd $(FAST_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(FAST_RTL_PATCH))
+	@touch $@
+
+$(FAST_RTL): $(FAST_DIR)/rtl/.done
+
+# The grade's settings source the low-power settings, and its placement
+# stage the spare cell script.
+FAST_STAGE_FILES := flow/lp_settings.tcl flow/spare_cells.tcl
+
+FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW_DIR) SYNTH_DIR=$(FAST_SYNTH_DIR) RTL_FILES="$(FAST_RTL)" \
+            FUNC_SDC=$(FAST_FUNC_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" \
+            DONT_USE="$(LP_DONT_USE)" STAGE_SETTINGS=flow/fast_settings.tcl STAGE_FILES="$(FAST_STAGE_FILES)"
+
+.PHONY: fast_constraints fast_rtl fast_synth fast_place fast
+fast_constraints: $(FAST_FUNC_SDC)
+
+fast_rtl: $(FAST_DIR)/rtl/.done
+
+fast_synth: $(FAST_DIR)/rtl/.done $(FAST_FUNC_SDC)
+	$(FAST_MAKE) synth
+
+fast_place: $(FAST_DIR)/rtl/.done $(FAST_FUNC_SDC)
+	$(FAST_MAKE) place
+
+fast: $(FAST_DIR)/rtl/.done $(FAST_FUNC_SDC)
+	$(FAST_MAKE) layout
+	$(MAKE) --no-print-directory $(FAST_DIR)/final.gds $(FAST_DIR)/routed.png
+
+# As in the low-power revision, the ECO revision's repair and routing stages
+# run once more on the routed database, in build/fast, against the data
+# transition limit as sign-off's extraction reads it.
+FAST_ECO_ENV := TOP=$(TOP) FLOW_DIR=$(FAST_DIR) NETLIST=$(FAST_NETLIST) FUNC_SDC=$(FAST_FUNC_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) \
+                SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" DONT_USE="$(LP_DONT_USE)" \
+                STAGE_SETTINGS=flow/fast_settings.tcl
+
+# fast_stage NAME SCRIPT INPUT_DATABASE EXTRA_INPUTS PARASITICS
+define fast_stage
+$(FAST_DIR)/$(1).stamp: $(3) $(4) $(FAST_FUNC_SDC) FORCE
+	$$(call stamp,flow/$(2).tcl $(3) $(4) $(ECO_COMMON) $(FAST_FUNC_SDC) flow/lp_settings.tcl flow/fast_settings.tcl,$$(PNR) $(LP_DONT_USE))
+
+$(FAST_DIR)/$(1).odb: $(FAST_DIR)/$(1).stamp
+	$(FAST_ECO_ENV) BASE_SPEF=$(5) STAGE_INPUT=$(3) STAGE_OUTPUT=$(FAST_DIR)/$(1) /usr/bin/time -f '$(1) %e s %M kB' \
+	  -o $(FAST_DIR)/$(1).time $$(PNR) $$(PNR_LOG) $(FAST_DIR)/$(1).log flow/$(2).tcl > /dev/null
+	@cat $(FAST_DIR)/$(1).time
+	@if grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(FAST_DIR)/$(1).log; then \
+	  echo "$(1): a constraint matches nothing"; rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call fast_stage,12_eco_repair,eco_repair,$(FAST_FLOW_DIR)/final.odb,$(FAST_FLOW_DIR)/final.spef $(FAST_SHIFT_SDC),$(FAST_FLOW_DIR)/final.spef))
+$(eval $(call fast_stage,13_eco_route,eco_route,$(FAST_DIR)/12_eco_repair.odb,,))
+
+$(FAST_DIR)/final.odb: $(FAST_DIR)/13_eco_route.odb
+	cp $(FAST_DIR)/13_eco_route.odb $@
+	cp $(FAST_DIR)/13_eco_route.def $(FAST_DIR)/final.def
+	cp $(FAST_DIR)/13_eco_route.v $(FAST_DIR)/final.v
+	cp $(FAST_DIR)/13_eco_route.spef $(FAST_DIR)/final.spef
+
+$(FAST_DIR)/gds.stamp: $(FAST_DIR)/final.odb FORCE
+	$(call stamp,flow/stream_gds.py $(FAST_DIR)/final.def,$(PYTHON))
+
+$(FAST_DIR)/final.gds: $(FAST_DIR)/gds.stamp
+	/usr/bin/time -f 'fast gds %e s %M kB' -o $(FAST_DIR)/gds.time \
+	  $(PYTHON) flow/stream_gds.py --def $(FAST_DIR)/final.def --top $(TOP) --lyt $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  --black-boxes '$(subst $(space),|,$(MACRO_NAMES))' --out $@ 2>&1 | tee $(FAST_DIR)/gds.log
+	@cat $(FAST_DIR)/gds.time
+
+$(FAST_DIR)/routed_picture.stamp: $(FAST_DIR)/final.odb FORCE
+	$(call stamp,flow/routed_picture.tcl $(FAST_DIR)/final.def,$(VIEWER))
+
+$(FAST_DIR)/routed.png: $(FAST_DIR)/routed_picture.stamp
+	FLOW_DIR=$(FAST_DIR) $(VIEWER) flow/routed_picture.tcl > $(FAST_DIR)/routed_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Spare cells of the 1.2 GHz grade
+# ----------------------------------------------------------------------------
+# The placement stage lays out the groups where the grade's settings define
+# them and lists them in spare_cells.txt. The check holds a routed DEF to that
+# list: every spare at its place, its inputs on its group's tie, and every
+# standard cell within the settings' reach of a group.
+
+SPARES_DEF   ?= $(FAST_DIR)/final.def
+SPARES_LIST  ?= $(FAST_FLOW_DIR)/spare_cells.txt
+SPARES_TEST  := $(FAST_DIR)/test_check_spares
+CHECK_SPARES := $(PYTHON) scripts/check_spares.py --settings flow/fast_settings.tcl --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: check_spares test_check_spares
+check_spares:
+	$(CHECK_SPARES) --def $(SPARES_DEF) --list $(SPARES_LIST)
+
+# The check must pass the DEF itself and fail two copies of it: one without
+# the list's first group (its cells and tie net, with the section counts
+# lowered), and one with an input of the last group cut from its tie.
+test_check_spares:
+	@mkdir -p $(SPARES_TEST)
+	@if ! $(CHECK_SPARES) --def $(SPARES_DEF) --list $(SPARES_LIST) > $(SPARES_TEST)/layout.log 2>&1; then \
+	  cat $(SPARES_TEST)/layout.log; echo "test_check_spares: the check fails the layout itself"; exit 1; fi
+	@first=$$(awk '!/^#/ {print $$1; exit}' $(SPARES_LIST)); \
+	last=$$(awk '!/^#/ {group = $$1} END {print group}' $(SPARES_LIST)); \
+	awk -v prefix=spare_$${first}_ 'FNR == 1 { pass++ } \
+	  /^[A-Z]+ [0-9]+ ;/ { section = $$1; if (pass == 2 && (section in cut)) $$2 -= cut[section] } \
+	  $$1 == "-" && index($$2, prefix) == 1 { skip = 1; if (pass == 1) cut[section]++ } \
+	  skip { if (/;[ \t]*$$/) skip = 0; next } \
+	  pass == 2' $(SPARES_DEF) $(SPARES_DEF) > $(SPARES_TEST)/group_removed.def; \
+	sed -E "0,/ \( spare_$${last}_[a-z]+[0-9]*_[0-9]+ [A-Z][A-Z0-9]* \)/s///" $(SPARES_DEF) > $(SPARES_TEST)/input_cut.def; \
+	for case in group_removed input_cut; do \
+	  if $(CHECK_SPARES) --def $(SPARES_TEST)/$$case.def --list $(SPARES_LIST) > $(SPARES_TEST)/$$case.log 2>&1; then \
+	    cat $(SPARES_TEST)/$$case.log; echo "test_check_spares: the check passed $$case.def"; exit 1; fi; \
+	  echo "$$case: $$(grep FAIL $(SPARES_TEST)/$$case.log | head -3)"; \
+	done; \
+	grep -q "^FAIL spares in place .*groups $$first:" $(SPARES_TEST)/group_removed.log && \
+	grep -q "^FAIL inputs tied .*spare_$${last}_" $(SPARES_TEST)/input_cut.log || \
+	  { echo "test_check_spares: a copy failed for another reason"; exit 1; }
+	@rm -f $(SPARES_TEST)/group_removed.def $(SPARES_TEST)/input_cut.def
+	@echo "test_check_spares: the check passed the layout and failed both faulty copies"
+
+# ----------------------------------------------------------------------------
+# 1.2 GHz grade: RTL checks against the low-power revision
+# ----------------------------------------------------------------------------
+# The grade's RTL is the low-power revision's until a patch of its own is
+# committed. The RTL checks of the grade run only where the two differ: the
+# sign-off bench and mutants on the grade's RTL, its gating check, and the
+# RTL sweep against the low-power RTL, whose differing points must all be
+# listed in designs/gummite_dde_fast_points.txt.
+#
+#   fast_rtl_checks  the three checks below, where the RTL differs
+#   mutants_fast     the bench, coverage and mutants on the grade's RTL
+#   fast_points      build/fast_points/points.txt, the sweep judged
+
+FAST_POINTS_DIR  := $(BUILD)/fast_points
+FAST_POINTS_LIST := designs/gummite_dde_fast_points.txt
+
+$(FAST_POINTS_DIR)/%: THREADS = 4
+
+$(FAST_POINTS_DIR)/fast_reference.v: $(FAST_DIR)/rtl/.done tools/tools.mk flow/kit.mk
+	@mkdir -p $(FAST_POINTS_DIR)
+	$(SYNTH_REF_LP) -o $@ --findings $(FAST_POINTS_DIR)/fast_reference.findings $(FAST_RTL) \
+	  2>&1 | tee $(FAST_POINTS_DIR)/fast_reference.log
+
+$(FAST_POINTS_DIR)/points.tsv: $(LP_POINTS_DIR)/lp_reference.v $(FAST_POINTS_DIR)/fast_reference.v \
+                               tools/equiv_rtl_points.py
+	$(EQUIV_RTL_POINTS) --libs $(LP_SLOW_LIBS) $(MACRO_LIBS) --dir $(FAST_POINTS_DIR)/sweep \
+	  --golden $(LP_POINTS_DIR)/lp_reference.v --candidate $(FAST_POINTS_DIR)/fast_reference.v --out $@
+
+.PHONY: fast_rtl_checks mutants_fast fast_points
+fast_points: $(FAST_POINTS_DIR)/points.tsv
+	$(PYTHON) scripts/check_lp_points.py --points $< --allowed $(FAST_POINTS_LIST) --out $(FAST_POINTS_DIR)/points.txt \
+	  --compare "the grade's RTL against the low-power RTL"
+
+mutants_fast: $(FAST_DIR)/rtl/.done $(FAST_FUNC_SDC)
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_mutants_fast -j 8
+
+fast_rtl_checks: $(FAST_DIR)/rtl/.done $(LP_DIR)/rtl/.done
+	@if diff -r -q -x .done $(LP_DIR)/rtl $(FAST_DIR)/rtl; then \
+	  echo "fast_rtl_checks: the grade's RTL equals the low-power revision's, whose checks cover it"; \
+	else \
+	  $(MAKE) --no-print-directory mutants_fast gating_check_fast fast_points; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Floorplan checks
@@ -740,38 +1005,56 @@ test_flatedge_release:
 early: $(PLACED).odb
 	$(SIGNOFF) --early $(PLACED).def --out $(BUILD)/signoff_early
 
-# All four revisions from the committed files: the base layout, the ECO on
-# it, the edge-fix ECO on that and the low-power layout, the sign-off command
-# on each configuration, the long steps' times, the own checks on each
-# layout, the edge-fix compare points and the low-power gating check and
-# compare points. Every step runs, and the target fails if any of them
-# failed.
-# SIGNOFF_FLAGS=--release gives the release run.
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-SIGNOFF_JOBS       ?= 8
-SIGNOFF_FLAGS      ?=
-SIGNOFF_LOG        := $(BUILD)/signoff_steps.log
+# All five revisions from the committed files: the base layout, the ECO on
+# it, the edge-fix ECO on that, the low-power layout and the 1.2 GHz grade,
+# then for each configuration the sign-off command, the long steps' times and
+# the own checks of its layout. Every step runs, and the target fails if any
+# of them failed. SIGNOFF_FLAGS=--release gives the release run.
+#
+# Five sign-offs one after another take about five hours, so they run two at
+# a time at SIGNOFF_PAIR_JOBS threads each, a long one beside a short one:
+# the grade with the base, the low-power revision with the ECO revision, and
+# then the edge-fix revision alone at SIGNOFF_JOBS threads.
+ECO_SIGNOFF_CONFIG  := signoff/$(TOP)_eco.toml
+FAST_SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
+SIGNOFF_JOBS        ?= 8
+SIGNOFF_PAIR_JOBS   ?= 7
+SIGNOFF_FLAGS       ?=
+SIGNOFF_LOG         := $(BUILD)/signoff_steps.log
 
 # signoff_step NAME COMMAND
 define signoff_step
-	@echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(SIGNOFF_LOG); else echo "FAIL $(1)" >> $(SIGNOFF_LOG); fi
+	@echo "== $(1)"; start=$$(date +%s); if $(2); then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $(1) ($$(( ($$(date +%s) - start) / 60 )) min, $$(date -u -d @$$start +%H:%M)-$$(date -u +%H:%M) UTC)" >> $(SIGNOFF_LOG)
 endef
 
+.PHONY: signoff signoff_base signoff_eco signoff_edgefix signoff_lp signoff_fast
 signoff:
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_LOG)
-	$(MAKE) --no-print-directory layout eco edgefix lp
+	$(MAKE) --no-print-directory layout eco edgefix lp fast
+	$(MAKE) --no-print-directory -j 2 signoff_fast signoff_base SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS)
+	$(MAKE) --no-print-directory -j 2 signoff_lp signoff_eco SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS)
+	$(MAKE) --no-print-directory signoff_edgefix
+	@cat $(SIGNOFF_LOG)
+	@! grep -q '^FAIL' $(SIGNOFF_LOG)
+
+signoff_base:
 	$(call signoff_step,base sign-off,$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,base step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP) \
 	  --config $(SIGNOFF_CONFIG) --out $(BUILD)/step_times_base.txt > /dev/null)
 	$(call signoff_step,base own checks,$(MAKE) --no-print-directory own_checks CHECK_NETLIST=$(FLOW_DIR)/final.v \
 	  CHECK_DEF=$(FLOW_DIR)/final.def CHECK_DIR=$(BUILD)/own_checks_base)
+
+signoff_eco:
 	$(call signoff_step,ECO sign-off,signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,ECO step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP)_eco \
 	  --config $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/step_times_eco.txt > /dev/null)
 	$(call signoff_step,ECO own checks,$(MAKE) --no-print-directory own_checks check_eco_targets \
 	  CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def CHECK_DIR=$(BUILD)/own_checks_eco \
 	  HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
+
+signoff_edgefix:
 	$(call signoff_step,edge-fix sign-off,signoff run $(EDGEFIX_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,edge-fix step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP)_edgefix \
 	  --config $(EDGEFIX_SIGNOFF_CONFIG) --out $(BUILD)/step_times_edgefix.txt > /dev/null)
@@ -779,16 +1062,32 @@ signoff:
 	  CHECK_NETLIST=$(EDGEFIX_DIR)/final.v CHECK_DEF=$(EDGEFIX_DIR)/final.def CHECK_DIR=$(BUILD)/own_checks_edgefix \
 	  HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
 	$(call signoff_step,edge-fix compare points,$(MAKE) --no-print-directory edgefix_points)
+
+signoff_lp:
 	$(call signoff_step,low-power sign-off,signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,low-power step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP)_lp \
 	  --config $(LP_SIGNOFF_CONFIG) --out $(BUILD)/step_times_lp.txt > /dev/null)
 	$(call signoff_step,low-power own checks,$(MAKE) --no-print-directory own_checks CHECK_NETLIST=$(LP_DIR)/final.v \
 	  CHECK_DEF=$(LP_DIR)/final.def CHECK_START=$(LP_FLOW_DIR)/4_scan.def CHECK_CHAINS=$(LP_FLOW_DIR)/scan_chains.txt \
 	  CHECK_DIR=$(BUILD)/own_checks_lp HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
+	$(call signoff_step,low-power scan frame,$(MAKE) --no-print-directory scan_frame CHECK_NETLIST=$(LP_DIR)/final.v \
+	  CHECK_CHAINS=$(LP_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(BUILD)/own_checks_lp)
 	$(call signoff_step,low-power gating check,$(MAKE) --no-print-directory gating_check)
 	$(call signoff_step,low-power compare points,$(MAKE) --no-print-directory lp_points)
-	@cat $(SIGNOFF_LOG)
-	@! grep -q '^FAIL' $(SIGNOFF_LOG)
+
+signoff_fast:
+	$(call signoff_step,grade sign-off,signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call signoff_step,grade step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP)_fast \
+	  --config $(FAST_SIGNOFF_CONFIG) --out $(BUILD)/step_times_fast.txt > /dev/null)
+	$(call signoff_step,grade own checks,$(MAKE) --no-print-directory own_checks CHECK_NETLIST=$(FAST_DIR)/final.v \
+	  CHECK_DEF=$(FAST_DIR)/final.def CHECK_START=$(FAST_FLOW_DIR)/4_scan.def CHECK_CHAINS=$(FAST_FLOW_DIR)/scan_chains.txt \
+	  CHECK_DIR=$(BUILD)/own_checks_fast HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
+	$(call signoff_step,grade scan frame,$(MAKE) --no-print-directory scan_frame CHECK_NETLIST=$(FAST_DIR)/final.v \
+	  CHECK_CHAINS=$(FAST_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(BUILD)/own_checks_fast SCAN_FRAME_PERIOD=0.833)
+	$(call signoff_step,grade spare cells,$(MAKE) --no-print-directory check_spares SPARES_DEF=$(FAST_DIR)/final.def \
+	  SPARES_LIST=$(FAST_FLOW_DIR)/spare_cells.txt)
+	$(call signoff_step,grade gating check,$(MAKE) --no-print-directory gating_check_fast)
+	$(call signoff_step,grade compare points,$(MAKE) --no-print-directory fast_points)
 
 # The step-time table on a made-up run folder: a 26-minute activity run
 # passes at patience 3 and fails at patience 1, and a run with no wall time
@@ -811,7 +1110,7 @@ test_step_times:
 
 # Continuous integration: function, the flow through placement, its proof,
 # the early constraint check and the floorplan targets.
-CI_STEPS := check_model mutants test_flatedge_release mutants_edgefix mutants_lp gating_check test_lp_points place equiv \
+CI_STEPS := check_model mutants test_flatedge_release mutants_edgefix mutants_lp gating_check test_gating_check fast_rtl_checks test_lp_points place equiv \
   early test_check_floorplan check_netlist own_checks test_own_checks test_step_times
 
 .PHONY: ci
@@ -925,6 +1224,34 @@ test_own_checks:
 	  --allowed tests/cases_edgefix/bad_edgefix_allowed.tsv --moved-limit $(MOVED_LIMIT_PCT) \
 	  --hold-limit $(ECO_HOLD_LIMIT_PCT))
 
+# Random data shifted through every chain, a reset, and one run of the locked
+# testbench on the same netlist, for example on the low-power revision
+#   make scan_frame CHECK_NETLIST=build/lp/final.v CHECK_CHAINS=build/lp/flow/scan_chains.txt
+# The workload takes about 5 minutes, a case run such as flat about 15 s.
+SCAN_FRAME_CASES  ?= tests/cases_edgefix
+SCAN_FRAME_TEST   ?= workload
+SCAN_FRAME_SEED   ?= 1
+SCAN_FRAME_PERIOD ?= 1.0
+SCAN_FRAME_BENCH  := tb/gummite_dde_tb_pkg.sv tb/gummite_dde_tb.sv
+SCAN_FRAME = $(PYTHON) scripts/scan_frame.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(GATE_SIM_ARGS) \
+             --bench $(SCAN_FRAME_BENCH) --cases $(SCAN_FRAME_CASES) --seed $(SCAN_FRAME_SEED) \
+             --period-ns $(SCAN_FRAME_PERIOD)
+
+.PHONY: scan_frame test_scan_frame
+scan_frame:
+	$(SCAN_FRAME) --test $(SCAN_FRAME_TEST) --out $(CHECK_DIR)/scan_frame
+
+# Each bad input must fail for the fault put in: a chain cut in its middle, a
+# slice bank clock gate with its test enable tied low, and one expected beat
+# of the first frame changed. The flat case keeps the three runs short.
+test_scan_frame:
+	$(call expect_failure,scan_frame_cut,FAIL chain 5:,$(SCAN_FRAME) --test flat --cut-chain 5 \
+	  --out $(CHECK_DIR)/scan_frame_cut)
+	$(call expect_failure,scan_frame_gate,FAIL memory u_pixel_path.u_slice_bank_0.u_ram clk:,$(SCAN_FRAME) \
+	  --test flat --stop-test-enable u_pixel_path.u_slice_bank_0.u_ram --out $(CHECK_DIR)/scan_frame_gate)
+	$(call expect_failure,scan_frame_beat,^ERROR .*output beat 100 of section 0,$(SCAN_FRAME) --test flat \
+	  --corrupt-beat 100 --out $(CHECK_DIR)/scan_frame_beat)
+
 # ----------------------------------------------------------------------------
 # Clock structure record
 # ----------------------------------------------------------------------------
@@ -1004,6 +1331,127 @@ channel_usage:
 	  $(PNR) $(PNR_LOG) $(PATHS_DIR)/channel_usage.log scripts/channel_usage.tcl > /dev/null
 
 # ----------------------------------------------------------------------------
+# Path families
+# ----------------------------------------------------------------------------
+# The worst path of each family in FAMILY_LIST, split into the parts that
+# add up to its slack, one session a corner. Without FAMILY_SPEF the
+# database is timed as the placement stage times it, on its wire estimate
+# with ideal clocks, and with it on the extracted wiring with propagated
+# clocks. A % in FAMILY_SPEF stands for the corner name. For example
+#   make path_families FAMILY_DATABASE=build/lp/final.odb FAMILY_SPEF=build/lp/final.spef \
+#     FAMILY_SDC=build/eco/constraints/func.sdc FAMILY_CORNERS="SS FF" FAMILY_CHECKS="setup hold" \
+#     FAMILY_DIR=build/path_families_lp FAMILY_RECORD=build/path_families_lp/record.txt
+# A family whose pattern matches nothing, or whose objects no path joins,
+# fails the target.
+
+FAMILY_DATABASE     ?= $(FAST_FLOW_DIR)/7_place.odb
+FAMILY_SPEF         ?=
+FAMILY_SDC          ?= $(FAST_FUNC_SDC)
+FAMILY_CORNERS      ?= SS
+FAMILY_CHECKS       ?= setup
+FAMILY_SLOW_LIBS    ?= $(LP_SLOW_LIBS)
+FAMILY_TYPICAL_LIBS ?= $(subst _SS_,_TT_,$(FAMILY_SLOW_LIBS))
+FAMILY_FAST_LIBS    ?= $(subst _SS_,_FF_,$(FAMILY_SLOW_LIBS))
+FAMILY_LIST         ?= flow/path_families.txt
+FAMILY_DIR          ?= $(BUILD)/path_families
+FAMILY_RECORD       ?= runs/16_fast_measure.txt
+FAMILY_VARIABLES    := FAMILY_DATABASE FAMILY_SPEF FAMILY_SDC FAMILY_CORNERS FAMILY_CHECKS FAMILY_SLOW_LIBS \
+                       FAMILY_TYPICAL_LIBS FAMILY_FAST_LIBS FAMILY_LIST FAMILY_DIR FAMILY_RECORD
+FAMILY_COMMAND       = $(strip make path_families $(foreach name,$(FAMILY_VARIABLES),$(if $(filter command line,$(origin $(name))),\
+                       $(name)=$(if $(findstring $(space),$($(name))),"$($(name))",$($(name))))))
+
+.PHONY: path_families test_path_families lp_worst_paths fast_worst_paths
+path_families test_path_families lp_worst_paths fast_worst_paths: THREADS = 4
+
+path_families:
+	@for file in $(FAMILY_DATABASE) $(FAMILY_SDC) $(FAMILY_LIST) $(foreach corner,$(FAMILY_CORNERS),$(subst %,$(corner),$(FAMILY_SPEF))); do \
+	  test -f $$file || { echo "path_families: no $$file"; exit 1; }; done
+	@mkdir -p $(FAMILY_DIR)
+	@rm -rf $(foreach corner,$(FAMILY_CORNERS),$(FAMILY_DIR)/$(corner) $(FAMILY_DIR)/$(corner).tsv)
+	@for corner in $(FAMILY_CORNERS); do \
+	  echo "path_families: $$corner"; \
+	  SLOW_LIBS="$(FAMILY_SLOW_LIBS)" TYPICAL_LIBS="$(FAMILY_TYPICAL_LIBS)" FAST_LIBS="$(FAMILY_FAST_LIBS)" \
+	  FAMILY_DATABASE=$(FAMILY_DATABASE) FAMILY_SPEF=$(subst %,$$corner,$(FAMILY_SPEF)) FAMILY_SDC=$(FAMILY_SDC) \
+	  FAMILY_CORNER=$$corner FAMILY_CHECKS="$(FAMILY_CHECKS)" FAMILY_LIST=$(FAMILY_LIST) \
+	  FAMILY_OUTPUT=$(FAMILY_DIR)/$$corner \
+	  $(PNR) $(PNR_LOG) $(FAMILY_DIR)/$$corner.log scripts/path_families.tcl > /dev/null || exit 1; \
+	  if grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(FAMILY_DIR)/$$corner.log; then \
+	    echo "path_families: a constraint matches nothing at $$corner"; exit 1; fi; \
+	done
+	$(PYTHON) scripts/path_families.py --sessions $(FAMILY_DIR) --corners $(FAMILY_CORNERS) --list $(FAMILY_LIST) \
+	  --out $(FAMILY_RECORD) --command '$(FAMILY_COMMAND)'
+
+# A list with a pattern that matches nothing and a family that no path
+# joins, and a good session with one arrival moved by 1 ps and another cut
+# short, must each fail with its own message.
+FAMILY_TEST := $(BUILD)/path_families_test
+FAMILY_GOOD := slice_product_from_scale | -from u_frame_control.slice_scale* \
+               -to u_pixel_path.u_coordinates.slice_product_*_s2*/D | scale operand of the slice range product
+
+# family_test NAME PATTERN COMMAND
+define family_test
+	@if $(3) > $(FAMILY_TEST)/$(1).log 2>&1; then \
+	  echo "test_path_families: $(1) was not failed"; cat $(FAMILY_TEST)/$(1).log; exit 1; fi
+	@grep -E '$(2)' $(FAMILY_TEST)/$(1).log || { \
+	  echo "test_path_families: $(1) failed, but not on the fault put in"; tail -5 $(FAMILY_TEST)/$(1).log; exit 1; }
+endef
+
+test_path_families:
+	@rm -rf $(FAMILY_TEST) && mkdir -p $(FAMILY_TEST)
+	@{ echo '$(FAMILY_GOOD)'; \
+	  echo 'no_such_register | -from u_pixel_path.u_coordinates.no_such_register* -to u_pixel_path.u_splat.weight_s5*/D | nothing'; \
+	  echo 'no_such_path | -from u_frame_control.slice_scale* -to u_pixel_path.u_splat.weighted_s6*/D | no path'; \
+	} > $(FAMILY_TEST)/bad_list.txt
+	$(call family_test,bad_list,no_such_register: -from u_pixel_path.u_coordinates.no_such_register\* matches nothing,\
+	  $(MAKE) --no-print-directory path_families FAMILY_LIST=$(FAMILY_TEST)/bad_list.txt FAMILY_DIR=$(FAMILY_TEST)/bad \
+	  FAMILY_RECORD=$(FAMILY_TEST)/bad.txt)
+	@grep -F 'no_such_path: no setup path' $(FAMILY_TEST)/bad_list.log || { \
+	  echo "test_path_families: the family that no path joins was not failed"; exit 1; }
+	@echo '$(FAMILY_GOOD)' > $(FAMILY_TEST)/good_list.txt
+	$(MAKE) --no-print-directory path_families FAMILY_LIST=$(FAMILY_TEST)/good_list.txt FAMILY_DIR=$(FAMILY_TEST)/good \
+	  FAMILY_RECORD=$(FAMILY_TEST)/good.txt > $(FAMILY_TEST)/good.log 2>&1 || { tail -5 $(FAMILY_TEST)/good.log; exit 1; }
+	@cp -r $(FAMILY_TEST)/good $(FAMILY_TEST)/moved
+	@awk -F '\t' -v OFS='\t' '{ line[NR] = $$0; if ($$1 == "point") last = NR } \
+	  END { for (i = 1; i <= NR; i++) { if (i == last) { $$0 = line[i]; $$8 += 1; line[i] = $$0 } print line[i] } }' \
+	  $(FAMILY_TEST)/good/SS.tsv > $(FAMILY_TEST)/moved/SS.tsv
+	$(call family_test,moved,the parts add to,$(PYTHON) scripts/path_families.py --sessions $(FAMILY_TEST)/moved \
+	  --corners SS --list $(FAMILY_TEST)/good_list.txt --out $(FAMILY_TEST)/moved.txt)
+	@cp -r $(FAMILY_TEST)/good $(FAMILY_TEST)/cut
+	@grep -v '^end$$' $(FAMILY_TEST)/good/SS.tsv > $(FAMILY_TEST)/cut/SS.tsv
+	$(call family_test,cut,ends before the session did,$(PYTHON) scripts/path_families.py --sessions $(FAMILY_TEST)/cut \
+	  --corners SS --list $(FAMILY_TEST)/good_list.txt --out $(FAMILY_TEST)/cut.txt)
+	@echo "test_path_families: a pattern that matches nothing, a family without a path, a moved arrival and a" \
+	  "cut session each failed"
+
+# Worst path record of the low-power revision's routed layout, with its own
+# constraints and views. It is not compared with sign-off here, because the
+# comparison of worst slews stops at a corner where no data net reaches the
+# census floor of 60 ps, as none does at TT and FF on this layout.
+LP_PATHS_DIR := $(BUILD)/path_families_lp_paths
+
+# worst_paths_of TARGET DATABASE FUNC_SDC SHIFT_SDC FOLDER RECORD
+define worst_paths_of
+$(1):
+	@for file in $(2).odb $(2).spef $(3) $(4); do \
+	  test -f $$$$file || { echo "$(1): no $$$$file"; exit 1; }; done
+	@mkdir -p $(5)
+	@rm -f $(5)/func_*.tsv $(5)/shift_*.tsv
+	@for corner in SS TT FF; do for mode in func shift; do \
+	  if [ $$$$mode = func ]; then sdc=$(3); else sdc=$(4); fi; \
+	  echo "$(1): $$$$mode $$$$corner"; \
+	  SLOW_LIBS="$$(LP_SLOW_LIBS)" TYPICAL_LIBS="$$(LP_TYPICAL_LIBS)" FAST_LIBS="$$(LP_FAST_LIBS)" \
+	  PATHS_DATABASE=$(2).odb PATHS_SPEF=$(2).spef PATHS_SDC=$$$$sdc \
+	  PATHS_CORNER=$$$$corner PATHS_MODE=$$$$mode PATHS_OUTPUT=$(5)/$$$${mode}_$$$$corner \
+	  $$(PNR) $$(PNR_LOG) $(5)/$$$${mode}_$$$$corner.log scripts/worst_paths.tcl > /dev/null || exit 1; \
+	done; done
+	$$(PYTHON) scripts/worst_paths.py --sessions $(5) --paths $(6).txt \
+	  --transitions $(6).transitions.txt --command 'make $(1)'
+endef
+
+$(eval $(call worst_paths_of,lp_worst_paths,$(LP_DIR)/final,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(LP_PATHS_DIR),runs/14_lp_worst_paths))
+$(eval $(call worst_paths_of,fast_worst_paths,$(FAST_DIR)/final,$(FAST_FUNC_SDC),$(FAST_SHIFT_SDC),$(BUILD)/path_families_fast_paths,runs/16_fast_worst_paths))
+
+# ----------------------------------------------------------------------------
 # Drop shares of the memories
 # ----------------------------------------------------------------------------
 # Static drop of both rails on a routed database in three cases: every
@@ -1047,18 +1495,20 @@ drop_share:
 #   handoff_eco            views of the ECO revision, with its patched SDC
 #   handoff_edgefix        views of the edge-fix revision, with the ECO SDC
 #   handoff_lp             views of the low-power revision, with the ECO SDC
-#   handoff                all four, after checking that every database exists,
+#   handoff_fast           views of the 1.2 GHz grade, with its own SDC
+#   handoff                all five, after checking that every database exists,
 #                          and their LEF pin blocks compared with the base's
 #   handoff_timing_base    the base views timed alone and compared with the
 #                          sign-off run HANDOFF_SIGNOFF_base of their layout
 #   handoff_timing_eco     the same for the ECO views
 #   handoff_timing_edgefix the same for the edge-fix views
 #   handoff_timing_lp      the same for the low-power views
+#   handoff_timing_fast    the same for the grade's views
 #   test_handoff_timing    the comparison must fail on a wrong port delay
 
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_RUN       := $(HANDOFF_DIR)/run
-HANDOFF_REVISIONS := base eco edgefix lp
+HANDOFF_REVISIONS := base eco edgefix lp fast
 
 # Routed database (final.odb, .def, .v, .gds) and constraint folder of each revision
 HANDOFF_DB_base   ?= $(FLOW_DIR)/final
@@ -1070,6 +1520,9 @@ HANDOFF_SDC_edgefix ?= $(BUILD)/eco/constraints
 HANDOFF_DB_lp     ?= $(LP_DIR)/final
 HANDOFF_SDC_lp    ?= $(BUILD)/eco/constraints
 HANDOFF_ENV_lp    := SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" TYPICAL_LIBS="$(subst _SS_,_TT_,$(LP_SLOW_LIBS))"
+HANDOFF_DB_fast   ?= $(FAST_DIR)/final
+HANDOFF_SDC_fast  ?= $(FAST_DIR)/constraints
+HANDOFF_ENV_fast  := $(HANDOFF_ENV_lp)
 
 TYPICAL_LIBS      := $(subst _SS_,_TT_,$(SLOW_LIBS))
 export TYPICAL_LIBS
@@ -1133,6 +1586,7 @@ handoff:
 	$(call handoff_inputs,eco)
 	$(call handoff_inputs,edgefix)
 	$(call handoff_inputs,lp)
+	$(call handoff_inputs,fast)
 	$(MAKE) --no-print-directory $(HANDOFF_TARGETS)
 	$(MAKE) --no-print-directory handoff_pins
 
@@ -1188,6 +1642,9 @@ LP_TYPICAL_LIBS      := $(subst _SS_,_TT_,$(LP_SLOW_LIBS))
 HANDOFF_LIBS_lp_SS   := $(call handoff_timing_libs,$(LP_SLOW_LIBS)) $(MACRO_LIBS)
 HANDOFF_LIBS_lp_TT   := $(call handoff_timing_libs,$(LP_TYPICAL_LIBS)) $(MACRO_LIBS)
 HANDOFF_LIBS_lp_FF   := $(call handoff_timing_libs,$(LP_FAST_LIBS)) $(MACRO_LIBS)
+HANDOFF_LIBS_fast_SS := $(HANDOFF_LIBS_lp_SS)
+HANDOFF_LIBS_fast_TT := $(HANDOFF_LIBS_lp_TT)
+HANDOFF_LIBS_fast_FF := $(HANDOFF_LIBS_lp_FF)
 handoff_libs          = $(or $(HANDOFF_LIBS_$(1)_$(2)),$(HANDOFF_LIBS_$(2)))
 
 $(HANDOFF_LIBERTY)/%.lib: $(LIB_DIR)/%.lib scripts/handoff_liberty.py
@@ -1205,6 +1662,8 @@ HANDOFF_SIGNOFF_edgefix ?= $(BUILD)/signoff/$(TOP)_edgefix
 HANDOFF_RECORD_edgefix  ?= $(HANDOFF_RUN)/edgefix/compare.txt
 HANDOFF_SIGNOFF_lp   ?= $(BUILD)/signoff/$(TOP)_lp
 HANDOFF_RECORD_lp    ?= $(HANDOFF_RUN)/lp/compare.txt
+HANDOFF_SIGNOFF_fast ?= $(BUILD)/signoff/$(TOP)_fast
+HANDOFF_RECORD_fast  ?= $(HANDOFF_RUN)/fast/compare.txt
 
 # handoff_session REVISION MODE CORNER SDC OUTPUT
 define handoff_session

@@ -14,6 +14,7 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {[info exists spare_cell_pitch]} { source flow/spare_cells.tcl }
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner
