@@ -203,3 +203,57 @@ pin stuck at 1                              clock, which runs only when a write 
                                             shows it. The gating check catches the edges that
                                             the rule does not need.
 ==========================================  ====================================================
+
+7. Own checks on the layout netlist
+===================================
+
+Beside the sign-off command, the project's own checks run on a layout
+netlist and its chain list, given as make variables (`CHECK_NETLIST`,
+`CHECK_CHAINS`). The simulations among them use the kit's cell models and
+the memory models, four-state from X and without timing. Each check is seen
+to fail on a bad input (`make test_own_checks`, `make test_scan_frame`). The
+checks are given in the following table.
+
+==================  ==========================================================
+Target              Checks
+==================  ==========================================================
+scan_flush          a pattern flushed through every chain, each chain's
+                    length, inversion and ends against the chain list
+reset_xcheck        no control output unknown after reset, and the
+                    configuration registers at their reset values
+check_targets       utilization, outline, aspect, pin order, SLVT share and
+                    hold buffer area
+scan_frame          random data shifted through every chain, then a reset and
+                    a checked run of the testbench (section 7.1)
+==================  ==========================================================
+
+7.1 Scan shift and frame
+------------------------
+
+The gated memory clocks have one hazard that no RTL simulation can reach,
+because the chains exist only in the layout netlist. `make scan_frame`
+(`scripts/scan_frame.sv`) instantiates the locked testbench unchanged, holds
+its clock low and drives the netlist's ports itself. With `scan_en` high and
+the 100 MHz scan clock on `clk_core`, it shifts seeded random data into all
+sixteen chains for twice the longest chain plus 64 cycles (1,328 cycles for
+chains of 632 flip-flops), so that every flip-flop, and through them every
+memory pin, takes random values after the X of power-up. Every bit that
+leaves a chain after its first pass must equal the bit that entered one
+chain length earlier, inverted by the chain's parity. Every memory clock pin
+must take every scan edge, since the test enable opens every gate, and no
+memory enable or address may be unknown once the chains are full. `scan_en`
+then falls with the clock stopped, and the testbench asserts `rst_n` for 8
+cycles and makes one of its runs (`SCAN_FRAME_TEST`, by default the
+workload with its two 1920x1536 frames) with all of its own checks. A wrong
+or unknown chain bit, a missing memory edge, a testbench error, an output
+beat count other than the case's, or a result line missing from the log
+fails the check.
+
+The run shows that the chains load every flip-flop through the gated
+clocks, and that one reset after a shift returns the block to the behaviour
+that the testbench expects, although the shift has written the memories at
+random. It does not show capture, or the timing of the shift and of
+`scan_en`, which the sign-off command's mode `shift` covers. Nor can it
+show a held word or a pending write that the reset fails to clear, because
+the splat clear and the first frame's slice writes overwrite both before
+any grid is sliced. Each run uses one seed (`SCAN_FRAME_SEED`).

@@ -509,6 +509,126 @@ module gating_check;
     `SLICE_SHADOW(3)
 
     // ------------------------------------------------------------------------
+    // Hazards that no stimulus reaches
+    // ------------------------------------------------------------------------
+
+    // A finisher read or clear of a splat word in the cycle after an update of
+    // that word, and a slice read between a reset and its bank's next write,
+    // are asserted never to happen, at every op of every run. The closest
+    // approach of an update to a finisher read or clear of its word is kept
+    // as a margin.
+    logic [7:0]       op_read;
+    logic [7:0]       op_write;
+    logic             op_update;
+    logic [7:0][6:0]  op_address;
+    logic [3:0]       slice_select;
+    logic [3:0]       slice_write;
+    logic [3:0][7:0]  slice_address;
+
+`define SPLAT_OP(K) \
+    assign op_read[K]    = u_bench.dut.u_pixel_path.u_accumulate_``K.read; \
+    assign op_write[K]   = u_bench.dut.u_pixel_path.u_accumulate_``K.write; \
+    assign op_address[K] = u_bench.dut.u_pixel_path.u_accumulate_``K.address;
+
+`define SLICE_OP(S) \
+    assign slice_select[S]  = `SLICE_RAM(S).ce_in; \
+    assign slice_write[S]   = `SLICE_RAM(S).we_in; \
+    assign slice_address[S] = `SLICE_RAM(S).addr_in;
+
+    assign op_update = u_bench.dut.u_pixel_path.u_accumulate_0.update;
+
+    `SPLAT_OP(0)
+    `SPLAT_OP(1)
+    `SPLAT_OP(2)
+    `SPLAT_OP(3)
+    `SPLAT_OP(4)
+    `SPLAT_OP(5)
+    `SPLAT_OP(6)
+    `SPLAT_OP(7)
+
+    `SLICE_OP(0)
+    `SLICE_OP(1)
+    `SLICE_OP(2)
+    `SLICE_OP(3)
+
+    longint finisher_reads_asserted = 0;
+    longint clears_asserted         = 0;
+    longint slice_reads_asserted    = 0;
+    longint update_hazards          = 0;
+    longint reset_hazards           = 0;
+    longint closest_finisher_read   = -1;
+    longint closest_clear           = -1;
+    int     assertion_errors        = 0;
+    int     assertion_cycle         = -1;
+    string  assertion_text          = "";
+
+    longint last_update [8][128];
+    bit     updated [8][128];
+    bit     slice_written [4];
+
+    initial begin
+        for (int bank = 0; bank < 8; bank++)
+            for (int word = 0; word < 128; word++) updated[bank][word] = 1'b0;
+        for (int bank = 0; bank < 4; bank++) slice_written[bank] = 1'b0;
+    end
+
+    function automatic void assertion_failed(input string text);
+        assertion_errors = assertion_errors + 1;
+        if (assertion_cycle < 0) begin
+            assertion_cycle = u_bench.cycle;
+            assertion_text  = text;
+        end
+        if (assertion_errors <= 4) $display("GATING ERROR cycle %0d: %s", u_bench.cycle, text);
+    endfunction
+
+    always @(negedge clk) begin
+        longint distance;
+        bit     finisher_read;
+        bit     clear;
+
+        // splat banks
+        for (int bank = 0; bank < 8; bank++) begin
+            finisher_read = op_read[bank] && !op_update;
+            clear         = op_write[bank] && !op_read[bank];
+            if (judging && (finisher_read || clear)) begin
+                if (finisher_read) finisher_reads_asserted = finisher_reads_asserted + 1;
+                else clears_asserted = clears_asserted + 1;
+                if (updated[bank][op_address[bank]]) begin
+                    distance = clock_edges - last_update[bank][op_address[bank]];
+                    if (finisher_read && (closest_finisher_read < 0 || distance < closest_finisher_read))
+                        closest_finisher_read = distance;
+                    if (clear && (closest_clear < 0 || distance < closest_clear))
+                        closest_clear = distance;
+                    if (distance == 1) begin
+                        update_hazards = update_hazards + 1;
+                        assertion_failed($sformatf("splat bank %0d %s of word 0x%02h at cycle %0d directly follows an update of the word",
+                                                   bank, finisher_read ? "finisher read" : "clear", op_address[bank],
+                                                   u_bench.cycle));
+                    end
+                end
+            end
+            if (judging && op_update && op_write[bank]) begin
+                updated[bank][op_address[bank]]     = 1'b1;
+                last_update[bank][op_address[bank]] = clock_edges;
+            end
+        end
+
+        // slice banks
+        for (int bank = 0; bank < 4; bank++) begin
+            if (judging && slice_select[bank] && !slice_write[bank]) begin
+                slice_reads_asserted = slice_reads_asserted + 1;
+                if (!slice_written[bank]) begin
+                    reset_hazards = reset_hazards + 1;
+                    assertion_failed($sformatf("slice bank %0d read of word 0x%02h at cycle %0d comes after a reset and before any write of the bank",
+                                               bank, slice_address[bank], u_bench.cycle));
+                end
+            end
+            if (u_bench.dut.rst) slice_written[bank] = 1'b0;
+            else if (slice_select[bank] && slice_write[bank]) slice_written[bank] = 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Table and verdict
     // ------------------------------------------------------------------------
 
@@ -534,6 +654,10 @@ module gating_check;
                       unknown);
         if (gated < needed && count_failure == "")
             count_failure = $sformatf("%s %s has %0d edges, %0d needed", memory, pin, gated, needed);
+    endfunction
+
+    function automatic string cycles_text(input longint cycles);
+        return (cycles < 0) ? "none" : $sformatf("%0d", cycles);
     endfunction
 
     function automatic void take_first(input int at, input string text);
@@ -600,7 +724,18 @@ module gating_check;
                  held_reads, after_write, after_reset, after_abort);
         $display("GATING hazards stream: %0d frame starts, %0d sink stall cycles, %0d resets, %0d aborts",
                  frames, stall_cycles, resets, aborts);
+        $display("GATING asserted splat: %0d finisher reads and %0d clears checked, %0d directly after an update of their word, the closest %s and %s cycles after one",
+                 finisher_reads_asserted, clears_asserted, update_hazards, cycles_text(closest_finisher_read),
+                 cycles_text(closest_clear));
+        $display("GATING asserted slice: %0d reads checked, %0d between a reset and the next write of their bank",
+                 slice_reads_asserted, reset_hazards);
         if (table_file != 0) $fclose(table_file);
+
+        // An assertion that nothing reached has not been shown to hold
+        take_first(assertion_cycle, assertion_text);
+        if (failure == "" && finisher_reads_asserted + clears_asserted == 0)
+            failure = "no finisher read or clear reached the splat assertion";
+        if (failure == "" && slice_reads_asserted == 0) failure = "no slice read reached the slice assertion";
 
         // A bench failure, or a run that ends before reset, fails the check too
         if (failure == "" && u_bench.errors != 0) failure = $sformatf("the bench failed with %0d errors", u_bench.errors);

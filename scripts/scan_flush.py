@@ -13,7 +13,9 @@ from gate_sim import Netlist, cell_models, missing_models, plain, prepare, simul
 
 CHAIN_COUNT = 16
 OVERLAP = 160
-SEARCH_LIMIT = 64
+# Timing repair can rebuffer a high-fanout flop's QN net widely, so the link
+# to the next scan input is searched through up to this many nets.
+SEARCH_LIMIT = 4096
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_flush.sv")
 
 
