@@ -181,3 +181,62 @@ No.  Failing case                    Severity  Fix                              
      output, which the prover
      cannot see.
 ===  ==============================  ========  ===============================  ===============================
+
+5. Speed grade review
+=====================
+
+A reading of the plan for the 1.2 GHz grade (release 1.3) against the
+release run's record, the slice coordinate and accumulate RTL, the locked
+testbench, the memories' views and the constraints found the six cases
+below, and each is fixed in the plan.
+
+===  ==============================  ========  ===============================  ===============================
+No.  Failing case                    Severity  Fix                              Covered by
+===  ==============================  ========  ===============================  ===============================
+22   Release 1.2 signed off four     high      The release starts at the        the release record, with each
+     configurations in 230 minutes             beginning of a session, with     configuration's wall time
+     (47 to 60 each). A fifth adds             every layout closed earlier,     (`make signoff` writes them to
+     about 65, so five in a row                and `make signoff` runs two      its step log)
+     take about 300 minutes and                sign-offs at a time at seven
+     leave no room in a session for            threads each, the long one
+     the design work.                          beside the short one.
+23   A register stage on the splat   high      No stage on the splat side.      the locked workload run, which
+     side moves the bank access                Splat logic is rebalanced        prints `FIGURE holdoff_cycles
+     and the finisher's first read             within its stages, and only      3864` and no frame-length
+     of every row, so a row takes              the slice side may take one      error
+     1,382 cycles instead of 1,381             stage (latency 24 at most).
+     and the frame-start hold-off
+     becomes 3,866 cycles, against
+     exactly 3,864 in the locked
+     testbench.
+24   A multicycle path from          high      No multicycle path. The          the measurement table of the
+     `slice_scale` cannot close the            measurement table gives the      specification (section 16.2),
+     range product, because the                worst path from each operand,    with paths from
+     other operand, `slice_level_s1`,          and the fix is chosen from       `slice_level_s1` beside those
+     is loaded every pixel and                 Vt, structure and one slice      from `slice_scale`
+     drives 27 partial products a              side stage.
+     bit against 13 to 14 for a
+     scale bit. `slice_scale` also
+     changes at reset.
+25   A later register-file write     high      The memory clock schedule is     the grade's worst-path record
+     clock relieves only the write             derived against every endpoint   with every loop endpoint, and
+     data pins, because the same               of the loop and every path into  its clock record comparing the
+     sum loads `last_word` on the              the read address, with the       memory leads at SS and FF with
+     register clock, and splitting             lost credit counted, after Vt    the derivation (specification,
+     the shared read and write                 and adder structure.             section 16.4)
+     clock buffer loses common-path
+     credit. The loop was estimated
+     146 ps short at 833 ps.
+26   A constraints patch that        medium    The grade's patch also bounds    `signoff run
+     changes only the period leaves            the reset input at 833 ps,       signoff/gummite_dde_fast.toml
+     `set_max_delay 1000` on                   which leaves 433 ps from the     --only sdc`
+     `rst_n`, above the longest                port to the synchronizer.
+     maximum delay of 833 ps that
+     the grade's limits allow.
+27   The scan-shift hazard of the    medium    A run on the final netlist       `make scan_frame` on the
+     memory clock rule cannot                  shifts random data through       grade's and the low-power
+     happen in RTL simulation,                 every chain, resets, and runs    revision's final netlists
+     where no chain is stitched and            one frame whose outputs are
+     scan enable only opens the                checked.
+     clock gates.
+===  ==============================  ========  ===============================  ===============================

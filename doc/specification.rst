@@ -1161,8 +1161,10 @@ Case                                Outcome
 ==================================  ===============================================
 Forward hit                         no read edge, as the forward mux serves the op
 Update followed by a stall          the write is kept, since no op writes the word next
-Update followed by a finisher read  the write is dropped, the finisher's read takes the
-or clear of the same word           forwarded word, and its zero write is the next write
+Update followed by a finisher read  cannot occur (see below). The rule would drop
+or clear of the same word           the write, the finisher's read would take the
+                                    forwarded word, and its zero write would be the
+                                    next write
 Sink back-pressure                  no effect on the memories, because the internal
                                     pipeline never stalls and an empty slot is a
                                     cycle without an op
@@ -1173,6 +1175,8 @@ Abort and its clean-up              the clear sweep writes zero words one after
                                     held word
 Reset                               a write pending at a reset is kept, and the
                                     reset clears the held word
+Slice reread after a reset          cannot occur (see below), because no bank is
+                                    read between a reset and its next write
 Read data with the clock stopped    held by the sign-off models and the kit's
                                     Verilog models alike, while the Liberty views
                                     state no function
@@ -1181,6 +1185,59 @@ Scan shift                          the test enable opens every gate, so the mem
                                     a reset must follow a shift, as for all control
                                     state
 ==================================  ===============================================
+
+Two of these cases cannot be reached by any stimulus, so no run can make
+them happen. The bench top of the gating check (section 15.4) instead
+asserts at every op of every run that neither occurs, and fails the run
+when one does.
+
+An update is never followed in the next cycle by a finisher read or a clear
+of its word. The finisher is told of a row when the last pixel of the band
+that completes it is at the pipeline head, and its first read of the row
+reaches the head through five more registers, so it follows that pixel by
+five cycles at least. Every pixel after it belongs to a later band. Band
+`j+1` updates rows `j+1` and `j+2`, and row `j+1` lies in the other banks,
+while row `j+2` lies in the other slot of row `j`'s banks, because adding 2
+to a row flips its slot (section 5.1). Row `j`'s slot is next updated by
+band `j+3`, whose first beat waits in the input register while three rows
+are owed to the finisher, that is until row `j`'s last read has returned.
+The last two rows of a frame are read before the next frame starts (section
+6.4), and an abort stops the finisher. The clear sweep starts as a reset
+ends, when the reset has emptied the pipeline, or behind an abort once the
+serializer has drained, and then its first clear reaches the head two cycles
+after the last pixel at the earliest. At least one empty slot therefore lies
+between the last update and the first clear.
+
+No slice bank is read between a reset and its next write. A reset clears
+the grid-valid flag, and the slice selects no bank until a frame has
+completed after it (section 4.5). That frame has at least two vertex rows
+and two vertex columns, because its width is at least 8 and its height at
+least 2, so the finisher writes all four banks before the first read. A
+read of the word read last before a reset therefore always follows a write,
+which has already cleared the held word, and the reset's own clear of it
+never decides an edge.
+
+The assertions' figures over the eleven runs of the revision's design file
+are given in the following table. The counts are bank accesses, and the
+closest approach is the fewest cycles from an update of a word to a
+finisher read or clear of that word. The grade's own check
+(`make gating_check_fast`) gives the same figures, because its RTL is the
+same. `make test_gating_check` builds two doctored copies of the RTL, and
+each fails the reset run with its assertion's message, at the cycle and
+word given in the last column.
+
+==========================  ==========  ===================  =========================
+Assertion                   Checked     Closest approach     Fails on
+==========================  ==========  ===================  =========================
+No finisher read directly       16,004  5 cycles (flatedge)  band end announced a line
+after an update of its                                       early: bank 1, word 0x00,
+word                                                         cycle 19,192
+No clear directly after an      19,456  3 cycles (abort)     no doctored copy
+update of its word
+No slice read between a     16,122,364  none                 slice reads without a
+reset and the bank's next                                    grid: bank 0, word 0x00,
+write                                                        cycle 185
+==========================  ==========  ===================  =========================
 
 15.2 Expected power
 -------------------
@@ -1294,11 +1351,15 @@ Slice read of the held word, clock stopped       every run
 ===============================================  ===============================
 
 No run meets an update followed by a finisher read or a clear of the same
-word, because the finisher reads only rows that no pixel of the current
-band updates. No run rereads a held word after a reset, and none shifts
-scan, because the testbench holds `scan_en` at 0. These cases rest on the
-rule's reasoning in section 15.1. That a memory keeps its read data while
-its clock is stopped rests on the simulation models.
+word, or a reread of a held word after a reset, because neither can occur
+(section 15.1). The bench top asserts both at every operation of every run
+and prints how close each came, and `make test_gating_check` shows each
+assertion failing on a doctored copy of the RTL. No run of the testbench
+shifts scan, because it holds `scan_en` at 0. Scan shift is exercised on
+the final netlist by `make scan_frame` (verification plan, section 7.1),
+which shifts random data through every chain, resets the block and runs
+the workload with its outputs checked. That a memory keeps its read data
+while its clock is stopped rests on the simulation models.
 
 The locked workload alone does not catch the planted held-word fault in
 two-state simulation, because the wrong word lands on a corner of zero
@@ -1393,3 +1454,203 @@ cells take 2.75 mW, 18.2% of the standard cells' 15.08 mW, and 5,635 of the
 (1,354 flip-flops, 1.62 mW) are clocked while they hold and are not gated,
 because a clock gate that the edge-fix revision lacks leaves its registers
 unproved in the equivalence sweep of section 15.4.
+
+16. 1.2 GHz grade
+=================
+
+The grade is the low-power revision laid out again for the chip's faster
+bin, where `clk_core` runs at 1.2 GHz (833 ps). It has the low-power
+revision's function at every output bit and takes that revision's slot in
+the chip, with the same outline, ports, pins, pin order, bump plan and
+layers. Its targets are those of the low-power revision at the grade's
+clock, with the port budgets kept in picoseconds, because the neighbours'
+own delays do not shrink with the grade. Its sign-off configuration is
+`signoff/gummite_dde_fast.toml` with the design file
+`designs/gummite_dde_fast.json`, which also binds the grade's own limits.
+
+16.1 Revision
+-------------
+
+The grade's RTL is the low-power revision's, copied by `make fast_rtl` to
+`build/fast/rtl`. A patch of its own, applied after the low-power patch,
+would go in `designs/gummite_dde_fast.patch`, and none was needed
+(section 16.3). The constraints are the ECO revision's with the patch
+`designs/gummite_dde_fast_constraints.patch`, which sets the clock period
+to 833 ps and the reset input's delay bound to 833 ps as well, the longest
+maximum delay that the grade's limits allow. The reset path then has
+433 ps from the port to the synchronizer after its 400 ps input budget.
+
+The grade is synthesized for its own period and laid out afresh by the
+low-power flow in `build/fast` (`make fast`), with the settings of
+`flow/fast_settings.tcl`. The clock tree stays LVT, the memories keep the
+low-power revision's clock gates and taps (section 15.3), and the macro
+placement is the released one. The layout adds spare cells for a later
+change in metal alone (section 16.5). The locked testbench runs with the
+edge-fix case folder and `+period_ns=0.833`, so that the frame rate is
+measured at the grade's clock. With the bubble schedule unchanged the
+workload gives 406.40 frames/s and a latency of 23 cycles, and the frame
+start hold-off stays at 3,864 cycles.
+
+16.2 Measurement
+----------------
+
+Before any change, the low-power RTL was synthesized for 833 ps and placed
+on the released floorplan with scan, clock gates, OCV and uncertainty in,
+and the path families were timed at SS with the placement stage's wire
+estimate and ideal clocks (`make path_families`, families in
+`flow/path_families.txt`, record `runs/16_fast_measure.txt`). The worst
+slack was -103.8 ps, and 32 endpoints in five families failed. They are
+given in the following table, with the parts of the period in ps. The
+edge is 833 ps and the uncertainty 30 ps on every row.
+
+===============================  =====  ======  =====  ======  =====  =====  ===========
+Family                           Depth  Slack   CK-Q   Cells   Wires  Setup  Failing ends
+===============================  =====  ======  =====  ======  =====  =====  ===========
+Chain ends to `scan_out`             6  -103.8   84.7   327.3   44.9  450.0            4
+Interpolation along y               25   -15.5   94.6   679.3    4.4   40.2            5
+Interpolation along range           28   -15.2   80.2   683.4   12.7   41.8           11
+Weighted values, from the pixel     24   -11.1   86.5   681.8   12.4   33.4            2
+Detail against the noise gate       17    -7.2   81.1   693.0    1.8   34.3           10
+===============================  =====  ======  =====  ======  =====  =====  ===========
+
+The setup column of the chain ends is the output delay of 450 ps. The
+families that the plan expected to limit the grade passed at placement.
+Their worst paths are given in the following table, in ps, with the memory
+access (the register file's read, 218 ps typical with the 10% derate) in
+place of the clock-to-output where the path starts at a register file.
+
+==========================================  =====  =====  =====  ======  =====  =====
+Family                                      Depth  Slack  Start  Cells   Wires  Setup
+==========================================  =====  =====  =====  ======  =====  =====
+Slice range product, from `slice_scale`        27    3.8   88.3   665.6    3.2   42.2
+Slice range product, from `slice_level_s1`     26   23.3   88.8   645.1    3.7   42.2
+Splat spatial products                         32    2.2   78.9   680.7    1.8   39.4
+Splat weight products, from `range_s4`         21   14.3   87.8   653.3    5.2   42.5
+Splat weight products, from `spatial_s4`       23   19.0   84.4   654.2    5.0   40.4
+Accumulate loop, read data to write data       18   26.3  239.8   478.0    8.9   50.0
+Accumulate loop, read data to `last_word`      18   38.3  239.8   478.0    8.4   38.5
+Accumulate loop, own registers to write data   23   63.0  109.9   571.7    8.4   50.0
+==========================================  =====  =====  =====  ======  =====  =====
+
+The loop rows are the worst of the eight banks (bank 3 for the read side,
+bank 4 for the loop's own registers). The other endpoints of the loops have
+more room at placement: `read_word` into the finisher at least 307 ps, the
+read and write clock gates' enables at least 293 ps and the read address at
+least 571 ps.
+
+The plan's estimates of 146 ps and 154 ps of shortfall came from the
+low-power layout of run 14 timed at 833 ps. Timed so, that layout misses by
+146.7 ps at SS over 1,538 endpoints in every unit of the pixel path, with
+the range product from either operand at -141.0 and -136.4 ps and the
+loops at -101 to -147 ps. Its logic was synthesized and repaired for
+1,000 ps, and the range product from `slice_scale` takes 799.0 ps of cells
+there against 665.6 ps in the grade's synthesis. Synthesis for the grade's
+period is therefore the first of the layout's levers. It chose SLVT for
+15.3% of the placed cells, within the 28% limit, and faster adder and
+multiplier structures, with no change to the RTL.
+
+The fix chosen for every failing family is the flow's own timing repair
+after the clock tree (sizing, threshold voltage within the limit, and
+buffering), with no change to the RTL, the stages or the clock schedule.
+The four logic families miss by 7 to 16 ps at placement, a few cell
+levels of sizing. The chain ends miss by 104 ps, which is wire. The last flip-flop of each chain lies where its strip of the core
+ends, up to 200 um from the scan pins at the south end of the west edge,
+and repair buffers that wire. A chain order that ends every chain near the
+west edge was held in reserve for the case that repair fell short.
+
+16.5 Spare cells
+----------------
+
+The layout of the 1.2 GHz grade carries groups of spare cells, so that a
+later derivative can change its logic in the metal layers alone. Each group
+holds the cells given in the following table, all LVT. A tie cell of the
+group holds all 29 inputs low, and every output is left open. Every spare
+cell and every tie net is marked dont_touch, and the cells are fixed in
+place from the placement stage on, so the repairs, the tree builder and the
+routers leave them where they are.
+
+=========  =====  ===================================================
+Cell       Count  Use in a change
+=========  =====  ===================================================
+INVx2      2      inversion, and the select of a multiplexer
+NAND2x1    2      two-input logic, with the inverters any function
+NOR2x1     2      two-input logic, with the inverters any function
+AO22x1     2      2:1 multiplexer with an inverter, AND-OR of two terms
+OA22x2     2      OR-AND of two terms
+XOR2x1     1      bit compare or conditional inversion
+BUFx4      1      drive of a long net, or delay on a hold path
+TIELOx1    1      ties the group's inputs low
+=========  =====  ===================================================
+
+Section 14.2 planned one group in each quarter of the core. Holding every
+standard cell within reach of a group takes 42 groups, and each also holds
+an XOR2, because an exclusive OR built from the other cells takes four
+NAND2 cells, twice what a group holds. No group holds a flip-flop, because
+a dont_touch flip-flop stops the tree builder.
+
+The groups stand at the points of a grid over the core. Its pitch is at
+most 27 um, which divides the core of 239.166 x 119.610 um into nine
+columns of 26.57 um and five rows of 23.92 um. A point that falls on a
+macro or its halo moves to the nearest place where the group fits, within
+half a pitch, and is dropped when that place lies within half a pitch of a
+group already placed. Groups keep 2.16 um from the core's edges, where the
+port buffers and port registers stand. Free area that no group then
+reaches would get a group of its own, and the present floorplan needs
+none. The groups lie in the regions given in the following table.
+
+==============================================  ======
+Region                                          Groups
+==============================================  ======
+South band, under the macros                    13
+Splat channels and the band between the rows    8
+Centre, up to the west edge of the slice banks  15
+Slice channels                                  6
+==============================================  ======
+
+The reach of a group is measured from the centre of a standard cell to the
+centre of the box round the group's cells, as the sum of the distances
+along x and y. Every standard cell of the routed layout must lie within
+30 um of a group. In the grid above the farthest point of a grid cell lies
+(26.57 + 23.92) / 2 = 25.25 um from the group at its centre, which leaves
+4.75 um for moved points and for the legalizer. The layout's figures are
+given in the following table.
+
+=================================  ==========================================
+Figure                             Value
+=================================  ==========================================
+Groups                             42, all from grid points
+Spare cells                        546 (504 logic cells and 42 tie cells)
+Spare cell area                    56.3 um2, 0.60% of the routed cell area
+Worst reach, placed                25.16 um over 66,774 standard cells
+Worst reach, routed                25.24 um over 72,488 standard cells
+Tie nets, routed                   42, about 270 um of wire
+=================================  ==========================================
+
+`make check_spares` holds the routed DEF to the list that the placement
+stage writes (`spare_cells.txt` in the flow folder): every spare at its
+listed place with its master, every input on its group's tie cell, every
+output open, and the reach. `make test_check_spares` shows it failing on a
+copy of the DEF without the first group and on one with an input cut from
+its tie.
+
+A change in the metal layers can cut a spare's inputs from the tie, wire
+them and the output to nets within reach, and cut or reroute the nets that
+it changes. A group gives at most twelve logic cells, such as an inverted
+or gated signal, a small function of a few inputs, a 2:1 multiplexer, a bit
+compare or a buffer. Larger changes take cells from neighbouring groups,
+which can lie 50 um and more away. A change in metal alone cannot do the
+following.
+
+* Add state. There is no spare flip-flop, and one added later would need
+  a clock pin on the frozen tree and a place on a scan chain. A new
+  register, pipeline stage or state bit needs the base layers.
+* Touch the clock network or the memories. The clock tree, the clock
+  gates and the memory clock rule of section 15.1 stay as laid out, and no
+  spare may gate a clock. The memories, their wrappers and their ports
+  stay as they are.
+* Resize a cell, swap its threshold voltage or move it, or change the
+  pins, the scan chains or the supply grid.
+
+Every path that a change touches must be timed again at SS against the
+grade's 833 ps period, because the spares are small cells and the wire to
+a group can run 30 um.
