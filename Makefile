@@ -459,43 +459,49 @@ LP_ECO_ENV   := TOP=$(TOP) FLOW_DIR=$(LP_DIR) NETLIST=$(LP_NETLIST) FUNC_SDC=$(E
                 SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" DONT_USE="$(LP_DONT_USE)" \
                 STAGE_SETTINGS=flow/lp_settings.tcl
 
-# lp_stage NAME SCRIPT INPUT_DATABASE EXTRA_INPUTS PARASITICS
-define lp_stage
-$(LP_DIR)/$(1).stamp: $(3) $(4) $(ECO_FUNC_SDC) FORCE
-	$$(call stamp,flow/$(2).tcl $(3) $(4) $(ECO_COMMON) flow/lp_settings.tcl,$$(PNR) $(LP_DONT_USE))
+# The ECO stages and the final views of a revision laid out afresh, in its
+# folder DIR, with the environment ENV and the settings files SETTINGS
+# revision_stage DIR ENV SETTINGS NAME SCRIPT INPUT_DATABASE EXTRA_INPUTS PARASITICS
+define revision_stage
+$(1)/$(4).stamp: $(6) $(7) $(ECO_FUNC_SDC) FORCE
+	$$(call stamp,flow/$(5).tcl $(6) $(7) $(ECO_COMMON) $(3),$$(PNR) $(LP_DONT_USE))
 
-$(LP_DIR)/$(1).odb: $(LP_DIR)/$(1).stamp
-	$(LP_ECO_ENV) BASE_SPEF=$(5) STAGE_INPUT=$(3) STAGE_OUTPUT=$(LP_DIR)/$(1) /usr/bin/time -f '$(1) %e s %M kB' \
-	  -o $(LP_DIR)/$(1).time $$(PNR) $$(PNR_LOG) $(LP_DIR)/$(1).log flow/$(2).tcl > /dev/null
-	@cat $(LP_DIR)/$(1).time
-	@if grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(LP_DIR)/$(1).log; then \
-	  echo "$(1): a constraint matches nothing"; rm -f $$@; exit 1; fi
+$(1)/$(4).odb: $(1)/$(4).stamp
+	$$($(2)) BASE_SPEF=$(8) STAGE_INPUT=$(6) STAGE_OUTPUT=$(1)/$(4) /usr/bin/time -f '$(4) %e s %M kB' \
+	  -o $(1)/$(4).time $$(PNR) $$(PNR_LOG) $(1)/$(4).log flow/$(5).tcl > /dev/null
+	@cat $(1)/$(4).time
+	@if grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(1)/$(4).log; then \
+	  echo "$(4): a constraint matches nothing"; rm -f $$@; exit 1; fi
 endef
 
-$(eval $(call lp_stage,12_eco_repair,eco_repair,$(LP_FLOW_DIR)/final.odb,$(LP_FLOW_DIR)/final.spef $(ECO_SHIFT_SDC),$(LP_FLOW_DIR)/final.spef))
-$(eval $(call lp_stage,13_eco_route,eco_route,$(LP_DIR)/12_eco_repair.odb,,))
+# revision_views DIR LABEL
+define revision_views
+$(1)/final.odb: $(1)/13_eco_route.odb
+	cp $(1)/13_eco_route.odb $$@
+	cp $(1)/13_eco_route.def $(1)/final.def
+	cp $(1)/13_eco_route.v $(1)/final.v
+	cp $(1)/13_eco_route.spef $(1)/final.spef
 
-$(LP_DIR)/final.odb: $(LP_DIR)/13_eco_route.odb
-	cp $(LP_DIR)/13_eco_route.odb $@
-	cp $(LP_DIR)/13_eco_route.def $(LP_DIR)/final.def
-	cp $(LP_DIR)/13_eco_route.v $(LP_DIR)/final.v
-	cp $(LP_DIR)/13_eco_route.spef $(LP_DIR)/final.spef
+$(1)/gds.stamp: $(1)/final.odb FORCE
+	$$(call stamp,flow/stream_gds.py $(1)/final.def,$$(PYTHON))
 
-$(LP_DIR)/gds.stamp: $(LP_DIR)/final.odb FORCE
-	$(call stamp,flow/stream_gds.py $(LP_DIR)/final.def,$(PYTHON))
+$(1)/final.gds: $(1)/gds.stamp
+	/usr/bin/time -f '$(2) gds %e s %M kB' -o $(1)/gds.time \
+	  $$(PYTHON) flow/stream_gds.py --def $(1)/final.def --top $$(TOP) --lyt $$(KLAYOUT_TECH) \
+	  --lef $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) --gds $$(CELL_GDS) \
+	  --black-boxes '$$(subst $$(space),|,$$(MACRO_NAMES))' --out $$@ 2>&1 | tee $(1)/gds.log
+	@cat $(1)/gds.time
 
-$(LP_DIR)/final.gds: $(LP_DIR)/gds.stamp
-	/usr/bin/time -f 'lp gds %e s %M kB' -o $(LP_DIR)/gds.time \
-	  $(PYTHON) flow/stream_gds.py --def $(LP_DIR)/final.def --top $(TOP) --lyt $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
-	  --black-boxes '$(subst $(space),|,$(MACRO_NAMES))' --out $@ 2>&1 | tee $(LP_DIR)/gds.log
-	@cat $(LP_DIR)/gds.time
+$(1)/routed_picture.stamp: $(1)/final.odb FORCE
+	$$(call stamp,flow/routed_picture.tcl $(1)/final.def,$$(VIEWER))
 
-$(LP_DIR)/routed_picture.stamp: $(LP_DIR)/final.odb FORCE
-	$(call stamp,flow/routed_picture.tcl $(LP_DIR)/final.def,$(VIEWER))
+$(1)/routed.png: $(1)/routed_picture.stamp
+	FLOW_DIR=$(1) $$(VIEWER) flow/routed_picture.tcl > $(1)/routed_picture.log 2>&1
+endef
 
-$(LP_DIR)/routed.png: $(LP_DIR)/routed_picture.stamp
-	FLOW_DIR=$(LP_DIR) $(VIEWER) flow/routed_picture.tcl > $(LP_DIR)/routed_picture.log 2>&1
+$(eval $(call revision_stage,$(LP_DIR),LP_ECO_ENV,flow/lp_settings.tcl,12_eco_repair,eco_repair,$(LP_FLOW_DIR)/final.odb,$(LP_FLOW_DIR)/final.spef $(ECO_SHIFT_SDC),$(LP_FLOW_DIR)/final.spef))
+$(eval $(call revision_stage,$(LP_DIR),LP_ECO_ENV,flow/lp_settings.tcl,13_eco_route,eco_route,$(LP_DIR)/12_eco_repair.odb,,))
+$(eval $(call revision_views,$(LP_DIR),lp))
 
 # Clock structure record of the routed layout, at SS, TT and FF
 .PHONY: lp_clock_report
@@ -777,43 +783,11 @@ FAST_ECO_ENV := TOP=$(TOP) FLOW_DIR=$(FAST_DIR) NETLIST=$(FAST_NETLIST) FUNC_SDC
                 SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" DONT_USE="$(LP_DONT_USE)" \
                 STAGE_SETTINGS=flow/fast_settings.tcl
 
-# fast_stage NAME SCRIPT INPUT_DATABASE EXTRA_INPUTS PARASITICS
-define fast_stage
-$(FAST_DIR)/$(1).stamp: $(3) $(4) $(FAST_FUNC_SDC) FORCE
-	$$(call stamp,flow/$(2).tcl $(3) $(4) $(ECO_COMMON) $(FAST_FUNC_SDC) flow/lp_settings.tcl flow/fast_settings.tcl,$$(PNR) $(LP_DONT_USE))
+FAST_ECO_FILES := $(FAST_FUNC_SDC) flow/lp_settings.tcl flow/fast_settings.tcl
 
-$(FAST_DIR)/$(1).odb: $(FAST_DIR)/$(1).stamp
-	$(FAST_ECO_ENV) BASE_SPEF=$(5) STAGE_INPUT=$(3) STAGE_OUTPUT=$(FAST_DIR)/$(1) /usr/bin/time -f '$(1) %e s %M kB' \
-	  -o $(FAST_DIR)/$(1).time $$(PNR) $$(PNR_LOG) $(FAST_DIR)/$(1).log flow/$(2).tcl > /dev/null
-	@cat $(FAST_DIR)/$(1).time
-	@if grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(FAST_DIR)/$(1).log; then \
-	  echo "$(1): a constraint matches nothing"; rm -f $$@; exit 1; fi
-endef
-
-$(eval $(call fast_stage,12_eco_repair,eco_repair,$(FAST_FLOW_DIR)/final.odb,$(FAST_FLOW_DIR)/final.spef $(FAST_SHIFT_SDC),$(FAST_FLOW_DIR)/final.spef))
-$(eval $(call fast_stage,13_eco_route,eco_route,$(FAST_DIR)/12_eco_repair.odb,,))
-
-$(FAST_DIR)/final.odb: $(FAST_DIR)/13_eco_route.odb
-	cp $(FAST_DIR)/13_eco_route.odb $@
-	cp $(FAST_DIR)/13_eco_route.def $(FAST_DIR)/final.def
-	cp $(FAST_DIR)/13_eco_route.v $(FAST_DIR)/final.v
-	cp $(FAST_DIR)/13_eco_route.spef $(FAST_DIR)/final.spef
-
-$(FAST_DIR)/gds.stamp: $(FAST_DIR)/final.odb FORCE
-	$(call stamp,flow/stream_gds.py $(FAST_DIR)/final.def,$(PYTHON))
-
-$(FAST_DIR)/final.gds: $(FAST_DIR)/gds.stamp
-	/usr/bin/time -f 'fast gds %e s %M kB' -o $(FAST_DIR)/gds.time \
-	  $(PYTHON) flow/stream_gds.py --def $(FAST_DIR)/final.def --top $(TOP) --lyt $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
-	  --black-boxes '$(subst $(space),|,$(MACRO_NAMES))' --out $@ 2>&1 | tee $(FAST_DIR)/gds.log
-	@cat $(FAST_DIR)/gds.time
-
-$(FAST_DIR)/routed_picture.stamp: $(FAST_DIR)/final.odb FORCE
-	$(call stamp,flow/routed_picture.tcl $(FAST_DIR)/final.def,$(VIEWER))
-
-$(FAST_DIR)/routed.png: $(FAST_DIR)/routed_picture.stamp
-	FLOW_DIR=$(FAST_DIR) $(VIEWER) flow/routed_picture.tcl > $(FAST_DIR)/routed_picture.log 2>&1
+$(eval $(call revision_stage,$(FAST_DIR),FAST_ECO_ENV,$(FAST_ECO_FILES),12_eco_repair,eco_repair,$(FAST_FLOW_DIR)/final.odb,$(FAST_FLOW_DIR)/final.spef $(FAST_SHIFT_SDC),$(FAST_FLOW_DIR)/final.spef))
+$(eval $(call revision_stage,$(FAST_DIR),FAST_ECO_ENV,$(FAST_ECO_FILES),13_eco_route,eco_route,$(FAST_DIR)/12_eco_repair.odb,,))
+$(eval $(call revision_views,$(FAST_DIR),fast))
 
 # ----------------------------------------------------------------------------
 # Spare cells of the 1.2 GHz grade
@@ -1423,13 +1397,12 @@ test_path_families:
 	@echo "test_path_families: a pattern that matches nothing, a family without a path, a moved arrival and a" \
 	  "cut session each failed"
 
-# Worst path record of the low-power revision's routed layout, with its own
-# constraints and views. It is not compared with sign-off here, because the
-# comparison of worst slews stops at a corner where no data net reaches the
-# census floor of 60 ps, as none does at TT and FF on this layout.
+# Worst path records of the low-power revision's and the grade's routed
+# layouts, each with its own constraints and views, compared with the
+# sign-off run of the same layout.
 LP_PATHS_DIR := $(BUILD)/path_families_lp_paths
 
-# worst_paths_of TARGET DATABASE FUNC_SDC SHIFT_SDC FOLDER RECORD
+# worst_paths_of TARGET DATABASE FUNC_SDC SHIFT_SDC FOLDER RECORD SIGNOFF_RUN
 define worst_paths_of
 $(1):
 	@for file in $(2).odb $(2).spef $(3) $(4); do \
@@ -1444,12 +1417,13 @@ $(1):
 	  PATHS_CORNER=$$$$corner PATHS_MODE=$$$$mode PATHS_OUTPUT=$(5)/$$$${mode}_$$$$corner \
 	  $$(PNR) $$(PNR_LOG) $(5)/$$$${mode}_$$$$corner.log scripts/worst_paths.tcl > /dev/null || exit 1; \
 	done; done
+	@test -f $(7)/report.json || { echo "$(1): no sign-off run in $(7)"; exit 1; }
 	$$(PYTHON) scripts/worst_paths.py --sessions $(5) --paths $(6).txt \
-	  --transitions $(6).transitions.txt --command 'make $(1)'
+	  --transitions $(6).transitions.txt --signoff $(7) --command 'make $(1)'
 endef
 
-$(eval $(call worst_paths_of,lp_worst_paths,$(LP_DIR)/final,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(LP_PATHS_DIR),runs/14_lp_worst_paths))
-$(eval $(call worst_paths_of,fast_worst_paths,$(FAST_DIR)/final,$(FAST_FUNC_SDC),$(FAST_SHIFT_SDC),$(BUILD)/path_families_fast_paths,runs/16_fast_worst_paths))
+$(eval $(call worst_paths_of,lp_worst_paths,$(LP_DIR)/final,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(LP_PATHS_DIR),runs/14_lp_worst_paths,$(BUILD)/signoff/$(TOP)_lp))
+$(eval $(call worst_paths_of,fast_worst_paths,$(FAST_DIR)/final,$(FAST_FUNC_SDC),$(FAST_SHIFT_SDC),$(BUILD)/path_families_fast_paths,runs/16_fast_worst_paths,$(BUILD)/signoff/$(TOP)_fast))
 
 # ----------------------------------------------------------------------------
 # Drop shares of the memories

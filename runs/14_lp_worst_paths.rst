@@ -22,12 +22,11 @@ again, as `make worst_paths` does for the base layout.
 that add up to its slack, and a split that misses by more than 0.05 ps is
 refused.
 
-The record holds no sign-off figures. The script's comparison of worst
-slews stops at a corner where no data net reaches its census floor of
-60 ps, and none does here at TT (56.4 ps) or FF (47.0 ps). Sign-off's
-figures below were read from its own run of this layout
-(`build/signoff/gummite_dde_lp`, `report.json` and
-`timing/func/CORNER/sta.tsv`).
+The record compares each path with sign-off's own run of this layout
+(`build/signoff/gummite_dde_lp`, its `report.json` and
+`timing/MODE/CORNER/sta.tsv`). Where no data net reaches the census floor
+of 60 ps, as at TT (56.4 ps) and FF (47.0 ps) here, the slew comparison
+names the session's worst net in place of its pin.
 
 2. Setup
 ========
@@ -158,6 +157,6 @@ The setup slack at FF stays positive (141.0 ps).
 Paths through the memories rest on their typical-only views with a 10%
 derate and are estimates. The flow's SPEF comes from the one set of
 extraction rules that the kit has, read at every corner, and no crosstalk
-is timed. The transition census is not compared with sign-off's slew
-report, for the reason in section 1. The family records of sections 3 and
+is timed. At TT and FF the slew comparison names a net, not a pin, for
+the reason in section 1. The family records of sections 3 and
 5 were written into the build folder and are not kept here.

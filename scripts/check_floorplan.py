@@ -39,7 +39,7 @@ def read_lef(paths):
                     pin = None
                 elif macro is None:
                     continue
-                elif words[0] == "CLASS" and len(words) > 1:
+                elif words[0] == "CLASS" and len(words) > 1 and pin is None:
                     macro["class"] = " ".join(words[1:])
                 elif words[0] == "SIZE":
                     macro["size"] = (float(words[1]), float(words[3]))
@@ -120,11 +120,12 @@ def read_def(path):
 # ----------------------------------------------------------------------------
 
 class Checks:
-    def __init__(self):
+    def __init__(self, width=22):
+        self.width = width
         self.failures = 0
 
     def report(self, name, passed, detail):
-        print("%s %-22s %s" % ("PASS" if passed else "FAIL", name, detail))
+        print("%s %-*s %s" % ("PASS" if passed else "FAIL", self.width, name, detail))
         if not passed:
             self.failures += 1
 

@@ -9,6 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from check_floorplan import Checks, read_lef  # noqa: E402
 from layout_files import read_settings  # noqa: E402
 
 STANDARD_CLASSES = ("CORE", "CORE TIEHIGH", "CORE TIELOW")
@@ -26,36 +27,6 @@ class Unreadable(Exception):
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
-
-def read_lef(paths):
-    masters = {}
-    for path in paths:
-        macro = pin = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.replace(";", " ").split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = masters.setdefault(words[1], {"size": None, "class": "", "pins": {}})
-                    pin = None
-                elif macro is None:
-                    continue
-                elif words[0] == "CLASS" and len(words) > 1 and pin is None:
-                    macro["class"] = " ".join(words[1:])
-                elif words[0] == "SIZE":
-                    macro["size"] = (float(words[1]), float(words[3]))
-                elif words[0] == "PIN":
-                    pin = words[1]
-                    macro["pins"][pin] = {"direction": "", "use": "SIGNAL"}
-                elif pin and words[0] == "DIRECTION":
-                    macro["pins"][pin]["direction"] = words[1]
-                elif pin and words[0] == "USE":
-                    macro["pins"][pin]["use"] = words[1]
-                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                    pin = None
-    return masters
-
 
 def read_list(path):
     spares = {}
@@ -149,16 +120,6 @@ def read_def(path, spare_names):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-
-class Checks:
-    def __init__(self):
-        self.failures = 0
-
-    def report(self, name, passed, detail):
-        print("%s %-18s %s" % ("PASS" if passed else "FAIL", name, detail))
-        if not passed:
-            self.failures += 1
-
 
 def cell_box(component, masters, units):
     width, height = masters[component["master"]]["size"]
@@ -285,7 +246,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     args = parser.parse_args()
 
-    checks = Checks()
+    checks = Checks(width=18)
     try:
         reach = read_settings(args.settings).get("spare_cell_reach")
         if not isinstance(reach, float):

@@ -10,6 +10,7 @@ import sys
 from fnmatch import fnmatchcase
 
 from provenance import commit, file_identity, project_path
+from worst_paths import cell_and_wire_delay, unit_of
 
 TOLERANCE_PS = 0.05
 REPORT_TOLERANCE_PS = 0.01
@@ -18,16 +19,6 @@ INDEXED = re.compile(r"^(.*)_(\d+)_(.*)$")
 
 class Failure(Exception):
     pass
-
-
-def unit_of(instance):
-    if not instance:
-        return "(port)"
-    cut = instance.rfind(".")
-    if cut < 0:
-        return "(top)"
-    unit = instance[:cut]
-    return unit[:-len(".u_ram")] if unit.endswith(".u_ram") else unit
 
 
 # ----------------------------------------------------------------------------
@@ -142,19 +133,7 @@ def split_path(path):
     else:
         launch = 0.0
     start_delay = first["arrival"] - launch
-    cells = wires = 0.0
-    depth = 0
-    slowest = (0.0, "")
-    for before, point in zip(points, points[1:]):
-        step = point["arrival"] - before["arrival"]
-        if point["instance"] and point["instance"] == before["instance"] and \
-                before["direction"] == "input" and point["direction"] == "output":
-            cells += step
-            depth += 1
-            if step > slowest[0]:
-                slowest = (step, point["master"])
-        else:
-            wires += step
+    cells, wires, depth, slowest = cell_and_wire_delay(points)
     capture = path["capture"]
     skew = capture - launch
     sign = 1.0 if path["check"] == "setup" else -1.0

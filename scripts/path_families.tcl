@@ -2,6 +2,8 @@
 # path_families.tcl   Worst path of each listed family, one corner
 # ----------------------------------------------------------------------------
 
+source scripts/timing_session.tcl
+
 foreach name {FAMILY_DATABASE FAMILY_SDC FAMILY_CORNER FAMILY_LIST FAMILY_CHECKS FAMILY_OUTPUT MACRO_LIBS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "path_families: $name is not set"
@@ -53,15 +55,7 @@ if {![llength $families]} { error "path_families: $::env(FAMILY_LIST) lists no f
 # Corner libraries and layout
 # ----------------------------------------------------------------------------
 
-set library_lists {SS SLOW_LIBS TT TYPICAL_LIBS FF FAST_LIBS}
-if {![dict exists $library_lists $corner]} { error "path_families: unknown corner $corner" }
-set library_list [dict get $library_lists $corner]
-if {![info exists ::env($library_list)] || $::env($library_list) eq ""} {
-    error "path_families: $library_list is not set for corner $corner"
-}
-foreach lib [concat $::env($library_list) $::env(MACRO_LIBS)] {
-    read_liberty $lib
-}
+read_corner_libraries path_families $corner
 read_db $::env(FAMILY_DATABASE)
 set block [ord::get_db_block]
 
@@ -92,8 +86,6 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 set facts [open $output.tsv w]
-proc emit {args} { puts $::facts [join $args \t] }
-proc ps {seconds} { format %.4f [expr {$seconds * 1e12}] }
 
 emit session $corner $parasitics [file normalize $::env(FAMILY_DATABASE)] [file normalize $sdc] \
     [expr {$spef eq "" ? "" : [file normalize $spef]}] [join $checks ,]
@@ -125,26 +117,8 @@ if {$spef ne ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Pins and instances
+# Launch clock and family objects
 # ----------------------------------------------------------------------------
-
-proc is_port {object} { string match *_p_Port $object }
-
-proc instance_of {pin} {
-    if {[is_port $pin]} { return "" }
-    get_full_name [get_property $pin instance]
-}
-
-proc master_of {pin} {
-    set name [instance_of $pin]
-    if {$name eq ""} { return "(port)" }
-    [[$::block findInst $name] getMaster] getName
-}
-
-proc is_macro {pin} {
-    set name [instance_of $pin]
-    expr {$name ne "" && [[[$::block findInst $name] getMaster] isBlock]}
-}
 
 # Clock arrival at the pin that launches the path: the register clock pin
 # of the start instance with an arc to the start pin. A register file has

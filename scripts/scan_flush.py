@@ -75,8 +75,8 @@ def trace(netlist, chain):
 # Trace of the simulation
 # ----------------------------------------------------------------------------
 
-def pattern(chain, cycle):
-    value = (cycle * 0x9E3779B1 + (chain + 1) * 0x85EBCA77) & 0xFFFFFFFF
+def pattern(chain, cycle, seed=0):
+    value = (cycle * 0x9E3779B1 + (chain + 1) * 0x85EBCA77 + seed * 0xC2B2AE3D) & 0xFFFFFFFF
     value = ((value ^ (value >> 15)) * 0x2C1B3C6D) & 0xFFFFFFFF
     return (value ^ (value >> 12)) & 1
 
@@ -111,13 +111,17 @@ def delay_of(source, output):
 # Main
 # ----------------------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser()
+def add_netlist_arguments(parser):
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain list written by stitching")
     parser.add_argument("--platform", required=True, help="kit folder with verilog/stdcell")
     parser.add_argument("--models", nargs="+", required=True, help="memory models")
     parser.add_argument("--simulator", required=True, help="command line with {top} and {files}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    add_netlist_arguments(parser)
     parser.add_argument("--out", required=True)
     parser.add_argument("--cut-chain", type=int, help="tie SI of the middle flop of this chain low")
     args = parser.parse_args()

@@ -12,7 +12,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gate_sim import Netlist, cell_models, missing_models, prepare, simulate  # noqa: E402
-from scan_flush import CHAIN_COUNT, read_chain_list, trace  # noqa: E402
+from scan_flush import CHAIN_COUNT, add_netlist_arguments, pattern, read_chain_list, trace  # noqa: E402
 
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_frame.sv")
 MARGIN = 64
@@ -25,14 +25,8 @@ MEMORY_PINS = {
 
 
 # ----------------------------------------------------------------------------
-# Scan pattern, as the bench draws it
+# Trace of the shift
 # ----------------------------------------------------------------------------
-
-def pattern(seed, chain, cycle):
-    value = (cycle * 0x9E3779B1 + (chain + 1) * 0x85EBCA77 + seed * 0xC2B2AE3D) & 0xFFFFFFFF
-    value = ((value ^ (value >> 15)) * 0x2C1B3C6D) & 0xFFFFFFFF
-    return (value ^ (value >> 12)) & 1
-
 
 def read_trace(path, cycles):
     inputs = [[] for _ in range(CHAIN_COUNT)]
@@ -148,11 +142,7 @@ def corrupt_copy(folder, test, beat, out):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True, help="chain list written by stitching")
-    parser.add_argument("--platform", required=True, help="kit folder with verilog/stdcell")
-    parser.add_argument("--models", nargs="+", required=True, help="memory models")
-    parser.add_argument("--simulator", required=True, help="command line with {top} and {files}")
+    add_netlist_arguments(parser)
     parser.add_argument("--bench", nargs="+", required=True, help="files of the locked testbench")
     parser.add_argument("--cases", required=True, help="case folder of the revision")
     parser.add_argument("--test", required=True, help="testbench run after the shift, a case name or workload")
@@ -248,7 +238,7 @@ def main():
     inputs, outputs = read_trace(trace_path, cycles)
     for chain in range(CHAIN_COUNT):
         driven = "".join(inputs[chain][:cycles])
-        if driven != "".join(str(pattern(args.seed, chain, cycle)) for cycle in range(cycles)):
+        if driven != "".join(str(pattern(chain, cycle, args.seed)) for cycle in range(cycles)):
             sys.exit("scan_frame: chain %d was driven with another pattern" % chain)
     print("\n%-5s %6s %8s %8s %8s %10s %8s %6s"
           % ("chain", "length", "inverted", "shifted", "checked", "mismatches", "unknown", "result"))

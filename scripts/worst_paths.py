@@ -117,17 +117,7 @@ def read_session(folder, mode, corner):
 # Where the delay goes
 # ----------------------------------------------------------------------------
 
-def split_path(path, clocks):
-    points = path["points"]
-    first = points[0]
-    if first["instance"]:
-        if path["launch"] is None:
-            raise Failure(f"{path['check']} path to {path['end']}: no launch clock arrival")
-        launch = path["launch"]
-        start_delay = first["arrival"] - launch
-    else:
-        launch = 0.0
-        start_delay = first["arrival"]
+def cell_and_wire_delay(points):
     cells = wires = 0.0
     levels = 0
     slowest = (0.0, "")
@@ -141,6 +131,21 @@ def split_path(path, clocks):
                 slowest = (step, point["master"])
         else:
             wires += step
+    return cells, wires, levels, slowest
+
+
+def split_path(path, clocks):
+    points = path["points"]
+    first = points[0]
+    if first["instance"]:
+        if path["launch"] is None:
+            raise Failure(f"{path['check']} path to {path['end']}: no launch clock arrival")
+        launch = path["launch"]
+        start_delay = first["arrival"] - launch
+    else:
+        launch = 0.0
+        start_delay = first["arrival"]
+    cells, wires, levels, slowest = cell_and_wire_delay(points)
     capture = path["capture"]
     if path["check"] == "setup":
         uncertainty = path["edge"] + capture + path["crpr"] - path["margin"] - path["required"]
@@ -352,10 +357,16 @@ def write_transitions(arguments, sessions, signoff):
             for mode in MODES:
                 session = by_key[(mode, corner)]
                 data = [net for net in session["nets"] if net["kind"] == "data"]
-                mine = max(data, key=lambda net: net["slew"])
                 pin, slew = signoff["slew"][(mode, corner)]
-                lines.append(f"{mode:6s} {corner:3s} sign-off {slew:7.2f} at {pin}; "
-                             f"here {mine['slew']:7.2f} at {mine['worst_pin']}")
+                if data:
+                    mine = max(data, key=lambda net: net["slew"])
+                    here = f"{mine['slew']:7.2f} at {mine['worst_pin']}"
+                else:
+                    # No data net reaches the census floor at this corner, so
+                    # only the session's worst net is known, not its pin.
+                    _, data_slew, data_net = session["totals"]["data"]
+                    here = f"{data_slew:7.2f} on net {data_net}"
+                lines.append(f"{mode:6s} {corner:3s} sign-off {slew:7.2f} at {pin}; here {here}")
     lines += ["", "Causes and driver cells of the data nets over 80 ps", ""]
     for corner in CORNERS:
         data = [net for net in by_key[("func", corner)]["nets"] if net["kind"] == "data"]

@@ -2,6 +2,8 @@
 # worst_paths.tcl   Worst paths and net transitions at one corner
 # ----------------------------------------------------------------------------
 
+source scripts/timing_session.tcl
+
 foreach name {PATHS_DATABASE PATHS_SPEF PATHS_SDC PATHS_CORNER PATHS_MODE PATHS_OUTPUT MACRO_LIBS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "worst_paths: $name is not set"
@@ -19,15 +21,7 @@ set path_count 10
 # Corner libraries and layout
 # ----------------------------------------------------------------------------
 
-set library_lists {SS SLOW_LIBS TT TYPICAL_LIBS FF FAST_LIBS}
-if {![dict exists $library_lists $corner]} { error "worst_paths: unknown corner $corner" }
-set library_list [dict get $library_lists $corner]
-if {![info exists ::env($library_list)] || $::env($library_list) eq ""} {
-    error "worst_paths: $library_list is not set for corner $corner"
-}
-foreach lib [concat $::env($library_list) $::env(MACRO_LIBS)] {
-    read_liberty $lib
-}
+read_corner_libraries worst_paths $corner
 read_db $::env(PATHS_DATABASE)
 set block [ord::get_db_block]
 
@@ -47,8 +41,6 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 set facts [open $output.tsv w]
-proc emit {args} { puts $::facts [join $args \t] }
-proc ps {seconds} { format %.4f [expr {$seconds * 1e12}] }
 
 emit session $corner $mode [file normalize $::env(PATHS_DATABASE)] [file normalize $::env(PATHS_SPEF)] \
     [file normalize $::env(PATHS_SDC)]
@@ -77,24 +69,6 @@ if {$missing} { error "worst_paths: $missing driven nets have no parasitics in $
 # ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
-
-proc is_port {object} { string match *_p_Port $object }
-
-proc instance_of {pin} {
-    if {[is_port $pin]} { return "" }
-    get_full_name [get_property $pin instance]
-}
-
-proc master_of {pin} {
-    set name [instance_of $pin]
-    if {$name eq ""} { return "(port)" }
-    [[$::block findInst $name] getMaster] getName
-}
-
-proc is_macro {pin} {
-    set name [instance_of $pin]
-    expr {$name ne "" && [[[$::block findInst $name] getMaster] isBlock]}
-}
 
 # Arrival at the clock pin of the instance that launches the path
 proc launch_arrival {pin side} {
