@@ -40,6 +40,8 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
                               +17.9,           +8.1,                    8,539,
                               +23.3,           +7.6,                    8,679,
                               +25.3            +10.2                    9,176
+16   df17e8f    grade         +13.4   0        +10.2   0         0      9,424        `16_fast_signoff.rst`
+                sign-off
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 8 give sign-off's own slack over both modes and all three
@@ -72,3 +74,13 @@ hand-off views, and its other files the clock structure, the expected
 memory power, the hand-off timing, the verdict lines and the step times.
 Run 15 is release 1.2 (commit 83875f8): all four revisions rebuilt in a
 clean clone and signed off with the release bars by `make signoff`.
+Run 16 is the 1.2 GHz grade: the low-power RTL measured at placement for
+833 ps, laid out afresh with spare cells and signed off whole on the layout
+of commit df17e8f (SIGNOFF PASS, 30 passed, +13.4 ps at 833 ps, 42.05 mW
+on the workload). Its record gives the measurement, the two layouts and
+the figures beside the low-power revision's, and its other files the path
+families at placement and routed, the worst paths, the clock structure,
+the hand-off timing, the verdict lines and the step times.
+The worst-path record of run 14's layout (`14_lp_worst_paths.rst`) was
+written beside run 16, on the same database and compared with run 14's
+sign-off.

@@ -50,6 +50,23 @@ gummite_dde_edgefix,setup_slack_ns,0.023302
 gummite_dde_edgefix,synth_cells,45832
 gummite_dde_edgefix,timed_endpoints,42893
 gummite_dde_edgefix,wire_length_um,340402
+gummite_dde_fast,bench_cycles,5.90472e+06
+gummite_dde_fast,bench_frame_rate_fps,406.4
+gummite_dde_fast,bench_holdoff_cycles,3864
+gummite_dde_fast,bench_latency_cycles,23
+gummite_dde_fast,cell_area_um2,9423.62
+gummite_dde_fast,core_area_um2,28606.6
+gummite_dde_fast,die_area_um2,30175.2
+gummite_dde_fast,excepted_endpoints,2
+gummite_dde_fast,exceptions,5
+gummite_dde_fast,hold_slack_ns,0.010177
+gummite_dde_fast,max_delays_ns,0.833
+gummite_dde_fast,period_ns,0.833
+gummite_dde_fast,power_mw,42.0541
+gummite_dde_fast,setup_slack_ns,0.01343
+gummite_dde_fast,synth_cells,48183
+gummite_dde_fast,timed_endpoints,43077
+gummite_dde_fast,wire_length_um,332838
 gummite_dde_lp,bench_cycles,5.90472e+06
 gummite_dde_lp,bench_frame_rate_fps,338.53
 gummite_dde_lp,bench_holdoff_cycles,3864
