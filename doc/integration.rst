@@ -9,22 +9,25 @@ Gummite-DDE integration notes
 1. Block
 ========
 
-`gummite_dde` is a flat hard block with one clock, `clk_core`, at 1.0 GHz.
+`gummite_dde` is a flat hard block with one clock, `clk_core`, at 1.0 GHz,
+and at 1.2 GHz in its speed grade.
 Its outline, pins, supplies and timing budgets are fixed at RTL freeze and
 given below. The functional behaviour at the ports is specified in the
 interface document (*Gummite-DDE interface*).
 
-Four revisions are handed off, and they are given in the following table.
+Five revisions are handed off, and they are given in the following table.
 Engineering samples use the base revision. Production uses the ECO revision
 up to release 1.0.1, the edge-fix revision in release 1.1 and the low-power
-revision from release 1.2. All four have the same outline, pins, pin order,
+revision from release 1.2, and the chip's faster bin the 1.2 GHz grade.
+All five have the same outline, pins, pin order,
 LEF pins, macros, supplies and port budgets. The base, ECO and edge-fix
 revisions also share the clock tree and flip-flops. The edge-fix revision
 differs from the ECO revision only in the grid finisher's logic and its
 wiring, and in one output rule of the interface document (*Gummite-DDE
 interface*, section 8). The low-power revision has the edge-fix revision's
 function and is laid out afresh, with its own clock tree, logic and
-placement.
+placement. The grade has the low-power revision's RTL and is laid out
+afresh for a period of 833 ps.
 
 ==========  ============  ==================================  =================
 Revision    Use           Built by                            Sign-off
@@ -41,6 +44,8 @@ edge-fix    production,   `make edgefix` on the ECO           runs 11, 13 and 15
 low-power   production    `make lp` from its patched RTL,     runs 14 and 15 of
             from          database `build/lp/final`           the run table
             release 1.2
+1.2 GHz     faster bin    `make fast` from the low-power      run 16 of the run
+grade                     RTL, database `build/fast/final`    table
 ==========  ============  ==================================  =================
 
 Releases are named by their commit in the README's release table. Run 8
@@ -63,6 +68,18 @@ clock insertion delay is about 36 ps longer at SS (section 3), because its
 tree is built from LVT cells alone. Its static drop is 0.67% on VDD and
 0.66% on VSS instead of 1.92% and 1.54%, so it leaves the top more of the
 drop budget (section 5).
+
+The grade changes four things for the integrator against the low-power
+revision. Its clock `clk_core` runs at 833 ps, with the same port budgets
+in picoseconds and a reset bound of 833 ps to the synchronizer, and the
+workload gives 406.40 frames/s with the same 23 cycles of latency. Its
+insertion delay is 3.5 ps shorter at SS and 1.2 ps shorter at FF
+(section 3). Its workload power at TT is 42.05 mW: 23.51 mW of the
+memories, with the per-macro figures scaled to the clock (2.4 and 1.44 mW),
+and 3.35 mW of clock tree among the standard cells (run 16). Its static
+drop is 0.94% on VDD and 1.03% on VSS (section 5). Its layout also holds
+42 groups of spare cells, tied low, for a later change in metal alone
+(*Gummite-DDE specification*, section 16.5).
 
 The ECO revision holds data transitions to 90 ps instead of 120 ps and is
 signed off with a hold uncertainty of 10 ps instead of 5 ps. To reach these
@@ -92,13 +109,14 @@ registers, so the top must deliver `clk_core` with the block's own insertion
 delay counted. The budgets are given in the following table.
 
 ==============================  ==================  ========================
-Port group                      Budget at 1.0 GHz   Reason
+Port group                      Budget              Reason
 ==============================  ==================  ========================
 `s_axis_*`, `m_axis_tready`     input delay 400 ps  correction block abuts
 `m_axis_*`, `s_axis_tready`,    output delay 450    video mux one block
 `frame_error`                   ps                  away
-`rst_n`                         1.0 ns to the       asynchronous, two-stage
-                                synchronizer        synchronizer inside
+`rst_n`                         1.0 ns (grade       asynchronous, two-stage
+                                833 ps) to the      synchronizer inside
+                                synchronizer
 scan ports, mode `shift`        4.0 ns at 100 MHz   tester interface
 ==============================  ==================  ========================
 
@@ -111,7 +129,8 @@ clock pins, is given in the following table with the range of its memory
 clock pins beside it, in ps. The base revision was measured in run 5, the
 ECO revision in run 6, the edge-fix revision on the layout of run 11 and
 the low-power revision on that of run 14 (record
-`runs/14_lp_clock_structure.txt`)
+`runs/14_lp_clock_structure.txt`) and the grade on that of run 16 (record
+`runs/16_fast_clock_structure.txt`)
 (`make clock_report`, script `scripts/clock_report.tcl`, records
 `runs/05_clock_structure.txt`, `runs/06_eco_clock_structure.txt` and
 `runs/11_edgefix_clock_structure.txt`), each arrival taken midway between
@@ -137,6 +156,9 @@ edge-fix   FF      128.3          119.0 to 150.8   91.6 to 144.9
 low-power  SS      236.5          224.5 to 264.6   169.0 to 278.5
 low-power  TT      177.1          167.9 to 201.3   128.0 to 208.4
 low-power  FF      144.4          136.3 to 167.5   105.1 to 169.4
+grade      SS      233.0          221.7 to 256.5   166.0 to 265.9
+grade      TT      175.2          165.2 to 195.5   124.6 to 202.1
+grade      FF      143.2          133.4 to 162.5   101.8 to 166.9
 =========  ======  =============  ===============  ===============
 
 4. Test
@@ -164,28 +186,30 @@ M9 carry only power, and no signal of the block uses them. The block's own
 static drop is held to 2% of the supply on each rail, so the top's share of
 the drop budget must be taken from what remains. Sign-off reads 1.92% on VDD
 and 1.54% on VSS in the base, ECO and edge-fix revisions, and 0.67% and
-0.66% in the low-power revision (runs 5, 11 and 14), all estimates on
-typical-only memory views.
+0.66% in the low-power revision and 0.94% and 1.03% in the grade (runs 5,
+11, 14 and 16), all estimates on typical-only memory views.
 
 6. Hand-off views
 =================
 
-All four revisions are handed off. `make handoff_base` builds the base
+All five revisions are handed off. `make handoff_base` builds the base
 revision's views from its routed database `build/flow/final` and the
 constraints in `constraints/`. `make handoff_eco` builds the ECO revision's
 from `build/eco/final` and the patched constraints in `build/eco/constraints`,
 `make handoff_edgefix` the edge-fix revision's from `build/edgefix/final`
 with the same constraints as the ECO revision, and `make handoff_lp` the
 low-power revision's from `build/lp/final` with those constraints too and
-the LVT sequential views of its clock gates. `make handoff` builds all
-four, stops before writing anything when a database is missing, and
+the LVT sequential views of its clock gates. `make handoff_fast` builds the
+grade's from `build/fast/final` with its own constraints in
+`build/fast/constraints` and the same views. `make handoff` builds all
+five, stops before writing anything when a database is missing, and
 compares every LEF's PIN blocks with the base revision's (`make
 handoff_pins`). Each file name carries its revision, and the views of the
 base revision are given in the following table, where CORNER is SS, TT or
 FF and MODE is `func` or `shift`. The ECO revision's files have `eco` in
-place of `base`, the edge-fix revision's `edgefix` and the low-power
-revision's `lp`. The four LEF files have the same PIN blocks, byte for
-byte (run 14).
+place of `base`, the edge-fix revision's `edgefix`, the low-power
+revision's `lp` and the grade's `fast`. The five LEF files have the same
+PIN blocks, byte for byte (runs 14 and 16).
 
 ====================================  ==========================================
 File                                  Contents
@@ -272,5 +296,9 @@ low-power revision's views were checked against its sign-off run 14 (`make
 handoff_timing_lp`, record `runs/14_lp_handoff_sdc.txt`), and every figure
 agreed within 0.2 ps in both modes at SS, TT and FF. A top that times the
 low-power views in OpenSTA reads the LVT sequential Liberty beside the RVT
-one, for its clock gates.
+one, for its clock gates. The grade's views were checked against its
+sign-off run 16 (`make handoff_timing_fast`, record
+`runs/16_fast_handoff_sdc.txt`), and every figure agreed within 0.6 ps in
+both modes at SS, TT and FF; they take the same Liberty as the low-power
+views.
 

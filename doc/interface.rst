@@ -211,7 +211,7 @@ one pulse.
 8. Revisions
 ============
 
-The four revisions have the same ports, registers, stream rules, reset and
+The five revisions have the same ports, registers, stream rules, reset and
 errors. They differ in one output rule, as given in the following table.
 
 ============  =============  ===============================================
@@ -228,6 +228,8 @@ edge-fix      1.1            every output pixel after the first frame of a
                              4.3.1)
 low-power     1.2            as the edge-fix revision, with the memory clocks
                              stopped where no access needs them (section 15)
+1.2 GHz       1.3            as the low-power revision, at `clk_core` of
+grade                        1.2 GHz (section 16)
 ============  =============  ===============================================
 
 At a width and a height that are both multiples of 96, 1920x1536 among

@@ -1499,7 +1499,9 @@ on the released floorplan with scan, clock gates, OCV and uncertainty in,
 and the path families were timed at SS with the placement stage's wire
 estimate and ideal clocks (`make path_families`, families in
 `flow/path_families.txt`, record `runs/16_fast_measure.txt`). The worst
-slack was -103.8 ps, and 32 endpoints in five families failed. They are
+slack was -103.8 ps, and 32 endpoints in five families failed. The measurement
+came before the spare cells of section 16.5 were added to the placement
+stage. Timed again with them, no family moved by more than 0.5 ps. They are
 given in the following table, with the parts of the period in ps. The
 edge is 833 ps and the uncertainty 30 ps on every row.
 
@@ -1557,6 +1559,102 @@ levels of sizing. The chain ends miss by 104 ps, which is wire. The last flip-fl
 ends, up to 200 um from the scan pins at the south end of the west edge,
 and repair buffers that wire. A chain order that ends every chain near the
 west edge was held in reserve for the case that repair fell short.
+
+16.3 Closure
+------------
+
+The repair after the clock tree closed every family, and no RTL patch and
+no change of the chain order was needed. The first layout without spare
+cells and the final one with them both routed with no overflow and no
+router violation. The final layout (commit df17e8f, `build/fast/final`,
+odb sha256 f9b1b36d, DEF aa7b8c37) was signed off whole as run 16 and ended
+SIGNOFF PASS with 30 checks passed. The worst path of each family at
+placement and on the routed layout is given in the following table, in ps
+at SS. The routed figures come from the flow's extraction with the clocks
+propagated (`runs/16_fast_paths.txt`), which reads 1 to 2 ps more
+pessimistic than sign-off.
+
+===========================================  =========  ======
+Family                                       Placement  Routed
+===========================================  =========  ======
+Chain ends to `scan_out`                       -103.8    +68.7
+Interpolation along y                           -15.5    +14.8
+Interpolation along range                       -15.2    +19.4
+Weighted values, from the pixel                 -11.1    +22.6
+Detail against the noise gate                    -7.2   +223.5
+Slice range product, from `slice_scale`          +3.8    +14.4
+Slice range product, from `slice_level_s1`      +23.3    +39.7
+Splat spatial products                           +2.2    +18.2
+Splat weight products, from `range_s4`          +14.3    +16.8
+Accumulate loops, worst of eight banks          +26.3    +42.9
+===========================================  =========  ======
+
+The repair shortened the chain ends' wire by buffering it (327 ps of cells
+and 45 ps of wire at placement, 163 ps and 17 ps routed) and sized the
+logic families. The coring compare's worst path fell from 693 ps of cells
+at placement to 457 ps routed. The block's worst setup path at SS in the flow is the enhance's curve
+product, +11.6 ps (sign-off +21.0 ps at the same endpoint), and at
+sign-off the input path from `s_axis_tdata` to the configuration key
+compare, +13.4 ps, whose 400 ps budget the grade keeps
+(`runs/16_fast_worst_paths.txt`). The repairs held
+SLVT to 14.4% of the cells and hold buffers to 1.88% of the cell area.
+
+16.4 Memory clock schedule
+--------------------------
+
+The grade keeps the low-power revision's memory clocks (section 15.3): a
+register file's read and write gates hang on one LVT buffer, tapped from
+the tree where its arrival comes closest to 40 ps ahead of the registers'
+mean. The schedule was checked against every endpoint of the accumulate
+loop and every path into the read address, because a lead moves them in
+opposite directions. Let a bank's clock move earlier by a time L. At SS,
+setup then changes as follows.
+
+* Read data to write data: no change, because the read and write clocks
+  move together and keep the credit of their shared buffer.
+* Read data to `last_word` and to `read_word` (into the finisher and the
+  splat read-out): gains L, because they are captured on the register tree.
+* The loop's own registers to write data, the read address, and the read
+  and write gates' enables: loses L, because they are launched on the
+  register tree and captured on the memory's clock.
+* The loop's own registers to `last_word`: no change.
+
+At FF the signs of hold are the opposite, so a later memory clock costs
+hold at the read address and at the write data from the loop's own
+registers. The read-to-write endpoint bounds every loop, whatever the
+schedule. A later write clock alone would help only that endpoint, and
+splitting the shared buffer would give up 29 to 37 ps of common-path
+credit on it (the reconvergence credit of the read-to-write paths of banks
+0 to 6 at SS), more than the 18 to 27 ps of hold that the write side has
+at FF, so no split pays.
+
+The leads and slacks of the routed grade are given in the following table
+(`runs/16_fast_clock_structure.txt`, `runs/16_fast_paths.txt`), in ps. The
+window is the move of the lead, positive when earlier, that keeps setup at
+SS and hold at FF met: its earliest bound is the smallest setup slack of
+the endpoints that lose L, and its latest the smaller of the hold slacks
+at the read address and at the write data from the loop's own registers.
+
+====  =======  =======  ===========  ==========  ==========  =========  =========  ===========
+Bank  Lead SS  Lead FF  Read->write  `last_word`  Own->write  Hold addr  Hold own   Window
+====  =======  =======  ===========  ==========  ==========  =========  =========  ===========
+0       -24.0    -18.1         53.3        75.5        77.3       19.1       19.3  -19.1..+77.3
+1       -23.9    -17.9         42.9        77.8        71.5       19.0       19.6  -19.0..+71.5
+2       +11.4     +4.0         58.5        97.2        75.7       18.1       29.2  -18.1..+75.7
+3       +11.3     +3.8         48.9        89.5        46.8       22.9       29.7  -22.9..+46.8
+4       +14.1     +6.7         60.3        99.5        63.3       18.9       30.8  -18.9..+63.3
+5       +10.6     +3.6         49.5        77.8        57.2       23.4       19.6  -19.6..+57.2
+6       +18.1    +10.6         66.5        97.2        65.2       18.2       25.3  -18.2..+65.2
+7       +66.2    +40.7         46.3       126.2        55.7       27.4       60.7  -27.4..+55.7
+====  =======  =======  ===========  ==========  ==========  =========  =========  ===========
+
+Every bank's lead can move 18 ps later or 46 ps earlier before an endpoint
+fails. In six banks the read-to-write endpoint, which no lead moves, is
+already the loop's worst. In banks 3 and 6 the write data from the loop's
+own registers is worse by 2.2 and 1.3 ps, which a lead later by that much
+would even out. No schedule can therefore raise a loop's worst slack by
+more than 2.2 ps, and the grade keeps the released taps. The read address keeps 465 ps or more of setup
+slack at SS, and the gates' enables 105 ps or more.
 
 16.5 Spare cells
 ----------------
@@ -1654,3 +1752,61 @@ following.
 Every path that a change touches must be timed again at SS against the
 grade's 833 ps period, because the spares are small cells and the wire to
 a group can run 30 um.
+
+16.6 Targets
+------------
+
+The grade's targets and the figures of run 16 are given in the following
+table. Figures are sign-off's unless the row names an own check. Paths
+through the memories, the power and the drop rest on the memories'
+typical-only views and are estimates.
+
+===========================  ===============================  ===================================
+Target                       Limit                            Run 16
+===========================  ===============================  ===================================
+Setup, `func`                zero WNS at SS, TT and FF,       +13.4 ps at SS (TT +132.0, FF
+                             833 ps, 30 ps uncertainty,       +192.2)
+                             5% OCV, 10% on memories
+Setup, `shift`               10 ns                            +5.58 ns at SS
+Hold                         every corner, 10 ps uncertainty  +10.2 ps at FF (SS +36.2, TT +23.1)
+Port budgets                 input 400 ps, output 450 ps      sdc check passed, port skew 19.2 ps
+Data transition              90 ps                            worst 79.6 ps at SS
+Clock transition             80 ps                            clock pin slew 41.6 ps at TT
+SLVT share                   at most 28% of cells             14.4% (own check)
+Hold buffers                 under 10% of cell area           1.88%, 2,288 cells (own check)
+Static drop                  at most 2% a rail, memories at   VDD 0.94%, VSS 1.03%
+                             2.4 and 1.44 mW
+Layers                       signals M1 to M7                 signals M2 to M7
+Throughput                   at least 400 frames/s at 833 ps  406.40 frames/s
+Latency                      at most 24 cycles                23 cycles, hold-off 3,864 cycles
+Workload power               at most 50 mW at TT              42.05 mW
+Outline and pins             the low-power revision's         frozen check passed, die 30,175 um2
+===========================  ===============================  ===================================
+
+The power splits into 23.51 mW of the memories (their views and the
+per-macro figures), 3.35 mW of the clock tree and the rest in the other
+standard cells. It is 20% above the low-power revision's 34.93 mW, in line
+with the clock's 1.2 times. The drop rises from 0.67% and 0.66% with the
+clock and the memories' larger figures.
+
+16.7 Verification
+-----------------
+
+The grade's RTL is the low-power revision's, so every RTL check of
+section 15.4 holds for it. The sign-off bench, coverage and mutants ran on
+it at the grade's period in run 16, with the low-power revision's figures
+(lines 99.0%, branches 97.2%, mutants 27 of 30 and 19 of 20 in control
+logic, the same four survivors). The gating check runs on the grade's RTL
+with its own design file (`make gating_check_fast`, 11 of 11 runs, both
+hazard assertions evaluated in every run), and the four planted faults of
+the low-power revision are entries of the grade's configuration too, all
+caught. The RTL sweep against the low-power RTL (`make fast_points`) finds
+every flip-flop, clock gate, memory input pin and output equal, with none
+undecided. `make fast_rtl_checks`, run by CI, repeats the mutants, the
+gating check and the sweep whenever the two RTL copies differ.
+
+On the final netlist, `make scan_frame` shifted random data through all
+sixteen chains, reset the block and ran the workload at 833 ps, with every
+chain bit and all 1,474,560 output beats as expected. The other own checks
+(scan flush, four-state reset run, targets) and the spare cell check
+passed on the same layout.

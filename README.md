@@ -7,19 +7,21 @@ the base through a tone curve built from the grid's histogram, and adds the
 cored and amplified detail back. It is one flat ASAP7 hard block,
 `gummite_dde`, at 1.0 GHz, with 45,186 standard cells at synthesis (61,539
 placed) and twelve SRAM macros, and it streams one pixel per clock on
-64-bit AXI4-Stream ports. Four revisions are laid out: the base revision
+64-bit AXI4-Stream ports. Five revisions are laid out: the base revision
 for engineering samples, the ECO revision for production up to release
 1.0.1, the edge-fix revision, which makes flat frames exact at every legal
 size by a functional ECO on the routed ECO revision, for production in
 release 1.1, and the low-power revision, which has the edge-fix revision's
 function with the memory clocks stopped where no access needs them, laid
-out afresh from its RTL, for production from release 1.2.
+out afresh from its RTL, for production from release 1.2, and the 1.2 GHz
+grade, the low-power revision synthesized and laid out again for an 833 ps
+clock in the same slot, for the chip's faster bin.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of the low-power revision, run 14
-(layout of commit ef8ee42, made by `make lp`), with the supply straps and
-fill hidden: eight splat register files north-west in two rows around their
+The picture shows the routed layout of the 1.2 GHz grade, run 16 (layout
+of commit df17e8f, made by `make fast`), with the supply straps and fill
+hidden: eight splat register files north-west in two rows around their
 accumulate channels, four slice SRAMs north-east, and the stream pins on the
 south edge, as in the other revisions, whose floorplan it keeps. The base
 layout of run 4 (commit 5323f72) has the same floorplan. The ECO revision
@@ -32,8 +34,10 @@ The RTL of release 1.0 is frozen at commit 39db5fd with `RANGE_VERTICES` =
 8 and an outline of 243.486 x 123.930 um (30,175 um2 die, core 239.166 x
 119.610 um). The base and ECO revisions are built from it, the edge-fix
 revision from a copy with the patch `designs/gummite_dde_edgefix.patch`,
-and the low-power revision from a copy with that patch and then
-`designs/gummite_dde_lp.patch`:
+the low-power revision from a copy with that patch and then
+`designs/gummite_dde_lp.patch`, and the 1.2 GHz grade from the low-power
+revision's RTL with its own constraints patch
+(`designs/gummite_dde_fast_constraints.patch`):
 
 | Revision | Use | Sign-off | Verdict |
 |---|---|---|---|
@@ -41,6 +45,7 @@ and the low-power revision from a copy with that patch and then
 | ECO | production, releases 1.0 and 1.0.1 | run 7, commit 77395c3; release runs 8 (40aaf2f), 9 (fb3eadf), 13 (210dc55) and 15 (83875f8) | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (runs 8, 9, 13 and 15) |
 | edge-fix | production in release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12; release runs 13 (210dc55) and 15 (83875f8) | SIGNOFF PASS, 29 passed (run 11, figures recorded) and 30 passed (runs 13 and 15) |
 | low-power | production from release 1.2 | run 14, commit ef8ee42 (faults check with the gating check of 2b85e16), figures recorded; release run 15 (83875f8) | SIGNOFF PASS, 30 passed (run 14, figures recorded) and 31 passed (run 15) |
+| 1.2 GHz grade | faster bin, for release 1.3 | run 16, layout and configuration of commit df17e8f, figures recorded; not yet in a release run | SIGNOFF PASS, 30 passed (run 16, figures recorded) |
 
 Releases are named by their commit, as given in the following table.
 
@@ -119,6 +124,19 @@ equivalence sweep of its RTL against the edge-fix revision's finds only the
 three with the sha256 digests of runs 5, 6 and 11 and the low-power one with
 that of run 14, and signed them off with the release bars.
 
+The 1.2 GHz grade runs the low-power revision's RTL at 833 ps
+(specification, section 16). Measured first at placement, the low-power
+RTL synthesized for 833 ps failed in five path families, by 104 ps at the
+scan chain ends and by 7 to 16 ps in four logic families, while the range
+product and the accumulate loops that the plan feared passed; the flow's
+own repair after the clock tree closed them all, with no RTL change and
+the released memory clock taps, which the grade's loop endpoints were
+checked against. The layout carries 42 groups of spare cells for a later
+change in metal alone. Run 16 signed it off (SIGNOFF PASS, 30 passed) with
++13.4 ps of setup at SS, +10.2 ps of hold at FF, 406.40 frames/s and
+42.05 mW on the workload. Release 1.3, which adds the grade to a release
+run of all five revisions, has not been run yet.
+
 The ECO revision holds data transitions to 90 ps and hold to a 10 ps
 uncertainty on the routed base database. Its first whole run (run 6)
 passed every check but the record, which had no ECO figures yet, and run 7
@@ -131,38 +149,39 @@ as signed off.
 Each figure names the run that measured it; the runs and their commits are
 in `runs/README.rst`. Base figures are from run 5 (commit 4f76a67), ECO
 figures from run 7 (commit 77395c3), edge-fix figures from run 11
-(commit 73753d7) and low-power figures from run 14 (layout of commit
-ef8ee42), unless the row says otherwise. The release runs 8 (commit
+(commit 73753d7), low-power figures from run 14 (layout of commit
+ef8ee42) and the grade's from run 16 (layout of commit df17e8f), unless the
+row says otherwise. The release runs 8 (commit
 40aaf2f) and 9 (commit fb3eadf) compared all their figures with the base
 and ECO ones, release run 13 (commit 210dc55) with those of all three
 revisions, and release run 15 (commit 83875f8) with those of all four, and
 found them equal.
 
-| Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | Low-power (run 14) | State |
-|---|---|---|---|---|---|---|
-| Setup | `clk_core` 1.0 GHz at SS, 5% OCV, 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst over both modes and SS, TT, FF | +17.9 ps | +23.3 ps (TT +231.2, FF +322.7) | +25.3 ps (TT +211.5, FF +310.8) | met |
-| Hold | every corner; uncertainty 5 ps (base), 10 ps (ECO) | +13.1 ps at FF | +8.1 ps at FF | +7.6 ps at FF | +10.2 ps at FF (SS +38.8, TT +23.4) | met |
-| Scan shift | `scan_clk` 100 MHz | +5.52 ns setup slack | +5.52 ns | +5.52 ns | +5.46 ns | met |
-| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF | sdc check passed; port skew 10.7 ps | same | sdc check passed; port skew 10.4 ps | sdc check passed; port skew 21.1 ps | met |
-| Throughput | at least 240 frames/s | 338.53 frames/s (bench `workload`) | 338.53 | 338.53 | 338.53 | met |
-| Latency | at most 24 cycles | 23 cycles | 23 | 23 | 23 | met |
-| Outline | about 2:1 at 54% starting utilization, fixed at RTL freeze | die 30,175 um2 (goal passed), core 2.00:1, 53.91% | same | same | same (frozen check against the edge-fix layout) | met |
-| Pins | streams south, clock, reset and scan west | 172 ports in the pin order file's order | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against the edge-fix layout) | met |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, mesh on M8 and M9 | same | same | same | met |
-| Static drop | at most 2% a rail | VDD 1.92%, VSS 1.54% (estimate) | 1.92%, 1.54% | 1.92%, 1.54% | 0.67%, 0.66% | met |
-| Workload power | at most 50 mW at TT (low-power revision) | 87.70 mW (estimate) | 87.70 mW | 87.73 mW | 34.93 mW (goal passed; 34.6 expected) | met |
-| SLVT share | at most 28% of cells | 7.0% | 7.0% | 7.4% | 3.6% | met |
-| Data transition | 120 ps (base), 90 ps (ECO) | worst 95.5 ps at SS | worst 79.9 ps at SS, none over 90 | worst 77.9 ps at SS, none over 90 | worst 78.2 ps at SS, none over 90 | met |
-| Clock transition | 80 ps | clock pin slew 42.1 ps at TT; worst clock net 69.5 ps at SS (flow census) | same | clock pin slew 42.1 ps at TT | clock pin slew 41.9 ps at TT | met |
-| Hold buffers | under 10% of cell area (ECO) | 1.64% | 1.64% (1,846 cells) | 1.61% (1,846 cells) | 1.97% (2,407 cells) | met |
-| Instances moved | at most 3% (ECO) | n/a | 0 of 61,551 (`cells_moved` 0) | 82 of 61,572 (`cells_moved` 82, own count 82) | n/a (laid out afresh) | met |
-| Frozen design | clock tree, flops, macros, pins, outline, logic (ECO) | n/a | frozen check: no change; proved equal to the base netlist | frozen check passed on ports, clock tree, pins, pin order and outline; flops and macros unchanged (own check); proved equal to the patched RTL's synthesis | frozen check passed on ports, pins, pin order and outline; clock tree, logic and placement built afresh | met |
-| Size | about 50,000 cells, 6 to 8 range vertices | 45,186 at synthesis with 8 range vertices | +21 cells | 45,832 at synthesis; +1,441 cells on the ECO layout | 46,913 at synthesis (69,011 placed) | noted |
-| Function | bench, 90% lines and branches, mutant bars | lines 99.0%, branches 97.1%, mutants 29/30 and 18/20 | same RTL | lines 99.0%, branches 97.2%, mutants 29/30 and 18/20 (run 12, after run 11 left one new survivor at 28/30) | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20; gating check 11 of 11 runs | met |
-| Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | 22 of 22, with `flatedge` (runs 11 and 12) | 22 of 22 | met |
-| Equivalence | final netlist against its reference and the RTL | both passed, scan held off | both passed | both passed; 810 rtl points on random cycles | both passed; 804 rtl points on random cycles; RTL sweep against the edge-fix revision: only the 20 memory clock pins differ | met |
-| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | passed | passed | passed | met |
-| Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | 16 of 16 chains, no unknown control output, targets passed with the allowed-change list (run 11 layout) | 16 of 16 chains, no unknown control output, targets passed (run 14 layout) | met |
+| Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | Low-power (run 14) | Grade (run 16) | State |
+|---|---|---|---|---|---|---|---|
+| Setup | `clk_core` 1.0 GHz (grade 1.2 GHz) at SS, 5% OCV, 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst over both modes and SS, TT, FF | +17.9 ps | +23.3 ps (TT +231.2, FF +322.7) | +25.3 ps (TT +211.5, FF +310.8) | +13.4 ps at 833 ps (TT +132.0, FF +192.2) | met |
+| Hold | every corner; uncertainty 5 ps (base), 10 ps (ECO) | +13.1 ps at FF | +8.1 ps at FF | +7.6 ps at FF | +10.2 ps at FF (SS +38.8, TT +23.4) | +10.2 ps at FF (SS +36.2, TT +23.1) | met |
+| Scan shift | `scan_clk` 100 MHz | +5.52 ns setup slack | +5.52 ns | +5.52 ns | +5.46 ns | +5.58 ns | met |
+| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF | sdc check passed; port skew 10.7 ps | same | sdc check passed; port skew 10.4 ps | sdc check passed; port skew 21.1 ps | sdc check passed, budgets kept in ps; port skew 19.2 ps | met |
+| Throughput | at least 240 frames/s (grade 400 at 833 ps) | 338.53 frames/s (bench `workload`) | 338.53 | 338.53 | 338.53 | 406.40 frames/s at 833 ps, against at least 400 | met |
+| Latency | at most 24 cycles | 23 cycles | 23 | 23 | 23 | 23 | met |
+| Outline | about 2:1 at 54% starting utilization, fixed at RTL freeze | die 30,175 um2 (goal passed), core 2.00:1, 53.91% | same | same | same (frozen check against the edge-fix layout) | same (frozen check against the low-power layout) | met |
+| Pins | streams south, clock, reset and scan west | 172 ports in the pin order file's order | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against the edge-fix layout) | unchanged (frozen check against the low-power layout) | met |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, mesh on M8 and M9 | same | same | same | same | met |
+| Static drop | at most 2% a rail | VDD 1.92%, VSS 1.54% (estimate) | 1.92%, 1.54% | 1.92%, 1.54% | 0.67%, 0.66% | 0.94%, 1.03% (memories at 2.4 and 1.44 mW) | met |
+| Workload power | at most 50 mW at TT (low-power revision and grade) | 87.70 mW (estimate) | 87.70 mW | 87.73 mW | 34.93 mW (goal passed; 34.6 expected) | 42.05 mW at 1.2 GHz (goal passed) | met |
+| SLVT share | at most 28% of cells | 7.0% | 7.0% | 7.4% | 3.6% | 14.4% | met |
+| Data transition | 120 ps (base), 90 ps (ECO) | worst 95.5 ps at SS | worst 79.9 ps at SS, none over 90 | worst 77.9 ps at SS, none over 90 | worst 78.2 ps at SS, none over 90 | worst 79.6 ps at SS, none over 90 | met |
+| Clock transition | 80 ps | clock pin slew 42.1 ps at TT; worst clock net 69.5 ps at SS (flow census) | same | clock pin slew 42.1 ps at TT | clock pin slew 41.9 ps at TT | clock pin slew 41.6 ps at TT | met |
+| Hold buffers | under 10% of cell area (ECO) | 1.64% | 1.64% (1,846 cells) | 1.61% (1,846 cells) | 1.97% (2,407 cells) | 1.88% (2,288 cells) | met |
+| Instances moved | at most 3% (ECO) | n/a | 0 of 61,551 (`cells_moved` 0) | 82 of 61,572 (`cells_moved` 82, own count 82) | n/a (laid out afresh) | n/a (laid out afresh) | met |
+| Frozen design | clock tree, flops, macros, pins, outline, logic (ECO) | n/a | frozen check: no change; proved equal to the base netlist | frozen check passed on ports, clock tree, pins, pin order and outline; flops and macros unchanged (own check); proved equal to the patched RTL's synthesis | frozen check passed on ports, pins, pin order and outline; clock tree, logic and placement built afresh | frozen check passed on ports, pins, pin order and outline against the low-power layout; 42 spare cell groups, every cell within 25.24 um of one | met |
+| Size | about 50,000 cells, 6 to 8 range vertices | 45,186 at synthesis with 8 range vertices | +21 cells | 45,832 at synthesis; +1,441 cells on the ECO layout | 46,913 at synthesis (69,011 placed) | 48,183 at synthesis (73,034 placed) | noted |
+| Function | bench, 90% lines and branches, mutant bars | lines 99.0%, branches 97.1%, mutants 29/30 and 18/20 | same RTL | lines 99.0%, branches 97.2%, mutants 29/30 and 18/20 (run 12, after run 11 left one new survivor at 28/30) | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20; gating check 11 of 11 runs | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20 on the same RTL at 833 ps; gating check 11 of 11 runs | met |
+| Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | 22 of 22, with `flatedge` (runs 11 and 12) | 22 of 22 | 22 of 22 at 833 ps; scan shift and frame run passed | met |
+| Equivalence | final netlist against its reference and the RTL | both passed, scan held off | both passed | both passed; 810 rtl points on random cycles | both passed; 804 rtl points on random cycles; RTL sweep against the edge-fix revision: only the 20 memory clock pins differ | both passed; 811 rtl points on random cycles; RTL sweep against the low-power revision: every point equal | met |
+| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | passed | passed | passed | passed | met |
+| Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | 16 of 16 chains, no unknown control output, targets passed with the allowed-change list (run 11 layout) | 16 of 16 chains, no unknown control output, targets passed (run 14 layout) | 16 of 16 chains, no unknown control output, targets passed, spare cells in place (run 16 layout) | met |
 
 ## Open items
 
@@ -181,15 +200,18 @@ they are not taken as closed.
 | Clock skew | register skew is 35.7 ps at SS against the tree builder's 30 ps target, and 43% of the leaf clock wiring lies on M2 and M3 although clocks are given M4 to M7 |
 | Clock threshold voltages | in the base, ECO and edge-fix revisions the tree mixes 138 LVT, 130 SLVT and 17 RVT buffers with RVT clock gates, so its branches do not scale alike from SS to FF: the earliest register arrival falls by a factor of 1.60 and the latest by 1.50, skew falls only from 35.7 to 31.8 ps, and memory clock leads move by up to 21 ps. The low-power revision builds it from LVT buffers and LVT clock gates alone: the factors are then 1.65 and 1.58, skew falls from 40.1 to 31.2 ps, and the leads move by up to 28 ps, so the wires still keep the branches from scaling alike; its tree is 36 ps slower at SS and its register skew is further over the 30 ps target (specification, section 15.3) |
 | Low-power gating proof | the equivalence sweep against the edge-fix revision ties the new clock gates' outputs low, because the checker only simulates with unpaired registers, so the gate enables and held-word registers are checked by the gating check's simulation, not proved; the sweep compares memory pins, not memory contents |
-| Low-power hazards | the gating check's runs never meet an update followed by a finisher read or clear of the same word, a slice reread after a reset, or scan shift; these rest on the rule's reasoning (specification, sections 15.1 and 15.4). That a memory keeps its read data while its clock is stopped rests on the simulation models, since the Liberty views state no function. The locked workload's line checksums alone pass the planted held-word fault, because the wrong word lands on a corner of zero weight |
+| Low-power hazards | an update followed by a finisher read or clear of the same word, and a slice reread after a reset, cannot occur (specification, section 15.1); the gating check asserts both in every run, of the low-power revision and of the grade, and each assertion was seen failing on a doctored RTL copy, but the clear half of the first was never seen failing (a doctored copy came no closer than 2 cycles). Scan shift is exercised only on the final netlists by `make scan_frame`, with one seed, without timing and without capture; a held word or a pending write that a reset fails to clear cannot show there, because the splat clear and the first frame's writes overwrite both. That a memory keeps its read data while its clock is stopped rests on the simulation models, since the Liberty views state no function. The locked workload's line checksums alone pass the planted held-word fault, because the wrong word lands on a corner of zero weight |
 | Low-power registers | five groups of enable registers (1,354 flip-flops, 1.62 mW) are clocked while they hold and are not gated, because a new clock gate would leave its registers unproved in the equivalence sweep; the power goal is met without them (specification, section 15.5) |
 | Low-power memory clock lead | the memories' gates hang on taps chosen for a 40 ps lead, which is reached by none: 67.5 ps early to 42.0 ps late at SS (specification, section 15.3) |
-| CI time | the continuous integration grew to about 30 minutes with the low-power revision's mutants, gating check and sweep, over the 20 minutes aimed at |
+| CI time | the continuous integration takes about 30 minutes with the low-power revision's mutants, gating check and sweep, over the 20 minutes aimed at; the grade adds only the hazard assertions' bad-input test and a comparison of its RTL with the low-power revision's, and would add its mutants, gating check and sweep if the two differed |
 | Setup margin | +17.9 ps in the base and ECO revisions, set by the depth of the one-cycle range coordinate multiply; the ECO could not widen it with the flops and clock tree frozen; the edge-fix revision's repairs took it to +23.3 ps |
 | Flat-field exactness | fixed in the edge-fix revision only. In the base and ECO revisions a flat frame whose width or height is not a multiple of 96 shows detail near that edge: 2,161 counts off the curve value at 8x2 in the bench (`make test_flatedge_release`), a base up to 148 counts off over 8,977 sizes (`make sweep_flat`); the figure of 11 counts given before held only for values inside the range. At 1920x1536 the field is exact in every revision |
 | Edge-fix tests | run 11 left one mutant of the new fill alive (the range neighbour above, at range 2); the `flatedge` case was extended with last rows empty at every range index, and run 12 repeated bench, coverage, mutants and gate-level runs on it and caught it. Run 11's other checks were not repeated on the extended case, which changes no RTL, netlist or layout |
 | Edge-fix proof | 810 of 32,012 rtl compare points rest on random cycles, as in release 1.0; the cone was found by structure and by values over random patterns, which the equivalence proof of the routed netlist then decided; the range step reads the window's left flags again at the last column, shown by bench and gate-level runs, not proved |
 | Edge-fix layout | the repairs see no wiring on nets that they or the patch make, so both aim 20 ps and 20% further from the limits and run twice; their legalisation moved 82 cells of the ECO revision (0.13%), none of them a flip-flop, clock tree cell or macro |
+| Grade release | the 1.2 GHz grade is signed off in run 16 but has not been through a release run; release 1.3 is to run all five configurations from a clean clone, two sign-offs side by side, which `make signoff` now does but which has not been run whole |
+| Grade clock tree | the grade keeps the low-power revision's LVT tree and memory taps: register skew 34.8 ps at SS against the tree builder's 30 ps target, memory leads from 32.9 ps late to 67.0 ps early at SS, inside every loop endpoint's window (specification, section 16.4) |
+| Spare cells | the grade's 42 spare groups hold no flip-flop, so a later metal-only change can add no state; the check reads the DEF, which does not carry the dont_touch flag, so it checks that every spare survived at its place instead; a group's reach counts any of its cells, so a change that needs its one XOR2 or BUFx4 may reach further than 30 um |
 | Write mask | the register file's mask is tied to all ones, taken as active high; the kit's views do not state its polarity |
 | Hand-off shift timing | the kit's clock gate Liberty stops OpenSTA from timing mode `shift` with `scan_en` at 1; the hand-off check reads a corrected copy (integration notes, section 6) |
 
@@ -197,9 +219,9 @@ they are not taken as closed.
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | arithmetic, memories, pipeline, clocks and clock tree, floorplan and its sizes, power grid, ECO revision, edge-fix revision, low-power revision |
+| `doc/specification.rst` | arithmetic, memories, pipeline, clocks and clock tree, floorplan and its sizes, power grid, ECO revision, edge-fix revision, low-power revision, 1.2 GHz grade |
 | `doc/interface.rst` | ports, registers, stream rules, reset, errors, revisions |
-| `doc/verification.rst` | test plan, case files, workload scene, surviving mutants, the low-power revision's gating check |
+| `doc/verification.rst` | test plan, case files, workload scene, surviving mutants, the low-power revision's gating check, own checks on the layout netlist |
 | `doc/design_review.rst` | faults found in the plan and their fixes |
 | `doc/integration.rst` | revisions, pins, budgets, insertion delay, test, supplies and hand-off views |
 | `runs/README.rst` | table of layout and sign-off runs, with a record of each |
@@ -215,7 +237,7 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model self-checks of both model revisions, bench with coverage and mutants of release 1.0, of the edge-fix revision and of the low-power revision, the flat edge run failing on release 1.0, the gating check, the RTL sweep against the edge-fix revision and its bad inputs, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
+| `make ci` | the test command, run by `.ci/run`: model self-checks of both model revisions, bench with coverage and mutants of release 1.0, of the edge-fix revision and of the low-power revision, the flat edge run failing on release 1.0, the gating check and its hazard assertions' bad inputs, the grade's RTL checks where its RTL differs from the low-power revision's, the RTL sweep against the edge-fix revision and its bad inputs, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
 | `make synth`, `make place` | synthesis; layout through detailed placement |
 | `make layout` | the base revision: clock tree, routing, hold repair, fill, GDS and the routed picture |
 | `make eco` | the ECO revision on the routed base: repair, routing, GDS |
@@ -223,9 +245,13 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 | `make edgefix_points`, `make check_edgefix_targets` | the compare points that differ from the ECO revision, against the cone; the own target check with the allowed-change list |
 | `make lp`, `make lp_clock_report` | the low-power revision from its patched RTL: synthesis, the base stages, the ECO repair and routing stages, GDS and the routed picture; its clock structure record |
 | `make gating_check`, `make lp_points`, `make memory_clock_power` | the low-power gating check on every bench run; the RTL sweep against the edge-fix revision; the expected memory power from the gating check's edge counts |
+| `make fast`, `make fast_clock_report`, `make fast_worst_paths` | the 1.2 GHz grade: its constraints, synthesis for 833 ps, the base stages with spare cells, the ECO repair and routing stages, GDS and the routed picture; its clock structure and worst-path records |
+| `make gating_check_fast`, `make fast_points`, `make check_spares` | the gating check on the grade's RTL; the RTL sweep against the low-power revision; the spare cells of a routed DEF against their list |
+| `make path_families` | the worst path of each path family, split into memory access, clock-to-output, cells, wires, skew and setup, at placement or on a routed layout |
+| `make scan_frame` | random data shifted through every chain of a final netlist, a reset and a checked testbench run |
 | `make sweep_flat` | flat frames over 8,977 sizes in both model revisions (about 15 minutes) |
-| `make signoff` | all four revisions from committed files, the sign-off command on each configuration, the long steps' times against their time-outs, the own checks on each layout, the edge-fix compare points, the gating check and the low-power RTL sweep; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of all four revisions, and their LEF pins compared with the base's |
+| `make signoff` | all five revisions from committed files, the sign-off command on each configuration (two at a time at seven threads each: the grade beside the base, the low-power revision beside the ECO revision, then the edge-fix revision), the long steps' times against their time-outs, the own checks on each layout, the edge-fix compare points, the scan frame runs, the gating checks, the spare cells and the RTL sweeps; each step's wall time goes to its log; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of all five revisions, and their LEF pins compared with the base's |
 | `make clock_report`, `make worst_paths`, `make channel_usage`, `make drop_share` | the measurement records in `runs/` |
 | `make cases` | regenerates `tests/cases/` and `tests/cases_edgefix/` from the reference model |
 
