@@ -90,9 +90,12 @@ Mutants, all / control        27 of 30, 19 of 20     27 of 30, 19 of 20
 
 The memory clock leads lie between 32.9 ps late and 67.0 ps early at SS
 (`16_fast_clock_structure.txt`), inside the windows that the loop's
-endpoints allow (specification, section 16.4). The register skew of
-34.8 ps at SS is over the tree builder's 30 ps target, as in every
-revision, and 29.2 ps at FF.
+endpoints allow (specification, section 16.4). No register skew is
+scheduled. The register skew of 34.8 ps at SS is over the tree builder's
+30 ps target, as in the low-power revision (40.1 ps), and 29.2 ps at FF.
+The tree is the builder's own, with the 46 clock gates splitting it into
+gated and free branches, and the registers at its two ends were not traced
+for the cause. Setup and hold are met with it.
 
 4. Records and checks
 =====================
