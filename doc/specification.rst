@@ -1499,11 +1499,11 @@ on the released floorplan with scan, clock gates, OCV and uncertainty in,
 and the path families were timed at SS with the placement stage's wire
 estimate and ideal clocks (`make path_families`, families in
 `flow/path_families.txt`, record `runs/16_fast_measure.txt`). The worst
-slack was -103.8 ps, and 32 endpoints in five families failed. The measurement
-came before the spare cells of section 16.5 were added to the placement
-stage. Timed again with them, no family moved by more than 0.5 ps. They are
+slack was -103.8 ps, and 32 endpoints in five families failed. They are
 given in the following table, with the parts of the period in ps. The
-edge is 833 ps and the uncertainty 30 ps on every row.
+edge is 833 ps and the uncertainty 30 ps on every row. The measurement
+came before the spare cells of section 16.5 were added to the placement
+stage, and timed again with them no family moved by more than 0.5 ps.
 
 ===============================  =====  ======  =====  ======  =====  =====  ===========
 Family                           Depth  Slack   CK-Q   Cells   Wires  Setup  Failing ends
