@@ -867,7 +867,7 @@ fast_points: $(FAST_POINTS_DIR)/points.tsv
 
 mutants_fast: $(FAST_DIR)/rtl/.done $(FAST_FUNC_SDC)
 	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff_mutants_fast -j 8
+	  --out $(BUILD)/signoff_mutants_fast -j $(MUTANT_JOBS)
 
 fast_rtl_checks: $(FAST_DIR)/rtl/.done $(LP_DIR)/rtl/.done
 	@if diff -r -q -x .done $(LP_DIR)/rtl $(FAST_DIR)/rtl; then \
@@ -943,8 +943,10 @@ bump_sources: $(FLOW_DIR)/3_power.odb
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_bench
 
+MUTANT_JOBS ?= 8
+
 mutants:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_mutants -j 8
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_mutants -j $(MUTANT_JOBS)
 
 # The edge-fix revision's bench (with the flat edge run) and mutants, on its
 # patched RTL
@@ -953,13 +955,13 @@ LP_SIGNOFF_CONFIG      := signoff/$(TOP)_lp.toml
 .PHONY: mutants_edgefix test_flatedge_release
 mutants_edgefix: $(EDGEFIX_DIR)/rtl/.done
 	signoff run $(EDGEFIX_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff_mutants_edgefix -j 8
+	  --out $(BUILD)/signoff_mutants_edgefix -j $(MUTANT_JOBS)
 
 # The low-power revision's bench and mutants, on its patched RTL
 .PHONY: mutants_lp
 mutants_lp: $(LP_DIR)/rtl/.done
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff_mutants_lp -j 8
+	  --out $(BUILD)/signoff_mutants_lp -j $(MUTANT_JOBS)
 
 # The flat edge run on the release 1.0 RTL must fail on the flat frame
 # property, which the bench checks without the model. It runs the release
@@ -988,11 +990,16 @@ early: $(PLACED).odb
 # Five sign-offs one after another take about five hours, so they run two at
 # a time at SIGNOFF_PAIR_JOBS threads each, a long one beside a short one:
 # the grade with the base, the low-power revision with the ECO revision, and
-# then the edge-fix revision alone at SIGNOFF_JOBS threads.
+# then the edge-fix revision alone at SIGNOFF_JOBS threads. The short one
+# starts SIGNOFF_PAIR_DELAY seconds after the long one, because a run's
+# first quarter hour of timing sessions holds its memory peak (21 GB of the
+# machine's 47 GB for the grade at seven threads), and later it holds under
+# 10 GB.
 ECO_SIGNOFF_CONFIG  := signoff/$(TOP)_eco.toml
 FAST_SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
 SIGNOFF_JOBS        ?= 8
 SIGNOFF_PAIR_JOBS   ?= 7
+SIGNOFF_PAIR_DELAY  ?= 900
 SIGNOFF_FLAGS       ?=
 SIGNOFF_LOG         := $(BUILD)/signoff_steps.log
 
@@ -1007,13 +1014,16 @@ signoff:
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory layout eco edgefix lp fast
-	$(MAKE) --no-print-directory -j 2 signoff_fast signoff_base SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS)
-	$(MAKE) --no-print-directory -j 2 signoff_lp signoff_eco SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS)
+	$(MAKE) --no-print-directory -j 2 signoff_fast signoff_base SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
+	  SIGNOFF_DELAY_base=$(SIGNOFF_PAIR_DELAY)
+	$(MAKE) --no-print-directory -j 2 signoff_lp signoff_eco SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
+	  SIGNOFF_DELAY_eco=$(SIGNOFF_PAIR_DELAY)
 	$(MAKE) --no-print-directory signoff_edgefix
 	@cat $(SIGNOFF_LOG)
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
 signoff_base:
+	@sleep $(or $(SIGNOFF_DELAY_base),0)
 	$(call signoff_step,base sign-off,$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,base step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP) \
 	  --config $(SIGNOFF_CONFIG) --out $(BUILD)/step_times_base.txt > /dev/null)
@@ -1021,6 +1031,7 @@ signoff_base:
 	  CHECK_DEF=$(FLOW_DIR)/final.def CHECK_DIR=$(BUILD)/own_checks_base)
 
 signoff_eco:
+	@sleep $(or $(SIGNOFF_DELAY_eco),0)
 	$(call signoff_step,ECO sign-off,signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,ECO step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP)_eco \
 	  --config $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/step_times_eco.txt > /dev/null)
@@ -1084,10 +1095,16 @@ test_step_times:
 
 # Continuous integration: function, the flow through placement, its proof,
 # the early constraint check and the floorplan targets.
-CI_STEPS := check_model mutants test_flatedge_release mutants_edgefix mutants_lp gating_check test_gating_check fast_rtl_checks test_lp_points place equiv \
+CI_STEPS := check_model ci_mutants test_flatedge_release gating_check test_gating_check fast_rtl_checks test_lp_points place equiv \
   early test_check_floorplan check_netlist own_checks test_own_checks test_step_times
 
-.PHONY: ci
+# The bench, coverage and mutants of the three RTL revisions are CI's
+# longest steps, and much of each run is its serial bench build and
+# coverage, so CI runs the three side by side at five threads each.
+.PHONY: ci ci_mutants
+ci_mutants:
+	$(MAKE) --no-print-directory -j 3 mutants mutants_edgefix mutants_lp MUTANT_JOBS=5
+
 ci:
 	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
