@@ -992,14 +992,13 @@ early: $(PLACED).odb
 # the grade with the base, the low-power revision with the ECO revision, and
 # then the edge-fix revision alone at SIGNOFF_JOBS threads. The short one
 # starts SIGNOFF_PAIR_DELAY seconds after the long one, because a run's
-# first quarter hour of timing sessions holds its memory peak (21 GB of the
-# machine's 47 GB for the grade at seven threads), and later it holds under
-# 10 GB.
+# first 17 minutes hold its memory peak (21 GB of the machine's 47 GB for
+# the grade at seven threads), and later it holds under 10 GB.
 ECO_SIGNOFF_CONFIG  := signoff/$(TOP)_eco.toml
 FAST_SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
 SIGNOFF_JOBS        ?= 8
 SIGNOFF_PAIR_JOBS   ?= 7
-SIGNOFF_PAIR_DELAY  ?= 900
+SIGNOFF_PAIR_DELAY  ?= 1080
 SIGNOFF_FLAGS       ?=
 SIGNOFF_LOG         := $(BUILD)/signoff_steps.log
 

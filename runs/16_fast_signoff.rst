@@ -26,6 +26,16 @@ are in `16_fast_signoff_excerpt.txt`, the long steps' times in
 `16_fast_step_times.txt` (the activity run took 25.4 of its 120 minutes,
 the gate-level workload runs up to 11.0 of 60).
 
+A second whole run on the same layout, at seven threads as the release
+runs a pair (`signoff run signoff/gummite_dde_fast.toml -j 7 --out
+build/signoff_fast_j7`, 00:23 to 01:23), ended SIGNOFF PASS with 31 passed,
+its record check finding all 19 figures equal to the recorded ones. The
+machine's used memory was sampled every 2 s through it. It peaked at
+21.0 GB of 47 GB five minutes in, during the parallel timing sessions,
+stayed between 8 and 19 GB until 17 minutes in and under 10 GB for the
+rest of the hour. `make signoff` therefore starts the short run of each release pair
+18 minutes after the long one, when the long one holds under 10 GB.
+
 2. Measurement and layouts
 ==========================
 

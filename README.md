@@ -203,7 +203,6 @@ they are not taken as closed.
 | Low-power hazards | an update followed by a finisher read or clear of the same word, and a slice reread after a reset, cannot occur (specification, section 15.1); the gating check asserts both in every run, of the low-power revision and of the grade, and each assertion was seen failing on a doctored RTL copy, but the clear half of the first was never seen failing (a doctored copy came no closer than 2 cycles). Scan shift is exercised only on the final netlists by `make scan_frame`, with one seed, without timing and without capture; a held word or a pending write that a reset fails to clear cannot show there, because the splat clear and the first frame's writes overwrite both. That a memory keeps its read data while its clock is stopped rests on the simulation models, since the Liberty views state no function. The locked workload's line checksums alone pass the planted held-word fault, because the wrong word lands on a corner of zero weight |
 | Low-power registers | five groups of enable registers (1,354 flip-flops, 1.62 mW) are clocked while they hold and are not gated, because a new clock gate would leave its registers unproved in the equivalence sweep; the power goal is met without them (specification, section 15.5) |
 | Low-power memory clock lead | the memories' gates hang on taps chosen for a 40 ps lead, which is reached by none: 67.5 ps early to 42.0 ps late at SS (specification, section 15.3) |
-| CI time | the continuous integration takes about 30 minutes with the low-power revision's mutants, gating check and sweep, over the 20 minutes aimed at; the grade adds only the hazard assertions' bad-input test and a comparison of its RTL with the low-power revision's, and would add its mutants, gating check and sweep if the two differed |
 | Setup margin | +17.9 ps in the base and ECO revisions, set by the depth of the one-cycle range coordinate multiply; the ECO could not widen it with the flops and clock tree frozen; the edge-fix revision's repairs took it to +23.3 ps |
 | Flat-field exactness | fixed in the edge-fix revision only. In the base and ECO revisions a flat frame whose width or height is not a multiple of 96 shows detail near that edge: 2,161 counts off the curve value at 8x2 in the bench (`make test_flatedge_release`), a base up to 148 counts off over 8,977 sizes (`make sweep_flat`); the figure of 11 counts given before held only for values inside the range. At 1920x1536 the field is exact in every revision |
 | Edge-fix tests | run 11 left one mutant of the new fill alive (the range neighbour above, at range 2); the `flatedge` case was extended with last rows empty at every range index, and run 12 repeated bench, coverage, mutants and gate-level runs on it and caught it. Run 11's other checks were not repeated on the extended case, which changes no RTL, netlist or layout |
@@ -237,7 +236,7 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model self-checks of both model revisions, bench with coverage and mutants of release 1.0, of the edge-fix revision and of the low-power revision, the flat edge run failing on release 1.0, the gating check and its hazard assertions' bad inputs, the grade's RTL checks where its RTL differs from the low-power revision's, the RTL sweep against the edge-fix revision and its bad inputs, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
+| `make ci` | the test command, run by `.ci/run` (16.5 minutes in a fresh clone of commit bac5223, with the three bench and mutant runs side by side): model self-checks of both model revisions, bench with coverage and mutants of release 1.0, of the edge-fix revision and of the low-power revision, the flat edge run failing on release 1.0, the gating check and its hazard assertions' bad inputs, the grade's RTL checks where its RTL differs from the low-power revision's, the RTL sweep against the edge-fix revision and its bad inputs, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
 | `make synth`, `make place` | synthesis; layout through detailed placement |
 | `make layout` | the base revision: clock tree, routing, hold repair, fill, GDS and the routed picture |
 | `make eco` | the ECO revision on the routed base: repair, routing, GDS |
@@ -250,7 +249,7 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 | `make path_families` | the worst path of each path family, split into memory access, clock-to-output, cells, wires, skew and setup, at placement or on a routed layout |
 | `make scan_frame` | random data shifted through every chain of a final netlist, a reset and a checked testbench run |
 | `make sweep_flat` | flat frames over 8,977 sizes in both model revisions (about 15 minutes) |
-| `make signoff` | all five revisions from committed files, the sign-off command on each configuration (two at a time at seven threads each: the grade beside the base, the low-power revision beside the ECO revision, then the edge-fix revision), the long steps' times against their time-outs, the own checks on each layout, the edge-fix compare points, the scan frame runs, the gating checks, the spare cells and the RTL sweeps; each step's wall time goes to its log; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | all five revisions from committed files, the sign-off command on each configuration (two at a time at seven threads each, the short one starting 18 minutes after the long one to keep their memory peaks apart: the grade beside the base, the low-power revision beside the ECO revision, then the edge-fix revision), the long steps' times against their time-outs, the own checks on each layout, the edge-fix compare points, the scan frame runs, the gating checks, the spare cells and the RTL sweeps; each step's wall time goes to its log; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of all five revisions, and their LEF pins compared with the base's |
 | `make clock_report`, `make worst_paths`, `make channel_usage`, `make drop_share` | the measurement records in `runs/` |
 | `make cases` | regenerates `tests/cases/` and `tests/cases_edgefix/` from the reference model |
