@@ -612,10 +612,12 @@ gating_check_fast:
 	  GATING_DIR=$(BUILD)/gating_check_fast GATING_TARGET=gating_check_fast
 
 # Each doctored copy of the low-power RTL must fail the reset run with its
-# assertion's message. In one, a band's end is announced a line early, so
+# assertion's message. In the first, a band's end is announced a line early, so
 # the finisher reads a row that the band's last line still updates. In the
-# other, the slice reads the banks without waiting for a grid, so it reads
-# them after a reset before the finisher has written them.
+# second, the slice reads the banks without waiting for a grid, so it reads
+# them after a reset before the finisher has written them. In the third, the
+# band's end is early as in the first, and every finisher read is made a
+# clear, so a clear follows an update of its word by one cycle.
 GATING_DEV     := $(BUILD)/gating_dev
 
 # gating_doctored NAME MESSAGE, on the copy in build/gating_dev/NAME/rtl
@@ -630,8 +632,8 @@ define gating_doctored
 endef
 
 test_gating_check: $(LP_DIR)/rtl/.done
-	@rm -rf $(GATING_DEV)/band_end $(GATING_DEV)/slice_enable
-	@mkdir -p $(GATING_DEV)/band_end $(GATING_DEV)/slice_enable
+	@rm -rf $(GATING_DEV)/band_end $(GATING_DEV)/slice_enable $(GATING_DEV)/band_end_clear
+	@mkdir -p $(GATING_DEV)/band_end $(GATING_DEV)/slice_enable $(GATING_DEV)/band_end_clear
 	cp -r $(LP_DIR)/rtl $(GATING_DEV)/band_end/rtl
 	sed -i "/in_band_end *<=/s/7'd95/7'd94/" $(GATING_DEV)/band_end/rtl/stream_input.sv
 	! cmp -s $(LP_DIR)/rtl/stream_input.sv $(GATING_DEV)/band_end/rtl/stream_input.sv
@@ -640,6 +642,13 @@ test_gating_check: $(LP_DIR)/rtl/.done
 	sed -i "s/(pixel_valid\[1\] & slice_enable)/pixel_valid[1]/" $(GATING_DEV)/slice_enable/rtl/coordinates.sv
 	! cmp -s $(LP_DIR)/rtl/coordinates.sv $(GATING_DEV)/slice_enable/rtl/coordinates.sv
 	$(call gating_doctored,slice_enable,slice bank 0 read of word 0x00 at cycle 185 comes after a reset and before any write)
+	cp -r $(LP_DIR)/rtl $(GATING_DEV)/band_end_clear/rtl
+	sed -i "/in_band_end *<=/s/7'd95/7'd94/" $(GATING_DEV)/band_end_clear/rtl/stream_input.sv
+	sed -i "s/^\( *op_kind *= *\)fin_req_op;/\1(fin_req_op == 2'd1) ? OP_CLEAR : fin_req_op;/" \
+	  $(GATING_DEV)/band_end_clear/rtl/frame_control.sv
+	! cmp -s $(LP_DIR)/rtl/stream_input.sv $(GATING_DEV)/band_end_clear/rtl/stream_input.sv
+	! cmp -s $(LP_DIR)/rtl/frame_control.sv $(GATING_DEV)/band_end_clear/rtl/frame_control.sv
+	$(call gating_doctored,band_end_clear,splat bank 1 clear of word 0x00 at cycle 19192 directly follows an update)
 	@echo "test_gating_check: each doctored copy failed with its hazard assertion"
 
 # Expected view power of the memories from the workload's edges and the

@@ -1222,9 +1222,11 @@ are given in the following table. The counts are bank accesses, and the
 closest approach is the fewest cycles from an update of a word to a
 finisher read or clear of that word. The grade's own check
 (`make gating_check_fast`) gives the same figures, because its RTL is the
-same. `make test_gating_check` builds two doctored copies of the RTL, and
-each fails the reset run with its assertion's message, at the cycle and
-word given in the last column.
+same. `make test_gating_check` builds three doctored copies of the RTL,
+and each fails the reset run with its assertion's message, at the cycle and
+word given in the last column. Since the clear sweep comes at least two
+cycles after the last update, as shown above, the third copy takes the
+first copy's early band end and turns every finisher read into a clear.
 
 ==========================  ==========  ===================  =========================
 Assertion                   Checked     Closest approach     Fails on
@@ -1232,8 +1234,9 @@ Assertion                   Checked     Closest approach     Fails on
 No finisher read directly       16,004  5 cycles (flatedge)  band end announced a line
 after an update of its                                       early: bank 1, word 0x00,
 word                                                         cycle 19,192
-No clear directly after an      19,456  3 cycles (abort)     no doctored copy
-update of its word
+No clear directly after an      19,456  3 cycles (abort)     band end early, finisher
+update of its word                                           reads made clears: bank 1,
+                                                             word 0x00, cycle 19,192
 No slice read between a     16,122,364  none                 slice reads without a
 reset and the bank's next                                    grid: bank 0, word 0x00,
 write                                                        cycle 185

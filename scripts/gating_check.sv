@@ -585,6 +585,7 @@ module gating_check;
         longint distance;
         bit     finisher_read;
         bit     clear;
+        string  access;
 
         // splat banks
         for (int bank = 0; bank < 8; bank++) begin
@@ -601,9 +602,12 @@ module gating_check;
                         closest_clear = distance;
                     if (distance == 1) begin
                         update_hazards = update_hazards + 1;
+                        // A conditional of two literals pads the shorter one with
+                        // spaces, so the access is named by an if.
+                        if (finisher_read) access = "finisher read";
+                        else access = "clear";
                         assertion_failed($sformatf("splat bank %0d %s of word 0x%02h at cycle %0d directly follows an update of the word",
-                                                   bank, finisher_read ? "finisher read" : "clear", op_address[bank],
-                                                   u_bench.cycle));
+                                                   bank, access, op_address[bank], u_bench.cycle));
                     end
                 end
             end
