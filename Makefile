@@ -803,24 +803,40 @@ $(eval $(call revision_views,$(FAST_DIR),fast))
 # ----------------------------------------------------------------------------
 # The placement stage lays out the groups where the grade's settings define
 # them and lists them in spare_cells.txt. The check holds a routed DEF to that
-# list: every spare at its place, its inputs on its group's tie, and every
-# standard cell within the settings' reach of a group.
+# list: every spare at its place, its inputs on its group's tie, the
+# dont_touch flag on every spare and tie net, which only the database
+# carries, and every standard cell within the settings' reach of a group.
 
 SPARES_DEF   ?= $(FAST_DIR)/final.def
+SPARES_DB    ?= $(FAST_DIR)/final.odb
 SPARES_LIST  ?= $(FAST_FLOW_DIR)/spare_cells.txt
+SPARES_FLAGS := $(dir $(SPARES_DEF))dont_touch.txt
 SPARES_TEST  := $(FAST_DIR)/test_check_spares
 CHECK_SPARES := $(PYTHON) scripts/check_spares.py --settings flow/fast_settings.tcl --lef $(CELL_LEFS) $(MACRO_LEFS)
 
+# dont_touch_list DATABASE LIST [INSTANCE WHOSE FLAG IS TAKEN OFF]
+define dont_touch_list
+	DONT_TOUCH_DB=$(1) DONT_TOUCH_OUT=$(2) DONT_TOUCH_CLEAR=$(3) \
+	  $(PNR) $(PNR_LOG) $(2:.txt=.log) scripts/dont_touch_list.tcl > /dev/null
+endef
+
 .PHONY: check_spares test_check_spares
 check_spares:
-	$(CHECK_SPARES) --def $(SPARES_DEF) --list $(SPARES_LIST)
+	$(call dont_touch_list,$(SPARES_DB),$(SPARES_FLAGS))
+	$(CHECK_SPARES) --def $(SPARES_DEF) --list $(SPARES_LIST) --dont-touch $(SPARES_FLAGS)
 
-# The check must pass the DEF itself and fail two copies of it: one without
-# the list's first group (its cells and tie net, with the section counts
-# lowered), and one with an input of the last group cut from its tie.
+# The check must pass the layout itself and fail three bad inputs: a copy of
+# the DEF without the list's first group (its cells and tie net, with the
+# section counts lowered), a copy with an input of the last group cut from
+# its tie, and the flags of the database with the last group's XOR2 cell's
+# flag taken off.
 test_check_spares:
 	@mkdir -p $(SPARES_TEST)
-	@if ! $(CHECK_SPARES) --def $(SPARES_DEF) --list $(SPARES_LIST) > $(SPARES_TEST)/layout.log 2>&1; then \
+	$(call dont_touch_list,$(SPARES_DB),$(SPARES_TEST)/dont_touch.txt)
+	@last=$$(awk '!/^#/ {group = $$1} END {print group}' $(SPARES_LIST)); \
+	$(call dont_touch_list,$(SPARES_DB),$(SPARES_TEST)/flag_cleared.txt,spare_$${last}_xor2_0)
+	@if ! $(CHECK_SPARES) --def $(SPARES_DEF) --list $(SPARES_LIST) --dont-touch $(SPARES_TEST)/dont_touch.txt \
+	  > $(SPARES_TEST)/layout.log 2>&1; then \
 	  cat $(SPARES_TEST)/layout.log; echo "test_check_spares: the check fails the layout itself"; exit 1; fi
 	@first=$$(awk '!/^#/ {print $$1; exit}' $(SPARES_LIST)); \
 	last=$$(awk '!/^#/ {group = $$1} END {print group}' $(SPARES_LIST)); \
@@ -830,16 +846,20 @@ test_check_spares:
 	  skip { if (/;[ \t]*$$/) skip = 0; next } \
 	  pass == 2' $(SPARES_DEF) $(SPARES_DEF) > $(SPARES_TEST)/group_removed.def; \
 	sed -E "0,/ \( spare_$${last}_[a-z]+[0-9]*_[0-9]+ [A-Z][A-Z0-9]* \)/s///" $(SPARES_DEF) > $(SPARES_TEST)/input_cut.def; \
-	for case in group_removed input_cut; do \
-	  if $(CHECK_SPARES) --def $(SPARES_TEST)/$$case.def --list $(SPARES_LIST) > $(SPARES_TEST)/$$case.log 2>&1; then \
-	    cat $(SPARES_TEST)/$$case.log; echo "test_check_spares: the check passed $$case.def"; exit 1; fi; \
+	for case in group_removed input_cut flag_cleared; do \
+	  def=$(SPARES_TEST)/$$case.def; flags=$(SPARES_TEST)/dont_touch.txt; \
+	  test $$case != flag_cleared || { def=$(SPARES_DEF); flags=$(SPARES_TEST)/flag_cleared.txt; }; \
+	  if $(CHECK_SPARES) --def $$def --list $(SPARES_LIST) --dont-touch $$flags \
+	    > $(SPARES_TEST)/$$case.log 2>&1; then \
+	    cat $(SPARES_TEST)/$$case.log; echo "test_check_spares: the check passed $$case"; exit 1; fi; \
 	  echo "$$case: $$(grep FAIL $(SPARES_TEST)/$$case.log | head -3)"; \
 	done; \
 	grep -q "^FAIL spares in place .*groups $$first:" $(SPARES_TEST)/group_removed.log && \
-	grep -q "^FAIL inputs tied .*spare_$${last}_" $(SPARES_TEST)/input_cut.log || \
-	  { echo "test_check_spares: a copy failed for another reason"; exit 1; }
+	grep -q "^FAIL inputs tied .*spare_$${last}_" $(SPARES_TEST)/input_cut.log && \
+	grep -q "^FAIL dont_touch .*1 spare cells without it: spare_$${last}_xor2_0$$" $(SPARES_TEST)/flag_cleared.log || \
+	  { echo "test_check_spares: a bad input failed for another reason"; exit 1; }
 	@rm -f $(SPARES_TEST)/group_removed.def $(SPARES_TEST)/input_cut.def
-	@echo "test_check_spares: the check passed the layout and failed both faulty copies"
+	@echo "test_check_spares: the check passed the layout and failed all three bad inputs"
 
 # ----------------------------------------------------------------------------
 # 1.2 GHz grade: RTL checks against the low-power revision

@@ -1724,15 +1724,25 @@ Spare cells                        546 (504 logic cells and 42 tie cells)
 Spare cell area                    56.3 um2, 0.60% of the routed cell area
 Worst reach, placed                25.16 um over 66,774 standard cells
 Worst reach, routed                25.24 um over 72,488 standard cells
+Worst reach of one kind, routed    24.11 um (AO22x1) to 25.70 um (BUFx4)
 Tie nets, routed                   42, about 270 um of wire
 =================================  ==========================================
+
+The reach of one kind is the distance from a standard cell to the nearest
+spare of that kind, centre to centre, for a change that needs that one
+cell: every kind lies within 25.70 um of every standard cell (INVx2 24.95,
+NAND2x1 24.89, NOR2x1 25.03, OA22x2 25.11, XOR2x1 25.60 um). It is a
+figure, not a limit.
 
 `make check_spares` holds the routed DEF to the list that the placement
 stage writes (`spare_cells.txt` in the flow folder): every spare at its
 listed place with its master, every input on its group's tie cell, every
-output open, and the reach. `make test_check_spares` shows it failing on a
-copy of the DEF without the first group and on one with an input cut from
-its tie.
+output open, the dont_touch flag on every spare cell and tie net, and the
+reach, and it prints the reach of each kind. The DEF does not carry the
+flag, so it is read from the routed database (`scripts/dont_touch_list.tcl`).
+`make test_check_spares` shows the check failing on a copy of the DEF
+without the first group, on one with an input cut from its tie, and on the
+database's flags with the flag of the last group's XOR2 cell taken off.
 
 A change in the metal layers can cut a spare's inputs from the tie, wire
 them and the output to nets within reach, and cut or reroute the nets that

@@ -49,6 +49,22 @@ def read_list(path):
     return spares
 
 
+# Instances and nets that the routed database flags dont_touch
+def read_flags(path):
+    flags = {"instance": set(), "net": set()}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 2 or words[0] not in flags:
+                raise Unreadable("%s line %d: expected 'instance NAME' or 'net NAME'" % (path, number))
+            flags[words[0]].add(words[1])
+    if not flags["instance"]:
+        raise Unreadable("%s flags no instance" % path)
+    return flags
+
+
 # Statements of a DEF section, each joined into one line, up to its END
 def statements(handle, first_line):
     text = []
@@ -192,6 +208,51 @@ def check_ties(checks, spares, design, masters):
                   else "; ".join(faults) or "no spare inputs found")
 
 
+def check_flags(checks, spares, design, masters, flags):
+    cells = [name for name in sorted(spares) if name not in flags["instance"]]
+    ties = sorted({design["pin_nets"][(name, pin)]
+                   for name in spares if name in design["components"] and
+                   masters[design["components"][name]["master"]]["class"] in TIE_CLASSES
+                   for pin in masters[design["components"][name]["master"]]["pins"]
+                   if (name, pin) in design["pin_nets"]})
+    nets = [net for net in ties if net not in flags["net"]]
+    faults = []
+    if cells:
+        faults.append("%d spare cells without it: %s" % (len(cells), " ".join(cells[:4])))
+    if nets:
+        faults.append("%d tie nets without it: %s" % (len(nets), " ".join(nets[:4])))
+    checks.report("dont_touch", not faults and ties,
+                  "%d spare cells and %d tie nets flagged in the database" % (len(spares), len(ties))
+                  if not faults and ties else "; ".join(faults) or "no tie net found")
+
+
+def centre(component, masters, units):
+    x0, y0, x1, y1 = cell_box(component, masters, units)
+    return ((x0 + x1) / 2, (y0 + y1) / 2)
+
+
+# The worst distance from a standard cell to the nearest spare of each logic
+# master, for a change that needs that one kind of cell. It is a figure, not
+# a limit: the limit holds for the group as a whole.
+def report_reach_by_cell(spares, design, masters):
+    units = design["units"]
+    sites = {}
+    for name, spare in spares.items():
+        component = design["components"].get(name)
+        if component is None or component["x"] is None or masters[spare["master"]]["class"] in TIE_CLASSES:
+            continue
+        sites.setdefault(spare["master"], set()).add(centre(component, masters, units))
+    cells = [centre(component, masters, units) for name, component in design["components"].items()
+             if name not in spares and component["x"] is not None and
+             masters.get(component["master"], {}).get("class") in STANDARD_CLASSES]
+    figures = []
+    for master in sorted(sites):
+        points = sorted(sites[master])
+        worst = max(min(abs(x - sx) + abs(y - sy) for sx, sy in points) for x, y in cells)
+        figures.append("%s %.2f" % (master.split("_")[0], worst))
+    print("INFO %-18s %s um, nearest cell of each kind" % ("reach by cell", ", ".join(figures)))
+
+
 def check_reach(checks, spares, design, masters, reach):
     units = design["units"]
     boxes = {}
@@ -243,6 +304,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--list", required=True, help="spare cell list of the layout")
     parser.add_argument("--settings", required=True, help="settings that give spare_cell_reach")
+    parser.add_argument("--dont-touch", required=True, help="flagged instances and nets of the routed database")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     args = parser.parse_args()
 
@@ -257,6 +319,7 @@ def main():
         if unknown:
             raise Unreadable("no LEF for %s" % " ".join(unknown))
         design = read_def(args.def_path, spares)
+        flags = read_flags(args.dont_touch)
     except (OSError, Unreadable, ValueError, IndexError) as fault:
         checks.report("inputs", False, str(fault))
         print("check_spares: FAIL")
@@ -264,7 +327,10 @@ def main():
 
     check_places(checks, spares, design, masters)
     check_ties(checks, spares, design, masters)
+    check_flags(checks, spares, design, masters, flags)
     check_reach(checks, spares, design, masters, reach)
+    if not checks.failures:
+        report_reach_by_cell(spares, design, masters)
     print("check_spares: %s" % ("PASS" if not checks.failures else "FAIL"))
     return 1 if checks.failures else 0
 

@@ -210,7 +210,7 @@ they are not taken as closed.
 | Edge-fix layout | the repairs see no wiring on nets that they or the patch make, so both aim 20 ps and 20% further from the limits and run twice; their legalisation moved 82 cells of the ECO revision (0.13%), none of them a flip-flop, clock tree cell or macro |
 | Grade release | the 1.2 GHz grade is signed off in run 16 but has not been through a release run; release 1.3 is to run all five configurations from a clean clone, two sign-offs side by side, which `make signoff` now does but which has not been run whole |
 | Grade clock tree | the grade keeps the low-power revision's LVT tree and memory taps: register skew 34.8 ps at SS against the tree builder's 30 ps target, memory leads from 32.9 ps late to 67.0 ps early at SS, inside every loop endpoint's window (specification, section 16.4) |
-| Spare cells | the grade's 42 spare groups hold no flip-flop, so a later metal-only change can add no state; the check reads the DEF, which does not carry the dont_touch flag, so it checks that every spare survived at its place instead; a group's reach counts any of its cells, so a change that needs its one XOR2 or BUFx4 may reach further than 30 um |
+| Spare cells | the grade's 42 spare groups hold no flip-flop, so a later metal-only change can add no state; a change that needs more than one group's twelve logic cells takes cells from neighbouring groups, which can lie 50 um and more away (specification, section 16.5) |
 | Write mask | the register file's mask is tied to all ones, taken as active high; the kit's views do not state its polarity |
 | Hand-off shift timing | the kit's clock gate Liberty stops OpenSTA from timing mode `shift` with `scan_en` at 1; the hand-off check reads a corrected copy (integration notes, section 6) |
 
@@ -245,7 +245,7 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 | `make lp`, `make lp_clock_report` | the low-power revision from its patched RTL: synthesis, the base stages, the ECO repair and routing stages, GDS and the routed picture; its clock structure record |
 | `make gating_check`, `make lp_points`, `make memory_clock_power` | the low-power gating check on every bench run; the RTL sweep against the edge-fix revision; the expected memory power from the gating check's edge counts |
 | `make fast`, `make fast_clock_report`, `make fast_worst_paths` | the 1.2 GHz grade: its constraints, synthesis for 833 ps, the base stages with spare cells, the ECO repair and routing stages, GDS and the routed picture; its clock structure and worst-path records |
-| `make gating_check_fast`, `make fast_points`, `make check_spares` | the gating check on the grade's RTL; the RTL sweep against the low-power revision; the spare cells of a routed DEF against their list |
+| `make gating_check_fast`, `make fast_points`, `make check_spares` | the gating check on the grade's RTL; the RTL sweep against the low-power revision; the spare cells of a routed DEF and their dont_touch flags in its database against their list |
 | `make path_families` | the worst path of each path family, split into memory access, clock-to-output, cells, wires, skew and setup, at placement or on a routed layout |
 | `make scan_frame` | random data shifted through every chain of a final netlist, a reset and a checked testbench run |
 | `make sweep_flat` | flat frames over 8,977 sizes in both model revisions (about 15 minutes) |
