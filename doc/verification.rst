@@ -256,4 +256,9 @@ random. It does not show capture, or the timing of the shift and of
 `scan_en`, which the sign-off command's mode `shift` covers. Nor can it
 show a held word or a pending write that the reset fails to clear, because
 the splat clear and the first frame's slice writes overwrite both before
-any grid is sliced. Each run uses one seed (`SCAN_FRAME_SEED`).
+any grid is sliced. Each run uses one seed (`SCAN_FRAME_SEED`, 1 unless
+given). The release run uses seed 1; seeds 2, 3 and 4 were run once more on
+the final netlists of the low-power revision (at 1.0 ns) and of the grade
+(at 0.833 ns) with `make scan_frame SCAN_FRAME_SEED=N`, on the layouts of
+runs 14 and 16, and all six runs passed with no wrong chain bit and every
+output beat of the workload as expected.

@@ -200,7 +200,7 @@ they are not taken as closed.
 | Clock skew | register skew is 35.7 ps at SS against the tree builder's 30 ps target, and 43% of the leaf clock wiring lies on M2 and M3 although clocks are given M4 to M7 |
 | Clock threshold voltages | in the base, ECO and edge-fix revisions the tree mixes 138 LVT, 130 SLVT and 17 RVT buffers with RVT clock gates, so its branches do not scale alike from SS to FF: the earliest register arrival falls by a factor of 1.60 and the latest by 1.50, skew falls only from 35.7 to 31.8 ps, and memory clock leads move by up to 21 ps. The low-power revision builds it from LVT buffers and LVT clock gates alone: the factors are then 1.65 and 1.58, skew falls from 40.1 to 31.2 ps, and the leads move by up to 28 ps, so the wires still keep the branches from scaling alike; its tree is 36 ps slower at SS and its register skew is further over the 30 ps target (specification, section 15.3) |
 | Low-power gating proof | the equivalence sweep against the edge-fix revision ties the new clock gates' outputs low, because the checker only simulates with unpaired registers, so the gate enables and held-word registers are checked by the gating check's simulation, not proved; the sweep compares memory pins, not memory contents |
-| Low-power hazards | an update followed by a finisher read or clear of the same word, and a slice reread after a reset, cannot occur (specification, section 15.1); the gating check asserts both in every run, of the low-power revision and of the grade, and each assertion, the clear half of the first included, was seen failing on a doctored RTL copy; since the clear sweep comes at least two cycles after the last update, the clear half's copy turns every finisher read into a clear. Scan shift is exercised only on the final netlists by `make scan_frame`, with one seed, without timing and without capture; a held word or a pending write that a reset fails to clear cannot show there, because the splat clear and the first frame's writes overwrite both. That a memory keeps its read data while its clock is stopped rests on the simulation models, since the Liberty views state no function. The locked workload's line checksums alone pass the planted held-word fault, because the wrong word lands on a corner of zero weight |
+| Low-power hazards | an update followed by a finisher read or clear of the same word, and a slice reread after a reset, cannot occur (specification, section 15.1); the gating check asserts both in every run, of the low-power revision and of the grade, and each assertion, the clear half of the first included, was seen failing on a doctored RTL copy; since the clear sweep comes at least two cycles after the last update, the clear half's copy turns every finisher read into a clear. Scan shift is exercised only on the final netlists by `make scan_frame`, with seeds 1 to 4, without timing and without capture; a held word or a pending write that a reset fails to clear cannot show there, because the splat clear and the first frame's writes overwrite both. That a memory keeps its read data while its clock is stopped rests on the simulation models, since the Liberty views state no function. The locked workload's line checksums alone pass the planted held-word fault, because the wrong word lands on a corner of zero weight |
 | Low-power registers | five groups of enable registers (1,354 flip-flops, 1.62 mW) are clocked while they hold and are not gated, because a new clock gate would leave its registers unproved in the equivalence sweep; the power goal is met without them (specification, section 15.5) |
 | Low-power memory clock lead | the memories' gates hang on taps chosen for a 40 ps lead, which is reached by none: 67.5 ps early to 42.0 ps late at SS (specification, section 15.3) |
 | Setup margin | +17.9 ps in the base and ECO revisions, set by the depth of the one-cycle range coordinate multiply; the ECO could not widen it with the flops and clock tree frozen; the edge-fix revision's repairs took it to +23.3 ps |
