@@ -1524,18 +1524,18 @@ Their worst paths are given in the following table, in ps, with the memory
 access (the register file's read, 218 ps typical with the 10% derate) in
 place of the clock-to-output where the path starts at a register file.
 
-==========================================  =====  =====  =====  ======  =====  =====
-Family                                      Depth  Slack  Start  Cells   Wires  Setup
-==========================================  =====  =====  =====  ======  =====  =====
-Slice range product, from `slice_scale`        27    3.8   88.3   665.6    3.2   42.2
-Slice range product, from `slice_level_s1`     26   23.3   88.8   645.1    3.7   42.2
-Splat spatial products                         32    2.2   78.9   680.7    1.8   39.4
-Splat weight products, from `range_s4`         21   14.3   87.8   653.3    5.2   42.5
-Splat weight products, from `spatial_s4`       23   19.0   84.4   654.2    5.0   40.4
-Accumulate loop, read data to write data       18   26.3  239.8   478.0    8.9   50.0
-Accumulate loop, read data to `last_word`      18   38.3  239.8   478.0    8.4   38.5
-Accumulate loop, own registers to write data   23   63.0  109.9   571.7    8.4   50.0
-==========================================  =====  =====  =====  ======  =====  =====
+=============================================  =====  =====  =====  ======  =====  =====
+Family                                         Depth  Slack  Start  Cells   Wires  Setup
+=============================================  =====  =====  =====  ======  =====  =====
+Slice range product, from `slice_scale`           27    3.8   88.3   665.6    3.2   42.2
+Slice range product, from `slice_level_s1`        26   23.3   88.8   645.1    3.7   42.2
+Splat spatial products                            32    2.2   78.9   680.7    1.8   39.4
+Splat weight products, from `range_s4`            21   14.3   87.8   653.3    5.2   42.5
+Splat weight products, from `spatial_s4`          23   19.0   84.4   654.2    5.0   40.4
+Accumulate loop, read data to write data          18   26.3  239.8   478.0    8.9   50.0
+Accumulate loop, read data to `last_word`         18   38.3  239.8   478.0    8.4   38.5
+Accumulate loop, own registers to write data      23   63.0  109.9   571.7    8.4   50.0
+=============================================  =====  =====  =====  ======  =====  =====
 
 The loop rows are the worst of the eight banks (bank 3 for the read side,
 bank 4 for the loop's own registers). The other endpoints of the loops have
@@ -1638,26 +1638,27 @@ SS and hold at FF met: its earliest bound is the smallest setup slack of
 the endpoints that lose L, and its latest the smaller of the hold slacks
 at the read address and at the write data from the loop's own registers.
 
-====  =======  =======  ===========  ==========  ==========  =========  =========  ===========
+====  =======  =======  ===========  ===========  ==========  =========  =========  ===========
 Bank  Lead SS  Lead FF  Read->write  `last_word`  Own->write  Hold addr  Hold own   Window
-====  =======  =======  ===========  ==========  ==========  =========  =========  ===========
-0       -24.0    -18.1         53.3        75.5        77.3       19.1       19.3  -19.1..+77.3
-1       -23.9    -17.9         42.9        77.8        71.5       19.0       19.6  -19.0..+71.5
-2       +11.4     +4.0         58.5        97.2        75.7       18.1       29.2  -18.1..+75.7
-3       +11.3     +3.8         48.9        89.5        46.8       22.9       29.7  -22.9..+46.8
-4       +14.1     +6.7         60.3        99.5        63.3       18.9       30.8  -18.9..+63.3
-5       +10.6     +3.6         49.5        77.8        57.2       23.4       19.6  -19.6..+57.2
-6       +18.1    +10.6         66.5        97.2        65.2       18.2       25.3  -18.2..+65.2
-7       +66.2    +40.7         46.3       126.2        55.7       27.4       60.7  -27.4..+55.7
-====  =======  =======  ===========  ==========  ==========  =========  =========  ===========
+====  =======  =======  ===========  ===========  ==========  =========  =========  ===========
+0       -24.0    -18.1         53.3        75.5         77.3       19.1       19.3  -19.1..+77.3
+1       -23.9    -17.9         42.9        77.8         71.5       19.0       19.6  -19.0..+71.5
+2       +11.4     +4.0         58.5        97.2         75.7       18.1       29.2  -18.1..+75.7
+3       +11.3     +3.8         48.9        89.5         46.8       22.9       29.7  -22.9..+46.8
+4       +14.1     +6.7         60.3        99.5         63.3       18.9       30.8  -18.9..+63.3
+5       +10.6     +3.6         49.5        77.8         57.2       23.4       19.6  -19.6..+57.2
+6       +18.1    +10.6         66.5        97.2         65.2       18.2       25.3  -18.2..+65.2
+7       +66.2    +40.7         46.3       126.2         55.7       27.4       60.7  -27.4..+55.7
+====  =======  =======  ===========  ===========  ==========  =========  =========  ===========
 
 Every bank's lead can move 18 ps later or 46 ps earlier before an endpoint
 fails. In six banks the read-to-write endpoint, which no lead moves, is
 already the loop's worst. In banks 3 and 6 the write data from the loop's
 own registers is worse by 2.2 and 1.3 ps, which a lead later by that much
 would even out. No schedule can therefore raise a loop's worst slack by
-more than 2.2 ps, and the grade keeps the released taps. The read address keeps 465 ps or more of setup
-slack at SS, and the gates' enables 105 ps or more.
+more than 2.2 ps, and the grade keeps the released taps. The read address
+keeps 465 ps or more of setup slack at SS, and the gates' enables 105 ps or
+more.
 
 16.5 Spare cells
 ----------------

@@ -2,9 +2,9 @@
 .. 10_edgefix_layouts.rst   First layouts of the edge-fix revision
 .. ===========================================================================
 
-=============================================
+==============================================
 Run 10: first layouts of the edge-fix revision
-=============================================
+==============================================
 
 1. Runs
 =======

@@ -2,9 +2,9 @@
 .. 16_fast_signoff.rst   1.2 GHz grade measured, laid out and signed off
 .. ===========================================================================
 
-==================================================
+===================================================
 Run 16: 1.2 GHz grade measured, laid out and signed
-==================================================
+===================================================
 
 1. Run
 ======
