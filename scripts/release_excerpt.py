@@ -6,7 +6,7 @@
 # its log. This takes each sign-off's checks from its own report.json, in the
 # order of the seconds that the report gives each, with the verdict line that
 # the command printed, and the result lines of the own checks from the log,
-# step by step. A report or step that is missing, a report of another
+# step by step (see KINDS for lines of steps that ran at the same time). A report or step that is missing, a report of another
 # configuration, or a verdict line that is not found once fails.
 
 import argparse
@@ -21,10 +21,20 @@ RESULT = re.compile(r"^(\w+: (PASS|FAIL).*|(PASS|FAIL) \S.*|\w+: \d+ runs passed
                     r"|Differing compare points.*|scan_frame: (seed|test) .*|scan_flush: \d+ chains.*)$")
 
 
+# The step kind whose result lines begin with each name. Two steps of
+# different configurations can run at the same time, so a line that names
+# its check goes to the latest step of that kind, and any other line to the
+# latest step.
+KINDS = {"scan_flush": "own checks", "reset_xcheck": "own checks", "check_targets": "own checks",
+         "scan_frame": "scan frame", "check_spares": "spare cells", "gating_check": "gating check",
+         "check_lp_points": "compare points", "check_points": "compare points",
+         "Differing compare points": "compare points"}
+
+
 def steps_of(log):
-    """The log's lines under each '== step' heading, in order."""
+    """The result lines of each '== step' heading, in order."""
     steps = {}
-    name = None
+    order = []
     for line in log.read_text().splitlines():
         match = STEP.match(line)
         if match:
@@ -32,8 +42,15 @@ def steps_of(log):
             if name in steps:
                 raise ValueError("step '%s' appears twice in %s" % (name, log))
             steps[name] = []
-        elif name is not None:
-            steps[name].append(line)
+            order.append(name)
+            continue
+        if not order or not RESULT.match(line) or SIGNOFF_LINE.match(line):
+            continue
+        kind = KINDS.get(line.split(":")[0])
+        owners = [name for name in order if kind is None or name.endswith(" " + kind)]
+        if not owners:
+            raise ValueError("no step of kind '%s' is open for: %s" % (kind, line))
+        steps[owners[-1]].append(line)
     return steps
 
 
@@ -77,7 +94,10 @@ def main():
                "# report.json and build/signoff_steps.log; each sign-off's checks are in the order of their seconds.",
                ""]
         out.append("# Steps, as build/signoff_steps.log gives them")
-        out += args.steps_log.read_text().splitlines()
+        step_lines = args.steps_log.read_text().splitlines()
+        if not step_lines:
+            raise ValueError("%s is empty" % args.steps_log)
+        out += step_lines
         for label, name, folder in args.config:
             report = json.loads((Path(folder) / "report.json").read_text())
             if report.get("name") != name:
@@ -91,7 +111,8 @@ def main():
                 raise ValueError("no own check step of %s in the log" % label)
             for step in own:
                 out.append("== " + step)
-                out += [line for line in steps[step] if RESULT.match(line) and not SIGNOFF_LINE.match(line)]
+                # make signoff ends by printing the step log, which is given above
+                out += [line for line in steps[step] if line not in step_lines]
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as fault:
         print("release_excerpt: %s" % fault, file=sys.stderr)
         return 1
