@@ -196,9 +196,9 @@ No.  Failing case                    Severity  Fix                              
 22   Release 1.2 signed off four     high      The release starts at the        the release record, with each
      configurations in 230 minutes             beginning of a session, with     configuration's wall time
      (47 to 60 each). A fifth adds             every layout closed earlier,     (`make signoff` writes them to
-     about 65, so five in a row                and `make signoff` runs two      its step log)
-     take about 300 minutes and                sign-offs at a time at seven
-     leave no room in a session for            threads each, the long one
+     about 65, so five in a row                and `make signoff` runs two      its step log): release 1.3,
+     take about 300 minutes and                sign-offs at a time at seven     run 17, took 200 minutes for
+     leave no room in a session for            threads each, the long one       five configurations
      the design work.                          beside the short one.
 23   A register stage on the splat   high      No stage on the splat side.      the locked workload run, which
      side moves the bank access                Splat logic is rebalanced        prints `FIGURE holdoff_cycles
@@ -212,12 +212,13 @@ No.  Failing case                    Severity  Fix                              
 24   A multicycle path from          high      No multicycle path. The          the measurement table of the
      `slice_scale` cannot close the            measurement table gives the      specification (section 16.2),
      range product, because the                worst path from each operand,    with paths from
-     other operand, `slice_level_s1`,          and the fix is chosen from       `slice_level_s1` beside those
-     is loaded every pixel and                 Vt, structure and one slice      from `slice_scale`
-     drives 27 partial products a              side stage.
-     bit against 13 to 14 for a
-     scale bit. `slice_scale` also
-     changes at reset.
+     other operand,                            and the fix is chosen from Vt,   `slice_level_s1` beside those
+     `slice_level_s1`, is loaded               structure and one slice side     from `slice_scale`
+     every pixel and drives 27                 stage.
+     partial products a bit against
+     13 to 14 for a scale bit.
+     `slice_scale` also changes at
+     reset.
 25   A later register-file write     high      The memory clock schedule is     the grade's worst-path record
      clock relieves only the write             derived against every endpoint   with every loop endpoint, and
      data pins, because the same               of the loop and every path into  its clock record comparing the

@@ -32,20 +32,21 @@ afresh for a period of 833 ps.
 ==========  ============  ==================================  =================
 Revision    Use           Built by                            Sign-off
 ==========  ============  ==================================  =================
-base        engineering   `make layout`, database             runs 5, 8, 9, 13
-            samples       `build/flow/final`                  and 15 of the run
-                                                              table
-ECO         production,   `make eco` on the base database,    runs 7, 8, 9, 13
-            release 1.0   database `build/eco/final`          and 15 of the run
-            and 1.0.1                                         table
-edge-fix    production,   `make edgefix` on the ECO           runs 11, 13 and 15
-            release 1.1   database, database                  of the run table
-                          `build/edgefix/final`
-low-power   production    `make lp` from its patched RTL,     runs 14 and 15 of
-            from          database `build/lp/final`           the run table
+base        engineering   `make layout`, database             runs 5, 8, 9, 13,
+            samples       `build/flow/final`                  15 and 17 of the
+                                                              run table
+ECO         production,   `make eco` on the base database,    runs 7, 8, 9, 13,
+            release 1.0   database `build/eco/final`          15 and 17 of the
+            and 1.0.1                                         run table
+edge-fix    production,   `make edgefix` on the ECO           runs 11, 13, 15
+            release 1.1   database, database                  and 17 of the run
+                          `build/edgefix/final`               table
+low-power   production    `make lp` from its patched RTL,     runs 14, 15 and 17
+            from          database `build/lp/final`           of the run table
             release 1.2
-1.2 GHz     faster bin    `make fast` from the low-power      run 16 of the run
-grade                     RTL, database `build/fast/final`    table
+1.2 GHz     faster bin    `make fast` from the low-power      runs 16 and 17 of
+grade       from          RTL, database `build/fast/final`    the run table
+            release 1.3
 ==========  ============  ==================================  =================
 
 Releases are named by their commit in the README's release table. Run 8
@@ -58,7 +59,13 @@ clean clone and signed them off with the release bars; its base and ECO
 databases are those of release 1.0. Run 15 is release 1.2 (commit 83875f8),
 in which `make signoff` rebuilt all four revisions in a clean clone and
 signed them off with the release bars; its base, ECO and edge-fix databases
-are those of release 1.1 and its low-power database that of run 14.
+are those of release 1.1 and its low-power database that of run 14. Run 17
+is release 1.3 (commit 78c7c8f), in which `make signoff` rebuilt all five
+revisions in a clean clone and signed them off with the release bars; its
+first four databases are those of release 1.2 and the grade's that of run
+16. Its hand-off views, rebuilt from those databases, equal the ones
+described here byte for byte, but for the dates in the SPEF and GDS
+headers.
 
 The low-power revision changes three things for the integrator. Its
 workload power at TT is 34.93 mW instead of 87.73 mW: 17.60 mW of the

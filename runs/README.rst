@@ -42,6 +42,11 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
                               +25.3            +10.2                    9,176
 16   df17e8f    grade         +13.4   0        +10.2   0         0      9,424        `16_fast_signoff.rst`
                 sign-off
+17   78c7c8f    release       +17.9,  0        +13.1,  0         0      8,538,       `17_release_1_3.rst`
+                              +17.9,           +8.1,                    8,539,
+                              +23.3,           +7.6,                    8,679,
+                              +25.3,           +10.2,                   9,176,
+                              +13.4            +10.2                    9,424
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 8 give sign-off's own slack over both modes and all three
@@ -83,4 +88,8 @@ families at placement and routed, the worst paths, the clock structure,
 the hand-off timing, the verdict lines and the step times.
 The worst-path record of run 14's layout (`14_lp_worst_paths.rst`) was
 written beside run 16, on the same database and compared with run 14's
-sign-off.
+sign-off. Run 17 is release 1.3 (commit 78c7c8f): all five revisions
+rebuilt in a clean clone to the digests of runs 5, 6, 11, 14 and 16 and
+signed off with the release bars by `make signoff`, two sign-offs side by
+side, with each configuration's wall time and each long step's time
+against its time-out, and the hand-off views rebuilt from its databases.

@@ -41,11 +41,11 @@ revision's RTL with its own constraints patch
 
 | Revision | Use | Sign-off | Verdict |
 |---|---|---|---|
-| base | engineering samples | run 5, commit 4f76a67; release runs 8 (40aaf2f), 9 (fb3eadf), 13 (210dc55) and 15 (83875f8) | SIGNOFF PASS, 29 passed, in all five |
-| ECO | production, releases 1.0 and 1.0.1 | run 7, commit 77395c3; release runs 8 (40aaf2f), 9 (fb3eadf), 13 (210dc55) and 15 (83875f8) | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (runs 8, 9, 13 and 15) |
-| edge-fix | production in release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12; release runs 13 (210dc55) and 15 (83875f8) | SIGNOFF PASS, 29 passed (run 11, figures recorded) and 30 passed (runs 13 and 15) |
-| low-power | production from release 1.2 | run 14, commit ef8ee42 (faults check with the gating check of 2b85e16), figures recorded; release run 15 (83875f8) | SIGNOFF PASS, 30 passed (run 14, figures recorded) and 31 passed (run 15) |
-| 1.2 GHz grade | faster bin, for release 1.3 | run 16, layout and configuration of commit df17e8f, figures recorded; not yet in a release run | SIGNOFF PASS, 30 passed (run 16, figures recorded) |
+| base | engineering samples | run 5, commit 4f76a67; release runs 8 (40aaf2f), 9 (fb3eadf), 13 (210dc55), 15 (83875f8) and 17 (78c7c8f) | SIGNOFF PASS, 29 passed, in all six |
+| ECO | production, releases 1.0 and 1.0.1 | run 7, commit 77395c3; release runs 8 (40aaf2f), 9 (fb3eadf), 13 (210dc55), 15 (83875f8) and 17 (78c7c8f) | SIGNOFF PASS, 29 passed (run 7, figures recorded) and 30 passed (runs 8, 9, 13, 15 and 17) |
+| edge-fix | production in release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12; release runs 13 (210dc55), 15 (83875f8) and 17 (78c7c8f) | SIGNOFF PASS, 29 passed (run 11, figures recorded) and 30 passed (runs 13, 15 and 17) |
+| low-power | production from release 1.2, the 1.0 GHz bin | run 14, commit ef8ee42 (faults check with the gating check of 2b85e16), figures recorded; release runs 15 (83875f8) and 17 (78c7c8f) | SIGNOFF PASS, 30 passed (run 14, figures recorded) and 31 passed (runs 15 and 17) |
+| 1.2 GHz grade | the 1.2 GHz bin from release 1.3 | run 16, layout and configuration of commit df17e8f, figures recorded; release run 17 (78c7c8f) | SIGNOFF PASS, 30 passed (run 16, figures recorded) and 31 passed (run 17) |
 
 Releases are named by their commit, as given in the following table.
 
@@ -55,6 +55,7 @@ Releases are named by their commit, as given in the following table.
 | 1.0.1 | fb3eadf | 9 | sign-off configurations of 1.0 with patience 3; design, databases and every figure as in 1.0 | SIGNOFF PASS on both with the release bars from a clean clone, own checks passed, every simulation run within 26% of its time-out (`runs/09_release_1_0_1.rst`) |
 | 1.1 | 210dc55 | 13 | base, ECO and edge-fix revisions, the edge-fix revision for production; base and ECO databases as in 1.0 | SIGNOFF PASS on all three with the release bars from a clean clone (29, 30 and 30 passed), own checks passed, 128 differing compare points all in the changed cone, every simulation run within 26% of its time-out (`runs/13_release_1_1.rst`) |
 | 1.2 | 83875f8 | 15 | base, ECO, edge-fix and low-power revisions, the low-power revision for production; base, ECO and edge-fix databases as in 1.1 | SIGNOFF PASS on all four with the release bars from a clean clone (29, 30, 30 and 31 passed), own checks passed, the gating check's 11 runs and the low-power RTL sweep passed, every simulation run within 23% of its time-out (`runs/15_release_1_2.rst`) |
+| 1.3 | 78c7c8f | 17 | base, ECO, edge-fix, low-power and 1.2 GHz grade revisions, the grade for the 1.2 GHz bin and the low-power revision for the 1.0 GHz bin; the other four databases as in 1.2 | SIGNOFF PASS on all five with the release bars from a clean clone (29, 30, 30, 31 and 31 passed), two sign-offs side by side, in 200 minutes; own checks passed, the gating checks' 11 runs, the grade's scan frame and spare cells, the RTL sweeps and the edge-fix compare points passed, every simulation run within 24% of its time-out (`runs/17_release_1_3.rst`) |
 
 Run 8 cloned 40aaf2f into a fresh folder with no build folder and ran
 `make signoff SIGNOFF_FLAGS=--release`: it rebuilt both revisions byte for
@@ -134,8 +135,11 @@ the released memory clock taps, which the grade's loop endpoints were
 checked against. The layout carries 42 groups of spare cells for a later
 change in metal alone. Run 16 signed it off (SIGNOFF PASS, 30 passed) with
 +13.4 ps of setup at SS, +10.2 ps of hold at FF, 406.40 frames/s and
-42.05 mW on the workload. Release 1.3, which adds the grade to a release
-run of all five revisions, has not been run yet.
+42.05 mW on the workload. Release 1.3 (commit 78c7c8f, run 17) rebuilt
+all five revisions from a clean clone, each database with the sha256
+digest of its earlier run, and signed them off with the release bars, two
+sign-offs side by side at seven threads each, in 200 minutes; the grade
+serves the 1.2 GHz bin and the low-power revision the 1.0 GHz bin.
 
 The ECO revision holds data transitions to 90 ps and hold to a 10 ps
 uncertainty on the routed base database. Its first whole run (run 6)
@@ -154,8 +158,9 @@ ef8ee42) and the grade's from run 16 (layout of commit df17e8f), unless the
 row says otherwise. The release runs 8 (commit
 40aaf2f) and 9 (commit fb3eadf) compared all their figures with the base
 and ECO ones, release run 13 (commit 210dc55) with those of all three
-revisions, and release run 15 (commit 83875f8) with those of all four, and
-found them equal.
+revisions, release run 15 (commit 83875f8) with those of all four, and
+release run 17 (commit 78c7c8f) with those of all five, and found them
+equal.
 
 | Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | Low-power (run 14) | Grade (run 16) | State |
 |---|---|---|---|---|---|---|---|
@@ -208,7 +213,6 @@ they are not taken as closed.
 | Edge-fix tests | run 11 left one mutant of the new fill alive (the range neighbour above, at range 2); the `flatedge` case was extended with last rows empty at every range index, and run 12 repeated bench, coverage, mutants and gate-level runs on it and caught it. Run 11's other checks were not repeated on the extended case, which changes no RTL, netlist or layout |
 | Edge-fix proof | 810 of 32,012 rtl compare points rest on random cycles, as in release 1.0; the cone was found by structure and by values over random patterns, which the equivalence proof of the routed netlist then decided; the range step reads the window's left flags again at the last column, shown by bench and gate-level runs, not proved |
 | Edge-fix layout | the repairs see no wiring on nets that they or the patch make, so both aim 20 ps and 20% further from the limits and run twice; their legalisation moved 82 cells of the ECO revision (0.13%), none of them a flip-flop, clock tree cell or macro |
-| Grade release | the 1.2 GHz grade is signed off in run 16 but has not been through a release run; release 1.3 is to run all five configurations from a clean clone, two sign-offs side by side, which `make signoff` now does but which has not been run whole |
 | Grade clock tree | the grade keeps the low-power revision's LVT tree and memory taps: register skew 34.8 ps at SS against the tree builder's 30 ps target, memory leads from 32.9 ps late to 67.0 ps early at SS, inside every loop endpoint's window (specification, section 16.4) |
 | Spare cells | the grade's 42 spare groups hold no flip-flop, so a later metal-only change can add no state; a change that needs more than one group's twelve logic cells takes cells from neighbouring groups, which can lie 50 um and more away (specification, section 16.5) |
 | Write mask | the register file's mask is tied to all ones, taken as active high; the kit's views do not state its polarity |
@@ -249,7 +253,7 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 | `make path_families` | the worst path of each path family, split into memory access, clock-to-output, cells, wires, skew and setup, at placement or on a routed layout |
 | `make scan_frame` | random data shifted through every chain of a final netlist, a reset and a checked testbench run |
 | `make sweep_flat` | flat frames over 8,977 sizes in both model revisions (about 15 minutes) |
-| `make signoff` | all five revisions from committed files, the sign-off command on each configuration (two at a time at seven threads each, the short one starting 18 minutes after the long one to keep their memory peaks apart: the grade beside the base, the low-power revision beside the ECO revision, then the edge-fix revision), the long steps' times against their time-outs, the own checks on each layout, the edge-fix compare points, the scan frame runs, the gating checks, the spare cells and the RTL sweeps; each step's wall time goes to its log; fails on any failure (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | all five revisions from committed files, the sign-off command on each configuration (two at a time at seven threads each, the short one starting 18 minutes after the long one to keep their memory peaks apart: the grade beside the base, the low-power revision beside the ECO revision, then the edge-fix revision), the long steps' times against their time-outs, the own checks on each layout, the edge-fix compare points, the scan frame runs, the gating checks, the spare cells and the RTL sweeps; each step's wall time goes to its log; fails on any failure (`SIGNOFF_FLAGS=--release` for a release; 200 minutes for release 1.3, run 17) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of all five revisions, and their LEF pins compared with the base's |
 | `make clock_report`, `make worst_paths`, `make channel_usage`, `make drop_share` | the measurement records in `runs/` |
 | `make cases` | regenerates `tests/cases/` and `tests/cases_edgefix/` from the reference model |
