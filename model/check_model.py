@@ -28,6 +28,12 @@ def base_of(image, grid):
     return gm.slice_base(image.astype(np.int64), column, line, grid)
 
 
+def sent_code(pixels, revision):
+    # Only the code-clip revision inverts bit 0 of the reserved codes.
+    reserved = gm.RESERVED_CODES if revision == "codeclip" else ()
+    return np.where(np.isin(pixels, reserved), pixels ^ 1, pixels)
+
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -144,13 +150,60 @@ def check_flat_edges(flip, revision):
 
         beats = result.words.select(result.words.control == gm.CONTROL_BEAT)
         second = gm.unpack_pixels(beats.data).reshape(2, height, width)[1]
-        error = np.abs(second - flat_curve(value ^ flip, plateau))
+        error = np.abs(second - sent_code(flat_curve(value ^ flip, plateau), revision))
         wrong += int((error != 0).sum())
         if error.max() > worst:
             line, column = np.unravel_index(np.argmax(error), error.shape)
             worst = int(error.max())
             where = f" at {width}x{height}, value {value}, pixel ({column}, {line})"
     return wrong == 0, f"{wrong} pixels off the curve, worst {worst}{where}"
+
+
+# Flat frames whose output is the code given, with the plateau of the frame
+# that builds the curve. A step curve is 0 where value & 1023 is 0, and the
+# identity curve of plateau 0 passes the value.
+CODE_FLATS = (
+    # value  plateau  curve value
+    (9216,   131072,  0x0000),
+    (0,      131072,  0x0000),
+    (65535,  0,       0xFFFF),
+    (0x0001, 0,       0x0001),
+    (0xFFFE, 0,       0xFFFE),
+    (0x7FFF, 0,       0x7FFF),
+    (0x8000, 0,       0x8000),
+)
+
+
+def check_codes(flip, revision):
+    # Frames of 96x96 have no narrow last cell, so the flat frames are exact
+    # in every revision.
+    width, height = 96, 96
+    codes = np.tile(mc.code_scene(), (height // 4, width // 16))
+    stream = mc.Stream()
+    stream.packet(width=width, height=height, low=0, span=65535, gate=0, gain=255, plateau=131072)
+    stream.frame(codes ^ flip)
+    for value, plateau, _ in CODE_FLATS:
+        stream.packet(plateau=plateau)
+        stream.frame(mc.flat_scene(width, height, value ^ flip))
+        stream.frame(mc.flat_scene(width, height, value ^ flip))
+    result = gm.StreamModel(revision=revision).run(stream.build())
+    beats = result.words.select(result.words.control == gm.CONTROL_BEAT)
+    frames = gm.unpack_pixels(beats.data).reshape(-1, height, width)
+
+    # identity frame after reset, and the second frame of each flat pair
+    got = [frames[0]] + [frames[2 + 2 * number] for number in range(len(CODE_FLATS))]
+    want = [codes] + [np.full((height, width), curve) for _, _, curve in CODE_FLATS]
+
+    # sums past both ends of the clamp, and sums of exactly 1 and 65,534
+    pixels = np.array([0, 65535, 1, 65534]) ^ flip
+    base = np.array([30000, 30000, 1, 65534])
+    got.append(gm.enhance(pixels, base, 0, 255, None, revision == "codeclip"))
+    want.append(np.array([0x0000, 0xFFFF, 0x0001, 0xFFFE]))
+
+    wrong = sum(int((g != sent_code(w, revision)).sum()) for g, w in zip(got, want))
+    total = sum(w.size for w in want)
+    reserved = sum(int(np.isin(g, gm.RESERVED_CODES).sum()) for g in got)
+    return wrong == 0, f"{wrong} of {total} pixels off the code rule, {reserved} reserved codes sent"
 
 
 # The last field names the revisions in which the check shows a known defect
@@ -163,6 +216,7 @@ CHECKS = (
     ("plateau 0 gives the identity curve",        check_identity,      0,     1,     ()),
     ("stream faults and closes",                  check_stream,        0,     1,     ()),
     ("flat frames with narrow last cells",        check_flat_edges,    0,     1,     ("1.0",)),
+    ("output codes of the revision",              check_codes,         0,     2,     ()),
 )
 
 

@@ -22,7 +22,9 @@ CONTROL_BEAT    = 0
 CONTROL_END     = 2
 CONTROL_RESET   = 3
 
-REVISIONS       = ("1.0", "edgefix")
+REVISIONS       = ("1.0", "edgefix", "codeclip")
+EDGE_FILL       = ("edgefix", "codeclip")
+RESERVED_CODES  = (0x0000, 0xFFFF)
 
 REGISTER_NAMES  = ("width", "height", "low", "span", "gate", "gain", "plateau")
 RESET_REGISTERS = (1920, 1536, 0, 65535, 64, 24, 131072)
@@ -242,7 +244,7 @@ class Grid:
 def build_grid(image, mapping, revision="1.0"):
     height, width = image.shape
     weight, total = splat(image, mapping)
-    narrow = narrow_edges(width, height) if revision == "edgefix" else (False, False)
+    narrow = narrow_edges(width, height) if revision in EDGE_FILL else (False, False)
     values, histogram = finish_grid(weight, total, mapping, narrow)
     return Grid(width, height, mapping, values), histogram
 
@@ -266,10 +268,20 @@ def slice_base(pixels, column, line, grid):
     return (z[0] * ar[0] + z[1] * ar[1]) >> 8
 
 
-def enhance(pixels, base, gate, gain, knots):
+def enhance(pixels, base, gate, gain, knots, code_clip=False):
     detail = pixels - base
     scaled = np.where(np.abs(detail) < gate, 0, (detail * gain) >> 4)
-    return np.clip(apply_curve(base, knots) + scaled, 0, 65535)
+    out = np.clip(apply_curve(base, knots) + scaled, 0, 65535)
+    if code_clip:
+        out = clip_codes(out)
+    return out
+
+
+def clip_codes(pixels):
+    # The video mux reads 0x0000 and 0xFFFF as timing codes, so the code-clip
+    # revision sends either with bit 0 inverted, after the clamp.
+    reserved = np.isin(pixels, RESERVED_CODES)
+    return np.where(reserved, pixels ^ 1, pixels)
 
 
 # ----------------------------------------------------------------------------
@@ -438,7 +450,7 @@ class StreamModel:
         else:
             base = slice_base(pixels, column, line, grid)
         gate, gain = frame.registers[4], frame.registers[5]
-        out = enhance(pixels, base, gate, gain, frame.knots)
+        out = enhance(pixels, base, gate, gain, frame.knots, self.revision == "codeclip")
         self.output[index] = pack_pixels(out)
         return index
 

@@ -352,6 +352,47 @@ def case_flatedge():
     return s.build()
 
 
+def code_scene():
+    # the reserved codes in every lane, the codes one step inside them, and
+    # every code one bit away from 0x0000 or 0xFFFF, which 0x7FFF and 0x8000 are
+    ends = [0x0000] * 4 + [0xFFFF] * 4 + [0x0001, 0xFFFE, 0x7FFF, 0x8000, 0xFFFF, 0x0000, 0xFFFF, 0x0000]
+    single = [1 << bit for bit in range(16)]
+    return np.array([ends, single, [0xFFFF ^ code for code in single], ends[::-1]], dtype=np.int64)
+
+
+def case_codes():
+    # identity frame after reset
+    s = Stream()
+    w, h = 16, 4
+    s.packet(width=w, height=h, low=0, span=65535, gate=0, gain=255, plateau=131072)
+    s.frame(code_scene())
+
+    # Pixels outside the range of a flat grid take an empty vertex's level as
+    # base, so a gain of 255 drives them past both ends of the clamp.
+    s.packet(low=20000, span=20000)
+    s.frame(flat_scene(w, h, 30000))
+    clamped = np.array([0, 65535, 30000, 29000] * 4)
+    s.frame(np.stack([clamped, clamped[::-1], np.roll(clamped, 1), np.roll(clamped, 2)]))
+
+    # flat frames whose curve value is 0
+    s.packet(low=0, span=65535)
+    for value in (9216, 0):
+        s.frame(flat_scene(w, h, value))
+        s.frame(flat_scene(w, h, value))
+
+    # the identity curve of plateau 0 gives 65,535 and the codes next to the ends
+    s.packet(plateau=0)
+    for value in (65535, 0x0001, 0xFFFE, 0x7FFF, 0x8000, 0):
+        s.frame(flat_scene(w, h, value))
+        s.frame(flat_scene(w, h, value))
+
+    # a second identity frame, after a reset between frames
+    s.reset(2000)
+    s.packet(width=w, height=h, gate=0, gain=255)
+    s.frame(np.roll(code_scene(), 1, axis=1))
+    return s.build()
+
+
 CASES = {
     "config":       case_config,
     "surplus":      case_surplus,
@@ -367,6 +408,11 @@ CASES = {
 # Cases of the edge-fix revision alone. Revision 1.0 fails them by design.
 EDGEFIX_CASES = {
     "flatedge":     case_flatedge,
+}
+
+# Cases of the code-clip revision alone. Earlier revisions send the reserved codes.
+CODECLIP_CASES = {
+    "codes":        case_codes,
 }
 
 
@@ -424,7 +470,7 @@ def moved_lines(path, crc):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
-    parser.add_argument("--out", help="case folder, tests/cases or tests/cases_edgefix by revision")
+    parser.add_argument("--out", help="case folder, tests/cases or tests/cases_REVISION by revision")
     parser.add_argument("--range-vertices", type=int, default=8)
     parser.add_argument("--revision", choices=gm.REVISIONS, default="1.0")
     parser.add_argument("--only", nargs="*", help="case names, workload included")
@@ -439,6 +485,8 @@ def main():
         header += f" --revision {args.revision}"
         out = args.out or f"tests/cases_{args.revision}"
         cases.update(EDGEFIX_CASES)
+    if args.revision == "codeclip":
+        cases.update(CODECLIP_CASES)
     os.makedirs(out, exist_ok=True)
     names = args.only or list(cases) + ["workload"]
 
@@ -453,7 +501,7 @@ def main():
             if args.compare:
                 summary += ", " + moved_lines(os.path.join(args.compare, "workload_crc.hex"), crc)
         else:
-            words = {**CASES, **EDGEFIX_CASES}[name]()
+            words = {**CASES, **EDGEFIX_CASES, **CODECLIP_CASES}[name]()
             result = model.run(words)
             counts = (result.input_beats, result.output_beats, result.frame_errors,
                       result.normal_closes)

@@ -102,6 +102,7 @@ module gummite_dde_tb;
   real         period_ns      = 1.0;
   bit          workload       = 1'b0;
   bit          backpressure   = 1'b0;
+  bit          code_clip      = 1'b0;
   bit [31:0]   source_random  = 32'h1;
   bit [31:0]   sink_random    = 32'h1;
   bit          sink_stalling  = 1'b0;
@@ -160,11 +161,17 @@ module gummite_dde_tb;
   int          expect_beat    = 0;
 
   // --------------------------------------------------------------------------
-  // Flat frames
+  // Flat and identity frames
   // --------------------------------------------------------------------------
 
   bit          flat_check     = 1'b0;
+  bit          identity_check = 1'b0;
   int          frames_planned = 0;
+  int          section_frame_first [MAX_SECTIONS];
+  int          frame_section [MAX_FRAMES];
+  int          frame_first_word [MAX_FRAMES];
+  bit          frame_cut [MAX_FRAMES];
+  bit          frame_identity [MAX_FRAMES];
   int          frame_width [MAX_FRAMES];
   int          frame_height [MAX_FRAMES];
   int          frame_plateau [MAX_FRAMES];
@@ -416,6 +423,7 @@ module gummite_dde_tb;
 
     if (section >= sections) begin
       error("output beat after the last expected section");
+      if (code_clip) code_check("output beat after the last expected section", 0);
       return;
     end
     index = section_first[section] + received;
@@ -423,6 +431,7 @@ module gummite_dde_tb;
       error($sformatf("unexpected output beat %0d after the %0d expected in section %0d: user %b last %b data %h",
                       received, section_end[section] - section_first[section], section,
                       m_axis_tuser, m_axis_tlast, m_axis_tdata));
+      if (code_clip) code_check($sformatf("unexpected output beat %0d of section %0d", received, section), 0);
       return;
     end
 
@@ -432,6 +441,10 @@ module gummite_dde_tb;
       expect_frame = expect_frame + 1;
       expect_line  = 0;
       expect_beat  = 0;
+    end
+    if (code_clip) begin
+      code_check($sformatf("output beat %0d of section %0d, frame %0d line %0d", received, section,
+                           expect_frame, expect_line), 4 * expect_beat);
     end
     if (got !== expected) begin
       lanes = "";
@@ -445,7 +458,7 @@ module gummite_dde_tb;
                       received, section, index, expect_frame, expect_line, expect_beat,
                       expected[65], expected[64], expected[63:0], got[65], got[64], got[63:0], lanes));
     end
-    if (flat_check) flat_output(got[63:0], expected[64]);
+    if (flat_check) frame_output(got[63:0], expected[64]);
     if (expected[64]) begin
       expect_line = expect_line + 1;
       expect_beat = 0;
@@ -455,6 +468,20 @@ module gummite_dde_tb;
 
     received = received + 1;
     if (section == sections - 1 && index + 1 == section_end[section]) sink_done = 1'b1;
+  endtask
+
+  // Under the code rule no output pixel may carry a reserved code
+  task automatic code_check(input string place, input int first_column);
+    string found;
+
+    found = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      if (reserved_code(m_axis_tdata[16 * lane +: 16])) begin
+        found = {found, $sformatf(" reserved code 0x%04h at column %0d;", m_axis_tdata[16 * lane +: 16],
+                                  first_column + lane)};
+      end
+    end
+    if (found != "") error({place, ":", found});
   endtask
 
   // --------------------------------------------------------------------------
@@ -497,12 +524,15 @@ module gummite_dde_tb;
                       frame, line, beat, m_axis_tuser, m_axis_tlast));
     end
 
+    if (code_clip) code_check($sformatf("frame %0d line %0d", frame, line), 4 * beat);
+
     // frame 0 passes through
     if (frame == 0) begin
       expected = scene_beat(0, line, beat);
+      if (code_clip) expected = sent_beat(expected);
       if (m_axis_tdata !== expected) begin
-        error($sformatf("frame 0 line %0d beat %0d: output %h differs from input %h",
-                        line, beat, m_axis_tdata, expected));
+        error($sformatf("frame 0 line %0d beat %0d: output %h differs from %s %h",
+                        line, beat, m_axis_tdata, code_clip ? "the code rule of input" : "input", expected));
       end
     end
 
@@ -806,9 +836,10 @@ module gummite_dde_tb;
   task automatic case_verdict();
     if (flat_check) begin
       for (int frame = 0; frame < frames_planned; frame++) begin
-        if (flat_expect[frame] >= 0 && flat_seen[frame] != frame_width[frame] * frame_height[frame]) begin
-          error($sformatf("flat frame %0d: %0d of %0d pixels received", frame, flat_seen[frame],
-                          frame_width[frame] * frame_height[frame]));
+        if ((flat_expect[frame] >= 0 || frame_identity[frame])
+            && flat_seen[frame] != frame_width[frame] * frame_height[frame]) begin
+          error($sformatf("%s frame %0d: %0d of %0d pixels received", frame_identity[frame] ? "identity" : "flat",
+                          frame, flat_seen[frame], frame_width[frame] * frame_height[frame]));
         end
       end
     end
@@ -822,32 +853,47 @@ module gummite_dde_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Flat frame property
+  // Flat frame property and identity frames
   // --------------------------------------------------------------------------
 
   // Walks the input words as the interface document reads them, and judges
   // every frame that repeats the flat value and size of a frame before it
-  // that closed normally.
+  // that closed normally after the same reset. In the codes run, every frame
+  // that closes normally before the first normal close after a reset is
+  // judged against its input.
   task automatic plan_flat_frames();
     logic [67:0] word;
     logic [31:0] value;
-    int          width   = 1920;
-    int          height  = 1536;
-    int          plateau = 131072;
-    bit          packet  = 1'b0;
-    bit          pixels  = 1'b0;
-    bit          damaged = 1'b0;
-    int          judged  = 0;
-    int          open    = -1;
-    int          line    = 0;
-    int          column  = 0;
+    int          width    = 1920;
+    int          height   = 1536;
+    int          plateau  = 131072;
+    bit          packet   = 1'b0;
+    bit          pixels   = 1'b0;
+    bit          damaged  = 1'b0;
+    bit          complete = 1'b0;
+    int          resets   = 0;
+    int          judged   = 0;
+    int          open     = -1;
+    int          line     = 0;
+    int          column   = 0;
 
+    section_frame_first[0] = 0;
     for (int i = 0; i < CASE_WORDS; i++) begin
       word = in_words[i];
       if (word[67:66] == 2'b10) break;
-      if (word[67:66] != 2'b00) begin
-        fail("the flat frame property is judged only in cases without reset markers");
-        return;
+
+      // a reset cuts the open frame and drops the registers, grid and curve
+      if (word[67:66] == 2'b11) begin
+        if (open >= 0) frame_cut[open] = 1'b1;
+        open     = -1;
+        width    = 1920;
+        height   = 1536;
+        plateau  = 131072;
+        packet   = 1'b0;
+        complete = 1'b0;
+        resets   = resets + 1;
+        section_frame_first[resets] = frames_planned;
+        continue;
       end
 
       // frame starts, packet keys and register writes clamped as written
@@ -867,11 +913,15 @@ module gummite_dde_tb;
           line    = 0;
           column  = 0;
           frames_planned = frames_planned + 1;
-          frame_width[open]   = width;
-          frame_height[open]  = height;
-          frame_plateau[open] = plateau;
-          frame_normal[open]  = 1'b0;
-          flat_value[open]    = int'(word[15:0]);
+          frame_width[open]      = width;
+          frame_height[open]     = height;
+          frame_plateau[open]    = plateau;
+          frame_normal[open]     = 1'b0;
+          frame_section[open]    = resets;
+          frame_first_word[open] = i;
+          frame_cut[open]        = 1'b0;
+          frame_identity[open]   = identity_check && !complete;
+          flat_value[open]       = int'(word[15:0]);
         end
       end else if (packet) begin
         value = word[31:0];
@@ -896,6 +946,7 @@ module gummite_dde_tb;
           if (column != width) damaged = 1'b1;
           if (line == height - 1) begin
             frame_normal[open] = !damaged;
+            if (!damaged) complete = 1'b1;
             open = -1;
           end else begin
             line   = line + 1;
@@ -911,29 +962,48 @@ module gummite_dde_tb;
       flat_seen[frame]   = 0;
       flat_wrong[frame]  = 0;
       flat_worst[frame]  = 0;
-      if (frame > 0 && frame_normal[frame - 1] && flat_value[frame] >= 0
+      if (frame > 0 && frame_normal[frame - 1] && !frame_cut[frame] && flat_value[frame] >= 0
+          && frame_section[frame] == frame_section[frame - 1]
           && flat_value[frame] == flat_value[frame - 1]
           && frame_width[frame] == frame_width[frame - 1]
           && frame_height[frame] == frame_height[frame - 1]) begin
         flat_expect[frame] = flat_curve(flat_value[frame], frame_plateau[frame - 1]);
+        if (code_clip) flat_expect[frame] = int'(sent_code(16'(flat_expect[frame])));
         judged = judged + 1;
         $display("flat frame %0d: %0dx%0d, value %0d, curve value %0d", frame, frame_width[frame],
                  frame_height[frame], flat_value[frame], flat_expect[frame]);
+      end
+      frame_identity[frame] = frame_identity[frame] && frame_normal[frame];
+      if (frame_identity[frame]) begin
+        $display("identity frame %0d: %0dx%0d, section %0d", frame, frame_width[frame], frame_height[frame],
+                 frame_section[frame]);
       end
     end
     if (judged == 0) fail("no flat frame repeats the one before it");
   endtask
 
-  task automatic flat_output(input logic [63:0] data, input bit line_end);
-    int frame;
-    int got;
-    int difference;
+  task automatic frame_output(input logic [63:0] data, input bit line_end);
+    int          frame;
+    int          want;
+    int          got;
+    int          difference;
+    logic [63:0] input_beat;
 
-    frame = expect_frame;
-    if (frame < 0 || frame >= frames_planned || flat_expect[frame] < 0) return;
+    if (expect_frame < 0) return;
+    frame = section_frame_first[section] + expect_frame;
+    if (frame >= frames_planned || (flat_expect[frame] < 0 && !frame_identity[frame])) return;
+
+    // the beat at the same place of the input frame
+    input_beat = '0;
+    if (frame_identity[frame]) begin
+      input_beat = in_words[frame_first_word[frame] + expect_line * (frame_width[frame] / 4) + expect_beat][63:0];
+      if (code_clip) input_beat = sent_beat(input_beat);
+    end
+
     for (int lane = 0; lane < 4; lane++) begin
+      want       = frame_identity[frame] ? int'(input_beat[16 * lane +: 16]) : flat_expect[frame];
       got        = int'(data[16 * lane +: 16]);
-      difference = (got > flat_expect[frame]) ? got - flat_expect[frame] : flat_expect[frame] - got;
+      difference = (got > want) ? got - want : want - got;
       flat_seen[frame] = flat_seen[frame] + 1;
       if (difference != 0) flat_wrong[frame] = flat_wrong[frame] + 1;
       if (difference > flat_worst[frame]) begin
@@ -945,11 +1015,20 @@ module gummite_dde_tb;
 
     // verdict at the frame's last beat
     if (line_end && expect_line == frame_height[frame] - 1) begin
-      if (flat_worst_frame < 0 || flat_worst[frame] > flat_worst[flat_worst_frame]) flat_worst_frame = frame;
-      if (flat_wrong[frame] != 0) begin
-        error($sformatf("flat frame %0d (%0dx%0d, value %0d): %0d pixels differ from the curve value %0d, worst by %0d at column %0d line %0d",
-                        frame, frame_width[frame], frame_height[frame], flat_value[frame], flat_wrong[frame],
-                        flat_expect[frame], flat_worst[frame], flat_worst_column[frame], flat_worst_line[frame]));
+      if (frame_identity[frame]) begin
+        if (flat_wrong[frame] != 0) begin
+          error($sformatf("identity frame %0d (%0dx%0d): %0d pixels differ from %s, worst by %0d at column %0d line %0d",
+                          frame, frame_width[frame], frame_height[frame], flat_wrong[frame],
+                          code_clip ? "the code rule of their input" : "their input", flat_worst[frame],
+                          flat_worst_column[frame], flat_worst_line[frame]));
+        end
+      end else begin
+        if (flat_worst_frame < 0 || flat_worst[frame] > flat_worst[flat_worst_frame]) flat_worst_frame = frame;
+        if (flat_wrong[frame] != 0) begin
+          error($sformatf("flat frame %0d (%0dx%0d, value %0d): %0d pixels differ from the curve value %0d, worst by %0d at column %0d line %0d",
+                          frame, frame_width[frame], frame_height[frame], flat_value[frame], flat_wrong[frame],
+                          flat_expect[frame], flat_worst[frame], flat_worst_column[frame], flat_worst_line[frame]));
+        end
       end
     end
   endtask
@@ -1011,16 +1090,19 @@ module gummite_dde_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("error_limit=%d", error_limit));
+    code_clip = $test$plusargs("code_clip");
     source_random = random_start(seed);
     sink_random   = random_start(seed + 32'h5BD1_E995);
 
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
     end else begin
-      workload     = (test_name == "workload");
-      backpressure = (test_name == "backpressure");
-      flat_check   = (test_name == "flatedge");
+      workload       = (test_name == "workload");
+      backpressure   = (test_name == "backpressure");
+      flat_check     = (test_name == "flatedge") || (test_name == "codes");
+      identity_check = (test_name == "codes");
       $display("test %s, seed %0d", test_name, seed);
+      if (code_clip) $display("code rule: 0x0000 and 0xffff sent with bit 0 inverted, neither code allowed at the output");
       if (workload) load_workload();
       else load_case(test_name);
       if (flat_check) plan_flat_frames();

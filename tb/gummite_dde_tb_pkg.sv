@@ -65,6 +65,28 @@ package gummite_dde_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Reserved codes
+  // --------------------------------------------------------------------------
+
+  // Under the code rule the video mux's timing codes 0x0000 and 0xFFFF are
+  // sent with bit 0 inverted, and every other code passes unchanged.
+  function automatic logic [15:0] sent_code(input logic [15:0] pixel);
+    if (pixel == 16'h0000 || pixel == 16'hFFFF) return pixel ^ 16'h0001;
+    return pixel;
+  endfunction
+
+  function automatic logic [63:0] sent_beat(input logic [63:0] data);
+    for (int lane = 0; lane < 4; lane++) begin
+      data[16 * lane +: 16] = sent_code(data[16 * lane +: 16]);
+    end
+    return data;
+  endfunction
+
+  function automatic bit reserved_code(input logic [15:0] pixel);
+    return pixel === 16'h0000 || pixel === 16'hFFFF;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Line checksum
   // --------------------------------------------------------------------------
 
