@@ -474,13 +474,13 @@ $(1)/$(4).odb: $(1)/$(4).stamp
 	  echo "$(4): a constraint matches nothing"; rm -f $$@; exit 1; fi
 endef
 
-# revision_views DIR LABEL
+# revision_views DIR LABEL [LAST STAGE, 13_eco_route if not given]
 define revision_views
-$(1)/final.odb: $(1)/13_eco_route.odb
-	cp $(1)/13_eco_route.odb $$@
-	cp $(1)/13_eco_route.def $(1)/final.def
-	cp $(1)/13_eco_route.v $(1)/final.v
-	cp $(1)/13_eco_route.spef $(1)/final.spef
+$(1)/final.odb: $(1)/$(or $(3),13_eco_route).odb
+	cp $(1)/$(or $(3),13_eco_route).odb $$@
+	cp $(1)/$(or $(3),13_eco_route).def $(1)/final.def
+	cp $(1)/$(or $(3),13_eco_route).v $(1)/final.v
+	cp $(1)/$(or $(3),13_eco_route).spef $(1)/final.spef
 
 $(1)/gds.stamp: $(1)/final.odb FORCE
 	$$(call stamp,flow/stream_gds.py $(1)/final.def,$$(PYTHON))
@@ -862,6 +862,146 @@ test_check_spares:
 	@echo "test_check_spares: the check passed the layout and failed all three bad inputs"
 
 # ----------------------------------------------------------------------------
+# Code-clip revision
+# ----------------------------------------------------------------------------
+# The grade with the reserved output codes kept off the stream
+# (specification, section 17), laid into the grade's routed database in the
+# metal layers alone, with its spare cells. Its RTL is the grade's with the
+# code-clip patch applied, and its synthesis the netlist that sign-off's
+# equivalence check compares the layout with.
+#
+#   codeclip_rtl      build/codeclip/rtl          patched copy of the RTL
+#   codeclip_synth    build/codeclip/synth        its synthesis
+#   codeclip_measure  build/codeclip/measure      the grade's output pixel
+#                                                 registers at SS and FF
+#   codeclip_map      build/codeclip/map.tsv      the rule mapped onto spares
+#   codeclip_eco      19_codeclip_eco             the edits and the routing of
+#                                                 the nets they make or cut
+#   codeclip          build/codeclip/final.*      final views, GDS and picture
+
+CODECLIP_DIR        := $(BUILD)/codeclip
+CODECLIP_RTL_PATCH  := designs/gummite_dde_codeclip.patch
+CODECLIP_RTL        := $(patsubst rtl/%,$(CODECLIP_DIR)/rtl/%,$(RTL_FILES))
+CODECLIP_SYNTH_DIR  := $(CODECLIP_DIR)/synth
+CODECLIP_NETLIST    := $(CODECLIP_SYNTH_DIR)/$(TOP).v
+CODECLIP_MEASURE    := $(CODECLIP_DIR)/measure
+
+$(CODECLIP_DIR)/rtl.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(EDGEFIX_RTL_PATCH) $(LP_RTL_PATCH) $(FAST_RTL_PATCH) $(CODECLIP_RTL_PATCH),patch -p1)
+
+$(CODECLIP_DIR)/rtl/.done: $(CODECLIP_DIR)/rtl.stamp
+	rm -rf $(CODECLIP_DIR)/rtl
+	mkdir -p $(CODECLIP_DIR)/rtl
+	cp $(RTL_FILES) $(CODECLIP_DIR)/rtl/
+	cd $(CODECLIP_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(EDGEFIX_RTL_PATCH)
+	cd $(CODECLIP_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(LP_RTL_PATCH)
+	$(if $(FAST_RTL_PATCH),cd $(CODECLIP_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(FAST_RTL_PATCH))
+	cd $(CODECLIP_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(CODECLIP_RTL_PATCH)
+	@touch $@
+
+$(CODECLIP_RTL): $(CODECLIP_DIR)/rtl/.done
+
+.PHONY: codeclip_rtl codeclip_synth codeclip_measure codeclip_map codeclip_eco codeclip
+codeclip_rtl: $(CODECLIP_DIR)/rtl/.done
+
+codeclip_synth: $(CODECLIP_DIR)/rtl/.done $(FAST_FUNC_SDC)
+	$(FAST_MAKE) synth SYNTH_DIR=$(CODECLIP_SYNTH_DIR) RTL_FILES="$(CODECLIP_RTL)"
+
+# Slack at both boundaries and the nets of each pixel bit, at SS and FF, one
+# corner a session
+CODECLIP_MEASURE_ENV = MEASURE_DATABASE=$(FAST_DIR)/final.odb MEASURE_SPEF=$(FAST_DIR)/final.spef \
+                       MEASURE_SDC=$(FAST_FUNC_SDC) SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)"
+
+$(CODECLIP_MEASURE)/%.tsv: $(FAST_DIR)/final.odb scripts/codeclip_measure.tcl scripts/timing_session.tcl
+	@mkdir -p $(CODECLIP_MEASURE)
+	$(CODECLIP_MEASURE_ENV) MEASURE_CORNER=$* MEASURE_OUTPUT=$@ \
+	  $(PNR) $(PNR_LOG) $(CODECLIP_MEASURE)/$*.log scripts/codeclip_measure.tcl > /dev/null
+
+codeclip_measure: $(CODECLIP_MEASURE)/SS.tsv $(CODECLIP_MEASURE)/FF.tsv
+
+# The map reads the SS facts, the routed DEF for the layers of each net, the
+# spare cell list and the SS views of the tap drivers and the spares.
+CODECLIP_MAP_LIBS := $(filter-out %fakeram_256x128.lib %fakeregfile_128x64.lib,$(LP_SLOW_LIBS))
+CODECLIP_MAP      := $(PYTHON) scripts/codeclip_map.py --facts $(CODECLIP_MEASURE)/SS.tsv --def $(FAST_DIR)/final.def \
+                     --spares $(FAST_FLOW_DIR)/spare_cells.txt --liberty $(CODECLIP_MAP_LIBS)
+
+$(CODECLIP_DIR)/map.stamp: $(CODECLIP_MEASURE)/SS.tsv FORCE
+	$(call stamp,scripts/codeclip_map.py $(CODECLIP_MEASURE)/SS.tsv $(FAST_DIR)/final.def $(FAST_FLOW_DIR)/spare_cells.txt,$(CODECLIP_MAP))
+
+$(CODECLIP_DIR)/map.tsv: $(CODECLIP_DIR)/map.stamp
+	$(CODECLIP_MAP) --edits $@ --report $(CODECLIP_DIR)/map.txt
+
+codeclip_map: $(CODECLIP_DIR)/map.tsv
+
+CODECLIP_ENV   := TOP=$(TOP) FLOW_DIR=$(CODECLIP_DIR) NETLIST=$(FAST_NETLIST) FUNC_SDC=$(FAST_FUNC_SDC) \
+                  SHIFT_SDC=$(FAST_SHIFT_SDC) SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" \
+                  DONT_USE="$(LP_DONT_USE)" STAGE_SETTINGS=flow/codeclip_settings.tcl CODECLIP_EDITS=$(CODECLIP_DIR)/map.tsv
+CODECLIP_FILES := $(FAST_ECO_FILES) flow/codeclip_settings.tcl $(CODECLIP_DIR)/map.tsv
+
+$(eval $(call revision_stage,$(CODECLIP_DIR),CODECLIP_ENV,$(CODECLIP_FILES),19_codeclip_eco,codeclip_eco,$(FAST_DIR)/final.odb,$(CODECLIP_DIR)/map.tsv,))
+$(eval $(call revision_views,$(CODECLIP_DIR),codeclip,19_codeclip_eco))
+
+codeclip_eco: $(CODECLIP_DIR)/19_codeclip_eco.odb
+
+# Spares left for a later change: the grade's list less the cells that the
+# map uses, which check_spares then holds to the code-clip layout
+$(CODECLIP_DIR)/spare_cells.txt: $(CODECLIP_DIR)/map.tsv $(FAST_FLOW_DIR)/spare_cells.txt
+	@used=$$(awk -F'\t' '$$1 == "connect" && $$2 ~ /^spare_/ {print $$2}' $< | sort -u); \
+	test -n "$$used" || { echo "codeclip: the map uses no spare cell"; exit 1; }; \
+	{ echo "# Spare cells left in the code-clip layout: $(FAST_FLOW_DIR)/spare_cells.txt less the $$(echo "$$used" | wc -l) that make codeclip_map uses"; \
+	  awk 'NR == FNR {used[$$1]; next} /^#/ || !($$2 in used)' <(echo "$$used") $(FAST_FLOW_DIR)/spare_cells.txt; } > $@
+
+codeclip: $(CODECLIP_DIR)/final.gds $(CODECLIP_DIR)/routed.png $(CODECLIP_DIR)/spare_cells.txt
+
+# Bench, coverage and mutants on the code-clip RTL, and the memory clock
+# gating check with its hazard assertions, which the change must leave as
+# they are on the grade
+CODECLIP_DESIGN          := designs/gummite_dde_codeclip.json
+CODECLIP_SIGNOFF_CONFIG  := signoff/$(TOP)_codeclip.toml
+
+.PHONY: mutants_codeclip gating_check_codeclip
+mutants_codeclip: $(CODECLIP_DIR)/rtl/.done $(FAST_FUNC_SDC)
+	signoff run $(CODECLIP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_mutants_codeclip -j $(MUTANT_JOBS)
+
+gating_check_codeclip:
+	$(MAKE) --no-print-directory gating_check GATING_DESIGN=$(CODECLIP_DESIGN) GATING_RTL=$(CODECLIP_DIR)/rtl/.done \
+	  GATING_DIR=$(BUILD)/gating_check_codeclip GATING_TARGET=gating_check_codeclip
+
+# Compare points that differ between the grade's routed netlist and the
+# code-clip netlist, which must be exactly the bit 0 registers of the lane and
+# beat registers that the map lists. The judgement must fail on three doctored
+# sweeps: one more differing register, one listed register left out, and one
+# point undecided.
+CODECLIP_POINTS := $(CODECLIP_DIR)/points
+
+.PHONY: codeclip_points test_codeclip_points
+codeclip_points: $(CODECLIP_DIR)/final.odb $(CODECLIP_DIR)/map.tsv
+	$(EQUIV_POINTS) --dir $(CODECLIP_POINTS) --golden $(FAST_DIR)/final.v --candidate $(CODECLIP_DIR)/final.v \
+	  --out $(CODECLIP_DIR)/points.tsv
+	$(PYTHON) scripts/check_points.py --points $(CODECLIP_DIR)/points.tsv --cone $(CODECLIP_DIR)/map.txt --exact \
+	  --out $(CODECLIP_DIR)/points.txt
+
+CODECLIP_POINTS_BAD   := $(CODECLIP_DIR)/points_bad
+CODECLIP_POINTS_CHECK  = ! cmp -s $(CODECLIP_DIR)/points.tsv $(CODECLIP_POINTS_BAD)/$(1).tsv && \
+                         { $(PYTHON) scripts/check_points.py --points $(CODECLIP_POINTS_BAD)/$(1).tsv \
+                           --cone $(CODECLIP_DIR)/map.txt --exact --out $(CODECLIP_POINTS_BAD)/$(1).txt \
+                           > $(CODECLIP_POINTS_BAD)/$(1).log 2>&1; test $$? -eq 1; } && \
+                         grep -F '$(2)' $(CODECLIP_POINTS_BAD)/$(1).txt
+
+test_codeclip_points:
+	@test -f $(CODECLIP_DIR)/points.tsv || { echo "test_codeclip_points: no sweep; run make codeclip_points"; exit 1; }
+	@mkdir -p $(CODECLIP_POINTS_BAD)
+	{ cat $(CODECLIP_DIR)/points.tsv; printf 'u_stream_output.lanes[1]$$_DFFE_PP_:data\tu_stream_output.lanes[1]$$_DFFE_PP_:data\n'; } \
+	  > $(CODECLIP_POINTS_BAD)/extra.tsv
+	$(call CODECLIP_POINTS_CHECK,extra,1 differing points outside the cone)
+	grep -v '^u_stream_output.lanes\[16\]' $(CODECLIP_DIR)/points.tsv > $(CODECLIP_POINTS_BAD)/missing.tsv
+	$(call CODECLIP_POINTS_CHECK,missing,1 changed endpoints not seen to differ)
+	sed 's/^# undecided 0$$/# undecided 1/' $(CODECLIP_DIR)/points.tsv > $(CODECLIP_POINTS_BAD)/undecided.tsv
+	$(call CODECLIP_POINTS_CHECK,undecided,1 points undecided)
+	@echo "test_codeclip_points: each doctored sweep failed with its message"
+
+# ----------------------------------------------------------------------------
 # 1.2 GHz grade: RTL checks against the low-power revision
 # ----------------------------------------------------------------------------
 # The grade's RTL is the low-power revision's until a patch of its own is
@@ -937,6 +1077,7 @@ PLACED         := $(FLOW_DIR)/7_place
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 	$(PYTHON) model/make_cases.py --revision edgefix --out tests/cases_edgefix
+	$(PYTHON) model/make_cases.py --revision codeclip --out tests/cases_codeclip
 
 # The model's self-checks must pass. With --wrong each check is given its
 # deliberately wrong input, and the run exits 0 only when every check fails.
@@ -945,6 +1086,8 @@ check_model:
 	$(PYTHON) model/check_model.py --wrong
 	$(PYTHON) model/check_model.py --revision edgefix
 	$(PYTHON) model/check_model.py --revision edgefix --wrong
+	$(PYTHON) model/check_model.py --revision codeclip
+	$(PYTHON) model/check_model.py --revision codeclip --wrong
 
 # Flat frames over every last cell size in both revisions (about 15 minutes
 # on four processes; not part of CI)
@@ -1006,6 +1149,47 @@ test_flatedge_release:
 	@grep -q 'pixels differ from the curve value' $(BUILD)/flatedge_release.log || \
 	  { echo "test_flatedge_release: it failed, but not on the flat frame property"; exit 1; }
 	@echo "test_flatedge_release: release 1.0 fails the flat edge run, as expected"
+
+# The codes case with the code rule must fail on the grade's RTL and on its
+# final netlist, with messages that name both reserved codes, because the
+# grade sends them. The RTL runs in the gating check's bench top, which holds
+# the model of the clock gate cell. The netlist runs four-state from X on the
+# kit's cell models and the memory models, as the own checks run netlists.
+CODES_DIR      := $(BUILD)/codes_dev/grade
+CODES_NETLIST  ?= $(FAST_DIR)/final.v
+CODES_PLUSARGS := +test=codes +code_clip +cases=$(CURDIR)/tests/cases_codeclip +period_ns=0.833 +error_limit=1000000
+CODES_FILES     = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(FAST_DESIGN)")); \
+                  print(" ".join(d["bench"]["files"] + d["files"]))')
+
+# codes_verdict LOG RUN
+define codes_verdict
+	@grep -q '^BENCH FAIL' $(1) && ! grep -q '^BENCH PASS' $(1) || \
+	  { echo "test_codes_grade: the $(2) did not end with BENCH FAIL alone"; exit 1; }
+	@for code in 0x0000 0xffff; do grep -m1 "reserved code $$code" $(1) | cut -c1-160 || \
+	  { echo "test_codes_grade: the $(2) failed, but no message names $$code"; exit 1; }; done
+endef
+
+.PHONY: test_codes_grade
+test_codes_grade: $(FAST_DIR)/rtl/.done
+	@test -f $(CODES_NETLIST) || { echo "test_codes_grade: no $(CODES_NETLIST)"; exit 1; }
+	@rm -rf $(CODES_DIR)
+	@mkdir -p $(CODES_DIR)/rtl $(CODES_DIR)/netlist
+	$(SIM_VERILATE) --Mdir $(CODES_DIR)/rtl/obj --top-module gating_check -o gating_check -Itb scripts/gating_check.sv \
+	  $(CODES_FILES) $(GATING_MODELS) > $(CODES_DIR)/rtl/build.log 2>&1 || { tail -20 $(CODES_DIR)/rtl/build.log; exit 1; }
+	timeout 600 $(CODES_DIR)/rtl/obj/gating_check +verilator+seed+1 $(CODES_PLUSARGS) > $(CODES_DIR)/rtl/codes.log 2>&1 || true
+	$(call codes_verdict,$(CODES_DIR)/rtl/codes.log,grade's RTL)
+	$(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import gate_sim; \
+	  netlist = gate_sim.Netlist("$(CODES_NETLIST)"); \
+	  gate_sim.prepare(netlist, "$(CODES_DIR)/netlist/netlist.v"); \
+	  models = gate_sim.cell_models("$(PLATFORM_DIR)") + "$(MEMORY_MODELS)".split(); \
+	  missing = gate_sim.missing_models(netlist, models); \
+	  missing and sys.exit("test_codes_grade: no model for %s" % missing[:8]); \
+	  files = models + ["$(CODES_DIR)/netlist/netlist.v"] + "$(SCAN_FRAME_BENCH)".split(); \
+	  status, seconds = gate_sim.simulate("timeout 1200 $(SIM_GATE) $(CODES_PLUSARGS)", "gummite_dde_tb", files, \
+	                                      "$(CODES_DIR)/netlist", "codes.log"); \
+	  print("test_codes_grade: netlist run exit %d in %.0f s" % (status, seconds))'
+	$(call codes_verdict,$(CODES_DIR)/netlist/codes.log,grade's final netlist)
+	@echo "test_codes_grade: the grade's RTL and final netlist fail the codes case on both reserved codes, as expected"
 
 early: $(PLACED).odb
 	$(SIGNOFF) --early $(PLACED).def --out $(BUILD)/signoff_early
@@ -1675,7 +1859,10 @@ HANDOFF_CORNERS      := SS TT FF
 HANDOFF_TOLERANCE_PS ?= 3
 HANDOFF_SIGNOFF_base ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_SIGNOFF_eco  ?= $(BUILD)/signoff/$(TOP)_eco
-HANDOFF_RECORD_base  ?= runs/05_handoff_sdc.txt
+# Every record goes under build/, so that no step of a release changes a
+# tracked file. runs/05_handoff_sdc.txt is the committed record, copied from
+# here by hand when it is refreshed.
+HANDOFF_RECORD_base  ?= $(HANDOFF_RUN)/base/compare.txt
 HANDOFF_RECORD_eco   ?= $(HANDOFF_RUN)/eco/compare.txt
 HANDOFF_SIGNOFF_edgefix ?= $(BUILD)/signoff/$(TOP)_edgefix
 HANDOFF_RECORD_edgefix  ?= $(HANDOFF_RUN)/edgefix/compare.txt
