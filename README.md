@@ -196,6 +196,7 @@ they are not taken as closed.
 
 | Item | State |
 |---|---|
+| Code-clip revision (release 1.4, in progress) | not signed off. Built from committed files on 2026-12-22 (commit a9d3546): the five released layouts rebuilt with run 16's and run 17's digests (grade `build/fast/final.odb` f9b1b36d03a44331); `make codeclip` ran stage 19_codeclip_eco on the grade's routed database with 32 spare cells in groups 06, 07, 08, 11 and 12, 54 nets made or routed again, 0 router violations, SS setup WNS +11.5 ps and hold +36.1 ps, FF hold +10.7 ps (stage report only; sign-off's slack check not run). `signoff run signoff/gummite_dde_codeclip.toml --only lock,design,frozen` failed the frozen section's layers key: the router left new wire on V5 and M6 for 11 nets and on V6 and M7 for 4 (for example `_043992_`, VIA56 at 204.732 21.072), against the wiring target of M1 to M5 only. Three routings were tried (guides on M2 to M5 with every touched net's wire removed; tapped nets' wires kept with M6 and M7 closed; guides on M2 to M4 with M5 to M7 closed), each with new wire on M6 or M7. Not yet run: the full sign-off, the DRC window seeds, the compare-point sweep, the spare check on the code-clip layout, the codes case on the grade's final netlist in this build, the gating check on the code-clip RTL, the transition table and CI on these commits. The DRC window script is not yet wired into make or seen to fail on a bad input |
 | Memory views | the two memories have typical-only views, so every path through them, the power (87.7 mW in the released revisions, 73.1 mW of it in the memories; 34.9 mW in the low-power revision, 19.9 mW of it in the memories) and the drop are estimates; the memory power is each view's own plus the specification's per-macro figure, which alone adds 0.32 points of the VDD drop (specification, section 11.1) |
 | Drop share | the layout tool's own drop analysis reproduces sign-off's VDD drop but reads VSS 0.30 points higher, so its VSS split is its own estimate |
 | Surviving mutants | three mutants that no port can show survive; the reasons are in the test plan, section 5. In the low-power revision two of them and two in the gating survive the locked testbench; the gating check catches the two in the gating (test plan, section 6) |
