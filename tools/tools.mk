@@ -21,6 +21,9 @@ SYNTH_REF_LP    = gatesyn ref --top $(TOP) $(addprefix --lib ,$(LP_SLOW_LIBS) $(
 PNR             = laypnr -threads $(THREADS) -no_splash -exit
 PNR_LOG         = -log
 
+# Procedures of the layout stages that need laypnr's own commands
+LAYOUT_HOOKS    = tools/layout_hooks.tcl
+
 # Layout pictures and independent timing use the open tools
 VIEWER          = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
