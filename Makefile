@@ -935,8 +935,9 @@ codeclip_map: $(CODECLIP_DIR)/map.tsv
 
 CODECLIP_ENV   := TOP=$(TOP) FLOW_DIR=$(CODECLIP_DIR) NETLIST=$(FAST_NETLIST) FUNC_SDC=$(FAST_FUNC_SDC) \
                   SHIFT_SDC=$(FAST_SHIFT_SDC) SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" \
-                  DONT_USE="$(LP_DONT_USE)" STAGE_SETTINGS=flow/codeclip_settings.tcl CODECLIP_EDITS=$(CODECLIP_DIR)/map.tsv
-CODECLIP_FILES := $(FAST_ECO_FILES) flow/codeclip_settings.tcl $(CODECLIP_DIR)/map.tsv
+                  DONT_USE="$(LP_DONT_USE)" STAGE_SETTINGS=flow/codeclip_settings.tcl CODECLIP_EDITS=$(CODECLIP_DIR)/map.tsv \
+                  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+CODECLIP_FILES := $(FAST_ECO_FILES) flow/codeclip_settings.tcl $(CODECLIP_DIR)/map.tsv $(LAYOUT_HOOKS)
 
 $(eval $(call revision_stage,$(CODECLIP_DIR),CODECLIP_ENV,$(CODECLIP_FILES),19_codeclip_eco,codeclip_eco,$(FAST_DIR)/final.odb,$(CODECLIP_DIR)/map.tsv,))
 $(eval $(call revision_views,$(CODECLIP_DIR),codeclip,19_codeclip_eco))

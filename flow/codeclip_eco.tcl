@@ -111,19 +111,18 @@ dict for {name net} $touched {
 
 # A net that loses a pin loses its wiring, because what is left would
 # still reach that pin. A tapped net keeps its wires and gets a branch to
-# the new pins, so its wire above M5 stays where it is. The guides of the
-# routes that the edits touched keep to M2 to M5, and M6 and M7 offer no
-# capacity, so that those masks stay the grade's. The layers are set back
-# before the detailed route, which would otherwise route every net with
-# wire above the top layer again.
+# the new pins. Every net that the edits touched is held to the layers of
+# the settings, in both routers; the other nets keep their wires and the
+# full layer range. (A detailed route with its top layer lowered for the
+# whole design routed every net with wire above that layer again, and guides
+# kept low alone still let the detailed router leave them upwards.)
 dict for {name net} $cut {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-set_routing_layers -signal $codeclip_signal_layers -clock $codeclip_signal_layers
-set_global_routing_layer_adjustment $codeclip_closed_layers 1.0
+source $::env(LAYOUT_HOOKS)
+hold_net_layers $codeclip_net_layers [dict keys $touched]
 global_route -end_incremental -guide_file $reports/${stage}.guide
-set_routing_layers -signal $signal_layers -clock ${clock_min_layer}-[lindex [split $signal_layers -] 1]
 detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 detailed_route -check_only -output_drc $reports/${stage}_drc_final.rpt
 check_antennas -report_file $reports/${stage}_antennas.rpt

@@ -8,8 +8,7 @@ source flow/fast_settings.tcl
 # Metal-only change
 # ----------------------------------------------------------------------------
 
-# Layers of the guides of the nets that the change makes or cuts. The
-# detailed router takes the layer above a guide too, so the guides end at
-# M4 for wires up to M5, and the masks from M6 up stay those of the grade.
-set codeclip_signal_layers M2-M4
-set codeclip_closed_layers M5-M7
+# Routing layers of the nets that the change makes or cuts, which the
+# global and detailed routers keep to, so that the masks from V5 up stay
+# those of the grade. Pin access may leave the range only on M1.
+set codeclip_net_layers M2-M5
