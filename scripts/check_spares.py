@@ -49,6 +49,26 @@ def read_list(path):
     return spares
 
 
+# Used spares: each must be in the layout and off the list of those left
+def read_used(path, spares, design):
+    used = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 1:
+                raise Unreadable("%s line %d: expected one cell name" % (path, number))
+            if words[0] in spares:
+                raise Unreadable("%s line %d: %s is used and still listed as a spare" % (path, number, words[0]))
+            if words[0] not in design["components"]:
+                raise Unreadable("%s line %d: no cell %s in the layout" % (path, number, words[0]))
+            used.add(words[0])
+    if not used:
+        raise Unreadable("%s names no used cell" % path)
+    return frozenset(used)
+
+
 # Instances and nets that the routed database flags dont_touch
 def read_flags(path):
     flags = {"instance": set(), "net": set()}
@@ -173,7 +193,10 @@ def check_places(checks, spares, design, masters):
                   else "; ".join(faults))
 
 
-def check_ties(checks, spares, design, masters):
+# A spare that a change has used leaves the list but may keep inputs that the
+# change does not need on its group's tie; it is the only other load a tie
+# net may have.
+def check_ties(checks, spares, design, masters, used=frozenset()):
     untied = []
     wired = []
     inputs = 0
@@ -193,7 +216,7 @@ def check_ties(checks, spares, design, masters):
                 drivers = [instance for instance, _ in connections
                            if instance in design["components"] and instance in spares and
                            masters[design["components"][instance]["master"]]["class"] in TIE_CLASSES]
-                others = [instance for instance, _ in connections if instance not in spares]
+                others = [instance for instance, _ in connections if instance not in spares and instance not in used]
                 if net is None or len(drivers) != 1 or others:
                     untied.append("%s/%s on %s" % (name, pin, net or "no net"))
             elif info["direction"] == "OUTPUT" and net is not None and len(connections) > 1:
@@ -306,6 +329,7 @@ def main():
     parser.add_argument("--settings", required=True, help="settings that give spare_cell_reach")
     parser.add_argument("--dont-touch", required=True, help="flagged instances and nets of the routed database")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--used", help="spare cells that a change has used, one name a line")
     args = parser.parse_args()
 
     checks = Checks(width=18)
@@ -320,13 +344,14 @@ def main():
             raise Unreadable("no LEF for %s" % " ".join(unknown))
         design = read_def(args.def_path, spares)
         flags = read_flags(args.dont_touch)
+        used = read_used(args.used, spares, design) if args.used else frozenset()
     except (OSError, Unreadable, ValueError, IndexError) as fault:
         checks.report("inputs", False, str(fault))
         print("check_spares: FAIL")
         return 1
 
     check_places(checks, spares, design, masters)
-    check_ties(checks, spares, design, masters)
+    check_ties(checks, spares, design, masters, used)
     check_flags(checks, spares, design, masters, flags)
     check_reach(checks, spares, design, masters, reach)
     if not checks.failures:
