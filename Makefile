@@ -1303,16 +1303,16 @@ test_codes_grade: $(FAST_DIR)/rtl/.done
 early: $(PLACED).odb
 	$(SIGNOFF) --early $(PLACED).def --out $(BUILD)/signoff_early
 
-# All five revisions from the committed files: the base layout, the ECO on
-# it, the edge-fix ECO on that, the low-power layout and the 1.2 GHz grade,
-# then for each configuration the sign-off command, the long steps' times and
+# All six revisions from the committed files: the base layout, the ECO on
+# it, the edge-fix ECO on that, the low-power layout, the 1.2 GHz grade and
+# the code-clip change on the grade, then for each configuration the sign-off command, the long steps' times and
 # the own checks of its layout. Every step runs, and the target fails if any
 # of them failed. SIGNOFF_FLAGS=--release gives the release run.
 #
-# Five sign-offs one after another take about five hours, so they run two at
+# Six sign-offs one after another take about six hours, so they run two at
 # a time at SIGNOFF_PAIR_JOBS threads each, a long one beside a short one:
 # the grade with the base, the low-power revision with the ECO revision, and
-# then the edge-fix revision alone at SIGNOFF_JOBS threads. The short one
+# the code-clip revision with the edge-fix revision. The short one
 # starts SIGNOFF_PAIR_DELAY seconds after the long one, because a run's
 # first 17 minutes hold its memory peak (21 GB of the machine's 47 GB for
 # the grade at seven threads), and later it holds under 10 GB.
@@ -1334,12 +1334,13 @@ endef
 signoff:
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_LOG)
-	$(MAKE) --no-print-directory layout eco edgefix lp fast
+	$(MAKE) --no-print-directory layout eco edgefix lp fast codeclip_synth codeclip
 	$(MAKE) --no-print-directory -j 2 signoff_fast signoff_base SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
 	  SIGNOFF_DELAY_base=$(SIGNOFF_PAIR_DELAY)
 	$(MAKE) --no-print-directory -j 2 signoff_lp signoff_eco SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
 	  SIGNOFF_DELAY_eco=$(SIGNOFF_PAIR_DELAY)
-	$(MAKE) --no-print-directory signoff_edgefix
+	$(MAKE) --no-print-directory -j 2 signoff_codeclip signoff_edgefix SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
+	  SIGNOFF_DELAY_edgefix=$(SIGNOFF_PAIR_DELAY)
 	@cat $(SIGNOFF_LOG)
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
@@ -1361,6 +1362,7 @@ signoff_eco:
 	  HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
 
 signoff_edgefix:
+	@sleep $(or $(SIGNOFF_DELAY_edgefix),0)
 	$(call signoff_step,edge-fix sign-off,signoff run $(EDGEFIX_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,edge-fix step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP)_edgefix \
 	  --config $(EDGEFIX_SIGNOFF_CONFIG) --out $(BUILD)/step_times_edgefix.txt > /dev/null)
