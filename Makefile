@@ -1411,7 +1411,8 @@ signoff_codeclip:
 	  CHECK_NETLIST=$(CODECLIP_DIR)/final.v CHECK_DEF=$(CODECLIP_DIR)/final.def CHECK_START=$(FAST_FLOW_DIR)/4_scan.def \
 	  CHECK_CHAINS=$(FAST_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(BUILD)/own_checks_codeclip HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
 	$(call signoff_step,code-clip scan frame,$(MAKE) --no-print-directory scan_frame CHECK_NETLIST=$(CODECLIP_DIR)/final.v \
-	  CHECK_CHAINS=$(FAST_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(BUILD)/own_checks_codeclip SCAN_FRAME_PERIOD=0.833)
+	  CHECK_CHAINS=$(FAST_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(BUILD)/own_checks_codeclip SCAN_FRAME_PERIOD=0.833 \
+	  SCAN_FRAME_CASES=tests/cases_codeclip SCAN_FRAME_PLUSARGS=+code_clip)
 	$(call signoff_step,code-clip spare cells,$(MAKE) --no-print-directory check_spares_codeclip)
 	$(call signoff_step,code-clip gating check,$(MAKE) --no-print-directory gating_check_codeclip)
 	$(call signoff_step,code-clip compare points,$(MAKE) --no-print-directory codeclip_points)
@@ -1444,12 +1445,68 @@ test_step_times:
 CI_STEPS := check_model ci_mutants test_flatedge_release gating_check test_gating_check fast_rtl_checks test_lp_points place equiv \
   early test_check_floorplan check_netlist own_checks test_own_checks test_step_times
 
-# The bench, coverage and mutants of the three RTL revisions are CI's
-# longest steps, and much of each run is its serial bench build and
-# coverage, so CI runs the three side by side at five threads each.
-.PHONY: ci ci_mutants
-ci_mutants:
-	$(MAKE) --no-print-directory -j 3 mutants mutants_edgefix mutants_lp MUTANT_JOBS=5
+# The bench, coverage and mutants of the four RTL revisions (base, edge-fix,
+# low-power and code-clip) are CI's longest steps. A revision's run is made
+# only when one of its inputs (configuration and included limits, design
+# file, RTL and patches, bench folder and case data, models) or the version
+# of the sign-off command, the simulator or Verilator differs from the
+# committed record of a run that passed on them (tests/frozen_runs.txt,
+# written by make frozen_record); scripts/frozen_runs.py says for each
+# revision why it runs or not. The runs that are made share CI_CORES
+# threads evenly, side by side.
+FROZEN_RECORD    := tests/frozen_runs.txt
+FROZEN_DIR       := $(BUILD)/frozen
+FROZEN_REVISIONS := base edgefix lp codeclip
+CI_CORES         ?= 15
+FROZEN           := $(PYTHON) scripts/frozen_runs.py --root . --record $(FROZEN_RECORD) \
+                    --tool "signoff --version" --tool "$(SIM_VERSION)" --tool "verilator --version"
+
+FROZEN_TARGET_base      := mutants
+FROZEN_CONFIG_base      := $(SIGNOFF_CONFIG)
+FROZEN_PATCHES_base     :=
+FROZEN_REPORT_base      := $(BUILD)/signoff_mutants
+FROZEN_TARGET_edgefix   := mutants_edgefix
+FROZEN_CONFIG_edgefix   := $(EDGEFIX_SIGNOFF_CONFIG)
+FROZEN_PATCHES_edgefix  := $(EDGEFIX_RTL_PATCH)
+FROZEN_REPORT_edgefix   := $(BUILD)/signoff_mutants_edgefix
+FROZEN_TARGET_lp        := mutants_lp
+FROZEN_CONFIG_lp        := $(LP_SIGNOFF_CONFIG)
+FROZEN_PATCHES_lp       := $(EDGEFIX_RTL_PATCH) $(LP_RTL_PATCH)
+FROZEN_REPORT_lp        := $(BUILD)/signoff_mutants_lp
+FROZEN_TARGET_codeclip  := mutants_codeclip
+FROZEN_CONFIG_codeclip  := $(CODECLIP_SIGNOFF_CONFIG)
+FROZEN_PATCHES_codeclip := $(EDGEFIX_RTL_PATCH) $(LP_RTL_PATCH) $(FAST_RTL_PATCH) $(CODECLIP_RTL_PATCH)
+FROZEN_REPORT_codeclip  := $(BUILD)/signoff_mutants_codeclip
+
+frozen_args = --revision $(1) --target $(FROZEN_TARGET_$(1)) --config $(FROZEN_CONFIG_$(1)) \
+              --patches $(FROZEN_PATCHES_$(1))
+
+.PHONY: ci ci_mutants frozen_record
+ci_mutants: $(EDGEFIX_DIR)/rtl/.done $(LP_DIR)/rtl/.done $(CODECLIP_DIR)/rtl/.done $(FAST_FUNC_SDC)
+	@mkdir -p $(FROZEN_DIR)
+	@runs=""; \
+	$(foreach r,$(FROZEN_REVISIONS),if $(FROZEN) decide $(call frozen_args,$(r)); then :; else runs="$$runs ci_run_$(r)"; fi;) \
+	count=$$(echo $$runs | wc -w); \
+	if [ $$count -eq 0 ]; then echo "ci_mutants: no revision's run is due"; exit 0; fi; \
+	jobs=$$(( $(CI_CORES) / count )); \
+	echo "ci_mutants: $$count runs side by side at $$jobs threads each:$$runs"; \
+	$(MAKE) --no-print-directory -j $$count $$runs MUTANT_JOBS=$$jobs
+
+ci_run_%:
+	@$(FROZEN) inputs $(call frozen_args,$*) --out $(FROZEN_DIR)/$*.before
+	@$(MAKE) --no-print-directory $(FROZEN_TARGET_$*) > $(FROZEN_DIR)/$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|SIGNOFF) ' $(FROZEN_DIR)/$*.log | sed 's/^/$*: /'; \
+	if [ $$status -ne 0 ]; then tail -20 $(FROZEN_DIR)/$*.log; exit $$status; fi
+	@$(FROZEN) entry $(call frozen_args,$*) --before $(FROZEN_DIR)/$*.before \
+	  --report $(FROZEN_REPORT_$*)/report.json --log $(FROZEN_DIR)/$*.log --out $(FROZEN_DIR)/$*.entry || true
+
+# The committed record, from this checkout's passing runs (make ci_mutants
+# first) or the entries of the record that still match the inputs
+frozen_record:
+	@mkdir -p $(FROZEN_DIR)
+	$(foreach r,$(FROZEN_REVISIONS),$(FROZEN) select $(call frozen_args,$(r)) --candidate $(FROZEN_DIR)/$(r).entry \
+	  --out $(FROZEN_DIR)/$(r).selected &&) \
+	$(FROZEN) write --blocks $(foreach r,$(FROZEN_REVISIONS),$(FROZEN_DIR)/$(r).selected) --out $(FROZEN_RECORD)
 
 ci:
 	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
@@ -1576,10 +1633,11 @@ SCAN_FRAME_CASES  ?= tests/cases_edgefix
 SCAN_FRAME_TEST   ?= workload
 SCAN_FRAME_SEED   ?= 1
 SCAN_FRAME_PERIOD ?= 1.0
+SCAN_FRAME_PLUSARGS ?=
 SCAN_FRAME_BENCH  := tb/gummite_dde_tb_pkg.sv tb/gummite_dde_tb.sv
 SCAN_FRAME = $(PYTHON) scripts/scan_frame.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(GATE_SIM_ARGS) \
              --bench $(SCAN_FRAME_BENCH) --cases $(SCAN_FRAME_CASES) --seed $(SCAN_FRAME_SEED) \
-             --period-ns $(SCAN_FRAME_PERIOD)
+             --period-ns $(SCAN_FRAME_PERIOD) $(addprefix --plusarg ,$(SCAN_FRAME_PLUSARGS))
 
 .PHONY: scan_frame test_scan_frame
 scan_frame:
@@ -1840,7 +1898,8 @@ drop_share:
 #   handoff_edgefix        views of the edge-fix revision, with the ECO SDC
 #   handoff_lp             views of the low-power revision, with the ECO SDC
 #   handoff_fast           views of the 1.2 GHz grade, with its own SDC
-#   handoff                all five, after checking that every database exists,
+#   handoff_codeclip       views of the code-clip revision, with the grade's SDC
+#   handoff                all six, after checking that every database exists,
 #                          and their LEF pin blocks compared with the base's
 #   handoff_timing_base    the base views timed alone and compared with the
 #                          sign-off run HANDOFF_SIGNOFF_base of their layout
@@ -1848,11 +1907,12 @@ drop_share:
 #   handoff_timing_edgefix the same for the edge-fix views
 #   handoff_timing_lp      the same for the low-power views
 #   handoff_timing_fast    the same for the grade's views
+#   handoff_timing_codeclip the same for the code-clip views
 #   test_handoff_timing    the comparison must fail on a wrong port delay
 
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_RUN       := $(HANDOFF_DIR)/run
-HANDOFF_REVISIONS := base eco edgefix lp fast
+HANDOFF_REVISIONS := base eco edgefix lp fast codeclip
 
 # Routed database (final.odb, .def, .v, .gds) and constraint folder of each revision
 HANDOFF_DB_base   ?= $(FLOW_DIR)/final
@@ -1867,6 +1927,9 @@ HANDOFF_ENV_lp    := SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" TYP
 HANDOFF_DB_fast   ?= $(FAST_DIR)/final
 HANDOFF_SDC_fast  ?= $(FAST_DIR)/constraints
 HANDOFF_ENV_fast  := $(HANDOFF_ENV_lp)
+HANDOFF_DB_codeclip  ?= $(CODECLIP_DIR)/final
+HANDOFF_SDC_codeclip ?= $(FAST_DIR)/constraints
+HANDOFF_ENV_codeclip := $(HANDOFF_ENV_lp)
 
 TYPICAL_LIBS      := $(subst _SS_,_TT_,$(SLOW_LIBS))
 export TYPICAL_LIBS
@@ -1931,6 +1994,7 @@ handoff:
 	$(call handoff_inputs,edgefix)
 	$(call handoff_inputs,lp)
 	$(call handoff_inputs,fast)
+	$(call handoff_inputs,codeclip)
 	$(MAKE) --no-print-directory $(HANDOFF_TARGETS)
 	$(MAKE) --no-print-directory handoff_pins
 
@@ -1989,6 +2053,9 @@ HANDOFF_LIBS_lp_FF   := $(call handoff_timing_libs,$(LP_FAST_LIBS)) $(MACRO_LIBS
 HANDOFF_LIBS_fast_SS := $(HANDOFF_LIBS_lp_SS)
 HANDOFF_LIBS_fast_TT := $(HANDOFF_LIBS_lp_TT)
 HANDOFF_LIBS_fast_FF := $(HANDOFF_LIBS_lp_FF)
+HANDOFF_LIBS_codeclip_SS := $(HANDOFF_LIBS_lp_SS)
+HANDOFF_LIBS_codeclip_TT := $(HANDOFF_LIBS_lp_TT)
+HANDOFF_LIBS_codeclip_FF := $(HANDOFF_LIBS_lp_FF)
 handoff_libs          = $(or $(HANDOFF_LIBS_$(1)_$(2)),$(HANDOFF_LIBS_$(2)))
 
 $(HANDOFF_LIBERTY)/%.lib: $(LIB_DIR)/%.lib scripts/handoff_liberty.py
@@ -2011,6 +2078,8 @@ HANDOFF_SIGNOFF_lp   ?= $(BUILD)/signoff/$(TOP)_lp
 HANDOFF_RECORD_lp    ?= $(HANDOFF_RUN)/lp/compare.txt
 HANDOFF_SIGNOFF_fast ?= $(BUILD)/signoff/$(TOP)_fast
 HANDOFF_RECORD_fast  ?= $(HANDOFF_RUN)/fast/compare.txt
+HANDOFF_SIGNOFF_codeclip ?= $(BUILD)/signoff/$(TOP)_codeclip
+HANDOFF_RECORD_codeclip  ?= $(HANDOFF_RUN)/codeclip/compare.txt
 
 # handoff_session REVISION MODE CORNER SDC OUTPUT
 define handoff_session

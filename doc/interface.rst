@@ -129,6 +129,13 @@ produce no output. The latency from an input handshake to the output
 handshake of the same beat is 23 cycles when the output is not held off and
 no finisher access falls between them. The bound is 24 cycles.
 
+An output pixel of the code-clip revision lies in 0x0001 to 0xFFFE in
+every frame, so that the codes 0x0000 and 0xFFFF stay free for the chip's
+timing reference codes: a pixel `q` of 0x0000 or 0xFFFF is sent as `q ^ 1`
+(0x0001 or 0xFFFE), and every other pixel passes unchanged. The other
+revisions send every code from 0x0000 to 0xFFFF, saturated and zero
+outputs included (section 8).
+
 4. Handshake rules
 ==================
 
@@ -194,7 +201,9 @@ cycle after the first cycle, after that clear, in which `s_axis_tvalid` is
 high. A beat offered in the first cycle after reset ends therefore waits for
 the clear and is then taken normally. After reset no grid and no curve
 exist, so the base is the pixel and the curve is the identity, and each
-output pixel equals its input pixel until a first frame has completed.
+output pixel equals its input pixel until a first frame has completed. In
+the code-clip revision an input pixel of 0x0000 or 0xFFFF in those frames
+leaves as 0x0001 or 0xFFFE, by the rule of section 3.3.
 
 A reset in mid-traffic discards every beat in flight and any open frame or
 packet, without a `frame_error` pulse. Output beats that were not
@@ -211,8 +220,8 @@ one pulse.
 8. Revisions
 ============
 
-The five revisions have the same ports, registers, stream rules, reset and
-errors. They differ in one output rule, as given in the following table.
+The six revisions have the same ports, registers, stream rules, reset and
+errors. They differ in the output rules given in the following table.
 
 ============  =============  ===============================================
 Revision      Release        Flat frame of a size that is not a multiple of
@@ -230,7 +239,15 @@ low-power     1.2            as the edge-fix revision, with the memory clocks
                              stopped where no access needs them (section 15)
 1.2 GHz       1.3            as the low-power revision, at `clk_core` of
 grade                        1.2 GHz (section 16)
+code-clip     1.4            as the 1.2 GHz grade, with the output codes
+                             0x0000 and 0xFFFF sent as 0x0001 and 0xFFFE
+                             (section 3.3; specification, section 17)
 ============  =============  ===============================================
 
 At a width and a height that are both multiples of 96, 1920x1536 among
-them, every revision gives the same output for every input.
+them, every revision up to the 1.2 GHz grade gives the same output for every
+input. The code-clip revision gives the same output as the others except
+where they send 0x0000 or 0xFFFF, and there it differs in bit 0 alone. From
+release 1.4 the code-clip revision serves both bins, at 1.0 GHz and at
+1.2 GHz; the low-power revision and the grade stay buildable and signed off
+with the full code range.

@@ -149,6 +149,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--period-ns", type=float, default=1.0)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="a further plus-argument of the revision's bench runs, such as +code_clip")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cut-chain", type=int, help="tie SI of the middle flop of this chain low")
     parser.add_argument("--corrupt-beat", type=int, help="flip bit 0 of this expected output beat")
@@ -218,7 +220,7 @@ def main():
         if os.path.exists(path):
             os.remove(path)
     plusargs = ["+test=%s" % args.test, "+cases=%s" % cases, "+period_ns=%g" % args.period_ns,
-                "+shift_cycles=%d" % cycles, "+flush_cycles=%d" % flush, "+scan_seed=%d" % args.seed]
+                "+shift_cycles=%d" % cycles, "+flush_cycles=%d" % flush, "+scan_seed=%d" % args.seed] + args.plusarg
     print("scan_frame: seed %d, %d shift cycles, then reset and test %s from %s"
           % (args.seed, cycles, args.test, cases))
     command = "timeout %d %s %s" % (args.timeout, args.simulator, " ".join(shlex.quote(word) for word in plusargs))
