@@ -605,6 +605,20 @@ def main():
         if added > budget:
             problems.append(f"tap of bit {bit} on {net['name']} adds {added:.2f} fF over its budget {budget:.2f}")
     report.append("")
+    site = centre([{"x": x, "y": y} for _, x, y in mapper.changed["loads"]])
+    report.append(f"groups in reach: the {args.candidates} groups nearest the bit 0 loads' centre "
+                  f"({site[0]:.1f}, {site[1]:.1f}) um, which the map chose from, with their free cells before the change")
+    report.append("group centre_x centre_y distance_um free_cells")
+    for group in sorted(mapper.groups, key=lambda g: distance(mapper.centres[g], site))[:args.candidates]:
+        kinds = {}
+        for cell in mapper.groups[group]:
+            kind = cell["name"].split("_")[2]
+            if kind != "tie":
+                kinds[kind] = kinds.get(kind, 0) + 1
+        free = ",".join(f"{kind}x{count}" for kind, count in sorted(kinds.items()))
+        report.append(f"reach {group} {mapper.centres[group][0]:.1f} {mapper.centres[group][1]:.1f} "
+                      f"{distance(mapper.centres[group], site):.1f} {free}")
+    report.append("")
     report.append("cells: instance group kind function inputs -> output")
     for cell in cells:
         inputs = ",".join(f"{pin}={net}" for pin, net in cell["inputs"])
