@@ -920,6 +920,19 @@ $(CODECLIP_MEASURE)/%.tsv: $(FAST_DIR)/final.odb scripts/codeclip_measure.tcl sc
 
 codeclip_measure: $(CODECLIP_MEASURE)/SS.tsv $(CODECLIP_MEASURE)/FF.tsv
 
+# The same facts on the code-clip layout, whose paths from the output pixel
+# registers to the bit 0 lane and beat registers run through the spares
+CODECLIP_MEASURE_AFTER := $(CODECLIP_DIR)/measure_after
+
+$(CODECLIP_MEASURE_AFTER)/%.tsv: $(CODECLIP_DIR)/final.odb scripts/codeclip_measure.tcl scripts/timing_session.tcl
+	@mkdir -p $(CODECLIP_MEASURE_AFTER)
+	$(CODECLIP_MEASURE_ENV) MEASURE_DATABASE=$(CODECLIP_DIR)/final.odb MEASURE_SPEF=$(CODECLIP_DIR)/final.spef \
+	  MEASURE_CORNER=$* MEASURE_OUTPUT=$@ \
+	  $(PNR) $(PNR_LOG) $(CODECLIP_MEASURE_AFTER)/$*.log scripts/codeclip_measure.tcl > /dev/null
+
+.PHONY: codeclip_measure_after
+codeclip_measure_after: $(CODECLIP_MEASURE_AFTER)/SS.tsv $(CODECLIP_MEASURE_AFTER)/FF.tsv
+
 # The map reads the SS facts, the routed DEF for the layers of each net, the
 # spare cell list and the SS views of the tap drivers and the spares.
 CODECLIP_MAP_LIBS := $(filter-out %fakeram_256x128.lib %fakeregfile_128x64.lib,$(LP_SLOW_LIBS))
