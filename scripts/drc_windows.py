@@ -455,6 +455,7 @@ def derive_grid(die, runs, names):
     misfits = [(path, max(window_margins)) for _, path, _, window_margins, _ in placed
                if window_margins and max(window_margins) > halo + FIT_UM]
     ten_fits = sum(1 for *_, ten_margins in placed if not ten_margins or max(ten_margins) <= halo + FIT_UM)
+    grid.halo = halo
     grid.text = [
         "die (%.3f, %.3f) to (%.3f, %.3f) um from the DEF, the same in every window stream" % die,
         "grid %d x %d = %d cells of %.3f x %.3f um: the die split evenly into ceil(%.3f / %g) columns and "
@@ -499,6 +500,23 @@ def markers(path, failed_rules):
     return total, outside
 
 
+def stand_in_verdict(folder, name, box):
+    """None when the stand-in comparison of a window passed on its box, else the fault."""
+    path = os.path.join(folder, "verdict.txt")
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as fault:
+        return "window %s: its stand-in verdict cannot be read (%s)" % (name, fault)
+    header = re.search(r"window (\S+), box (\S+) (\S+) (\S+) (\S+) um", lines[0] if lines else "")
+    if not header or header.group(1) != name:
+        return "window %s: %s names another window or no box" % (name, path)
+    if any(abs(float(header.group(index + 2)) - box[index]) > FIT_UM for index in range(4)):
+        return "window %s: the stand-in checked another box than %s" % (name, " ".join("%.3f" % v for v in box))
+    if lines[-1] != "drc_window_compare: PASS window %s" % name:
+        return "window %s: its stand-in did not pass (%s)" % (name, lines[-1][:80])
+    return None
+
+
 def table(rows, headings):
     widths = [max(len(str(row[column])) for row in [headings] + rows) for column in range(len(headings))]
     return "\n".join("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
@@ -513,6 +531,11 @@ def main():
     parser.add_argument("--runs", nargs="+", required=True, help="sign-off run folders with a drc check")
     parser.add_argument("--gds", help="the stream that every run must have checked")
     parser.add_argument("--lyt", default=DEFAULT_LYT, help="KLayout technology file whose layer map names the layers")
+    parser.add_argument("--stand-in", action="append", default=[], metavar="COLUMN,ROW=FOLDER",
+                        help="a window that no run checked, with the folder of its own stand-in comparison "
+                             "(scripts/drc_window_compare.py)")
+    parser.add_argument("--print-box", metavar="COLUMN,ROW",
+                        help="print the window's box, its cell grown by the halo, in um, and stop")
     args = parser.parse_args()
 
     failures = []
@@ -530,6 +553,19 @@ def main():
     except (OSError, Unreadable) as fault:
         print("drc_windows: FAIL %s" % fault)
         return 1
+    if args.print_box:
+        try:
+            column, row = (int(value) for value in args.print_box.split(","))
+        except ValueError:
+            print("drc_windows: FAIL window %s is not COLUMN,ROW" % args.print_box)
+            return 1
+        low_x, low_y, high_x, high_y = grid.cell(column, row)
+        print("%.3f %.3f %.3f %.3f" % (low_x - grid.halo, low_y - grid.halo, high_x + grid.halo, high_y + grid.halo))
+        return 0
+    stand_ins = {}
+    for item in args.stand_in:
+        name, _, folder = item.partition("=")
+        stand_ins[name] = folder
     for line in grid.text:
         print("drc_windows: %s" % line)
     if grid.misfits:
@@ -570,6 +606,7 @@ def main():
     # Each crossed window, the runs that checked it
     rows = []
     unchecked = []
+    stand_in_cells = []
     for cell in sorted(crossed, key=lambda cell: (cell[1], cell[0])):
         low_x, low_y, high_x, high_y = grid.cell(*cell)
         checks = []
@@ -585,6 +622,17 @@ def main():
             checks.append((run, os.path.basename(path), total, outside))
         net_list = sorted(crossed[cell])
         nets = ", ".join(net_list[:2]) + (" and %d more" % (len(net_list) - 2) if len(net_list) > 2 else "")
+        name = "%d,%d" % cell
+        if not checks and name in stand_ins:
+            box = (low_x - grid.halo, low_y - grid.halo, high_x + grid.halo, high_y + grid.halo)
+            folder = stand_ins.pop(name)
+            verdict = stand_in_verdict(folder, name, box)
+            if verdict is None:
+                stand_in_cells.append(cell)
+                rows.append([name, "%.3f-%.3f" % (low_x, high_x), "%.3f-%.3f" % (low_y, high_y), nets,
+                             "own stand-in", "%s/verdict.txt" % folder, "", ""])
+                continue
+            failures.append(verdict)
         if not checks:
             unchecked.append(cell)
             rows.append(["%d,%d" % cell, "%.3f-%.3f" % (low_x, high_x), "%.3f-%.3f" % (low_y, high_y), nets,
@@ -601,12 +649,20 @@ def main():
     if unchecked:
         failures.append("%d of %d windows unchecked: %s" % (len(unchecked), len(crossed),
                                                             " ".join("%d,%d" % cell for cell in unchecked)))
+    for name in sorted(stand_ins):
+        failures.append("the stand-in of window %s is not needed: a run checked it, or the nets do not cross it"
+                        % name)
+    if stand_in_cells:
+        print("drc_windows: %d windows were checked by no run and only by the own stand-in, which compares the "
+              "flow's deck on the window with the released layout's: %s"
+              % (len(stand_in_cells), " ".join("%d,%d" % cell for cell in stand_in_cells)))
     for failure in failures:
         print("drc_windows: FAIL %s" % failure)
     if failures:
         return 1
-    print("drc_windows: PASS every window that the nets cross (%d) was checked, by %s"
-          % (len(crossed), ", ".join(sorted({row[4] for row in rows if row[4]}))))
+    print("drc_windows: PASS every window that the nets cross (%d) was checked, by %s%s"
+          % (len(crossed), ", ".join(sorted({row[4] for row in rows if row[4] and row[4] != "own stand-in"})),
+             " and the own stand-in (%d)" % len(stand_in_cells) if stand_in_cells else ""))
     return 0
 
 
