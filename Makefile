@@ -1498,7 +1498,7 @@ test_step_times:
 
 # Continuous integration: function, the flow through placement, its proof,
 # the early constraint check and the floorplan targets.
-CI_STEPS := check_model ci_mutants test_flatedge_release gating_check test_gating_check fast_rtl_checks test_lp_points place equiv \
+CI_STEPS := check_model ci_mutants test_frozen_runs test_flatedge_release gating_check test_gating_check gating_check_codeclip fast_rtl_checks test_lp_points place equiv \
   early test_check_floorplan check_netlist own_checks test_own_checks test_step_times
 
 # The bench, coverage and mutants of the four RTL revisions (base, edge-fix,
@@ -1555,6 +1555,22 @@ ci_run_%:
 	if [ $$status -ne 0 ]; then tail -20 $(FROZEN_DIR)/$*.log; exit $$status; fi
 	@$(FROZEN) entry $(call frozen_args,$*) --before $(FROZEN_DIR)/$*.before \
 	  --report $(FROZEN_REPORT_$*)/report.json --log $(FROZEN_DIR)/$*.log --out $(FROZEN_DIR)/$*.entry || true
+
+# The decision must make a run on a copy of the record with one file digest
+# of the base revision changed, and on one whose base verdict is a failure.
+.PHONY: test_frozen_runs
+test_frozen_runs: $(EDGEFIX_DIR)/rtl/.done
+	@mkdir -p $(FROZEN_DIR)
+	@awk '!done && /^file / {sub(/[0-9a-f]{64}/, sprintf("%064d", 0)); done = 1} 1' $(FROZEN_RECORD) \
+	  > $(FROZEN_DIR)/digest_changed.txt
+	@sed '0,/^verdict  SIGNOFF PARTIAL/s//verdict  SIGNOFF FAIL/' $(FROZEN_RECORD) > $(FROZEN_DIR)/verdict_failed.txt
+	@for case in digest_changed verdict_failed; do \
+	  if $(PYTHON) scripts/frozen_runs.py --root . --record $(FROZEN_DIR)/$$case.txt --tool "signoff --version" \
+	    --tool "$(SIM_VERSION)" --tool "verilator --version" decide $(call frozen_args,base) > $(FROZEN_DIR)/$$case.log; then \
+	    echo "test_frozen_runs: the base run was skipped on $$case"; exit 1; fi; cat $(FROZEN_DIR)/$$case.log; done
+	@grep -q ' differs' $(FROZEN_DIR)/digest_changed.log && grep -q 'verdict is not a pass' $(FROZEN_DIR)/verdict_failed.log || \
+	  { echo "test_frozen_runs: a bad record was refused for another reason"; exit 1; }
+	@echo "test_frozen_runs: a changed digest and a failed verdict each make the run"
 
 # The committed record, from this checkout's passing runs (make ci_mutants
 # first) or the entries of the record that still match the inputs
