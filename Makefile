@@ -1301,10 +1301,23 @@ mutants_lp: $(LP_DIR)/rtl/.done
 
 # The flat edge run on the release 1.0 RTL must fail on the flat frame
 # property, which the bench checks without the model. It runs the release
-# bench that make mutants built.
-FLATEDGE_BENCH := $(BUILD)/signoff_mutants/bench/obj/bench
-test_flatedge_release:
-	@test -x $(FLATEDGE_BENCH) || { echo "test_flatedge_release: no $(FLATEDGE_BENCH); run make mutants"; exit 1; }
+# bench, compiled here with the kit's model of the RVT clock gate, since CI
+# leaves out the mutant run that also builds it when that run's inputs are
+# unchanged.
+FLATEDGE_DIR   := $(BUILD)/flatedge_release
+FLATEDGE_BENCH := $(FLATEDGE_DIR)/obj/bench
+FLATEDGE_MODELS := $(GATING_MODELS) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(FLATEDGE_DIR)/bench.stamp: FORCE
+	$(call stamp,tb/gummite_dde_tb_pkg.sv tb/gummite_dde_tb.sv $(RTL_FILES) $(FLATEDGE_MODELS),$(SIM_VERILATE))
+
+$(FLATEDGE_BENCH): $(FLATEDGE_DIR)/bench.stamp
+	rm -rf $(FLATEDGE_DIR)/obj
+	$(SIM_VERILATE) --Mdir $(FLATEDGE_DIR)/obj --top-module gummite_dde_tb -o bench -Itb \
+	  tb/gummite_dde_tb_pkg.sv tb/gummite_dde_tb.sv $(RTL_FILES) $(FLATEDGE_MODELS) > $(FLATEDGE_DIR)/build.log 2>&1 || \
+	  { tail -20 $(FLATEDGE_DIR)/build.log; exit 1; }
+
+test_flatedge_release: $(FLATEDGE_BENCH)
 	$(FLATEDGE_BENCH) +verilator+seed+1 +test=flatedge +cases=tests/cases_edgefix +error_limit=1000000 \
 	  +period_ns=1 > $(BUILD)/flatedge_release.log 2>&1 || true
 	@grep -E '^flat frames: worst error' $(BUILD)/flatedge_release.log
