@@ -241,3 +241,47 @@ No.  Failing case                    Severity  Fix                              
      scan enable only opens the                checked.
      clock gates.
 ===  ==============================  ========  ===============================  ===============================
+
+6. Code-clip review
+===================
+
+A reading of the plan for the code-clip revision (release 1.4) against the
+grade's routed layout, its spare cells, the sign-off command's DRC draw and
+mutant draw, and CI's time found the five cases below, and each is fixed in
+the plan.
+
+===  ==============================  ========  ===============================  ===============================
+No.  Failing case                    Severity  Fix                              Covered by
+===  ==============================  ========  ===============================  ===============================
+28   Three or four groups cannot     high      The rule is mapped cell by cell  `make codeclip_map` (its report
+     hold the change within 90 ps:             onto five groups by a script,    predicts every new net, worst
+     about 29 two-input cells                  with a BUFx4 on the longest      80.2 ps); sign-off's electrical
+     against 8 a group, with 24 to             tap, and every new net's         check in run 18 (worst 79.6 ps)
+     50 um hops.                               transition is predicted and      and `make codeclip_transitions`
+                                               then measured.                   (the change's 53 nets at most
+                                                                                62.4 ps)
+29   Taps overload small scan        high      Each bit is tapped on a buffer   `make codeclip_measure` (driver,
+     flops that already drive four             or inverter of its fan-out,      load, wire and slew of every
+     lane registers and cannot be              within a load budget at the      tapped net), the map's budget,
+     resized.                                  80 ps target, never on the       and `make codeclip_transitions`
+                                               flop's own output.               (every tapped net before and
+                                                                                after, at most 62.4 ps)
+30   The command's DRC checks a      medium    The windows that the change's    `make codeclip_drc_windows`:
+     fifth of the windows and may              nets cross are listed, and       20 windows, 19 checked by the
+     miss the change.                          further seeds are run until      full run and seeds 1, 4, 5 and
+                                               each is checked; a window that   7; window 23,3, drawn by none
+                                               no draw reaches is checked by    of 36 draws, by the stand-in
+                                               the own stand-in and stays a     (`make codeclip_drc_stand_in`)
+                                               pending item.
+31   The command's mutant draw       medium    The patch's own faults are       the faults check of run 18: a
+     rarely reaches the new                    `[[fault]]` entries of the       dropped detector bit, an OR for
+     expressions.                              code-clip configuration, which   the XOR, the rule before the
+                                               the bench must catch.            clamp and on the wrong register,
+                                                                                all caught
+32   CI passes 20 minutes with a     medium    A frozen revision's bench,       `make ci_mutants`, which says
+     sixth revision's bench,                   coverage and mutants run only    for each revision why it runs
+     coverage and mutants.                     when their inputs differ from    or not; the CI time in a fresh
+                                               the committed record of a        clone is in the README
+                                               passing run, and the runs that
+                                               are due share the cores.
+===  ==============================  ========  ===============================  ===============================
