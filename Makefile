@@ -1094,6 +1094,12 @@ $(CODECLIP_DIR)/spare_cells.txt: $(CODECLIP_DIR)/map.tsv $(FAST_FLOW_DIR)/spare_
 
 codeclip: $(CODECLIP_DIR)/final.gds $(CODECLIP_DIR)/routed.png $(CODECLIP_DIR)/spare_cells.txt
 
+# The README's picture: the code-clip revision's routed picture at 1,000
+# pixels wide
+.PHONY: readme_picture
+readme_picture: $(CODECLIP_DIR)/routed.png
+	convert $< -resize 1000x runs/layout.png
+
 # The spare check on the code-clip layout: the cells left stay in place, tied
 # and dont_touch, and the used ones may keep unneeded inputs on their ties.
 # Its bad input is a used list without the first used AO22 cell, whose B

@@ -54,9 +54,12 @@ documents.
 2. Result
 =========
 
-All five configurations ended SIGNOFF PASS with the release bars, every own
-check passed, and `make signoff` exited with 0, as given in the following
-table. Each record check compared its 19 figures with `runs/signoff.csv`
+All five configurations ended SIGNOFF PASS with the release bars and every
+own check passed, as given in the following table. The exit status of
+`make signoff` was not captured (section 1), so this record does not give
+it; an earlier version of this section said that it was 0, which no run
+supports. From release 1.4 `scripts/launch_signoff.sh` starts the release
+and writes make's exit status to `build/signoff_exit_status.txt`. Each record check compared its 19 figures with `runs/signoff.csv`
 and passed, so the figures of the release equal those of run 5 (base), run
 7 (ECO), run 11 (edge-fix), run 14 (low-power) and run 16 (grade).
 

@@ -47,6 +47,8 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
                               +23.3,           +7.6,                    8,679,
                               +25.3,           +10.2,                   9,176,
                               +13.4            +10.2                    9,424
+18   66b2af7    code-clip     +13.4   0        +10.2   0         0      9,424        `18_codeclip_signoff.rst`
+                sign-off
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 8 give sign-off's own slack over both modes and all three
@@ -93,3 +95,13 @@ rebuilt in a clean clone to the digests of runs 5, 6, 11, 14 and 16 and
 signed off with the release bars by `make signoff`, two sign-offs side by
 side, with each configuration's wall time and each long step's time
 against its time-out, and the hand-off views rebuilt from its databases.
+Run 18 is the code-clip revision: the grade's routed database rebuilt to
+run 16's digest, measured at both candidate boundaries, changed in M1 to M5
+with 32 of its spare cells, and signed off whole on the layout of commit
+66b2af7 (SIGNOFF PASS, 30 passed, masks M1 to M5 and V1 to V4 changed).
+Its record gives the routing of the change, the figures beside the grade's,
+the DRC windows with their seeds and the own stand-in for the one window
+that no draw reached, and the own checks, and its other files the verdict
+lines, step times, worst paths, transitions, map, mask list, compare
+points and hand-off timing. Section 2 of run 17's record was corrected: it
+had said that `make signoff` exited with 0, which was not captured.
