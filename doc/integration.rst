@@ -10,16 +10,18 @@ Gummite-DDE integration notes
 ========
 
 `gummite_dde` is a flat hard block with one clock, `clk_core`, at 1.0 GHz,
-and at 1.2 GHz in its speed grade.
+and at 1.2 GHz in its speed grade and the code-clip revision.
 Its outline, pins, supplies and timing budgets are fixed at RTL freeze and
 given below. The functional behaviour at the ports is specified in the
 interface document (*Gummite-DDE interface*).
 
-Five revisions are handed off, and they are given in the following table.
+Six revisions are handed off, and they are given in the following table.
 Engineering samples use the base revision. Production uses the ECO revision
 up to release 1.0.1, the edge-fix revision in release 1.1 and the low-power
-revision from release 1.2, and the chip's faster bin the 1.2 GHz grade.
-All five have the same outline, pins, pin order,
+revision from release 1.2, and the chip's faster bin the 1.2 GHz grade from
+release 1.3. The code-clip revision, signed off in run 18, is to serve both
+bins from release 1.4, which has not been run yet. All six have the same
+outline, pins, pin order,
 LEF pins, macros, supplies and port budgets. The base, ECO and edge-fix
 revisions also share the clock tree and flip-flops. The edge-fix revision
 differs from the ECO revision only in the grid finisher's logic and its
@@ -27,7 +29,9 @@ wiring, and in one output rule of the interface document (*Gummite-DDE
 interface*, section 8). The low-power revision has the edge-fix revision's
 function and is laid out afresh, with its own clock tree, logic and
 placement. The grade has the low-power revision's RTL and is laid out
-afresh for a period of 833 ps.
+afresh for a period of 833 ps. The code-clip revision is the grade's routed
+database with a change in its metal and via layers alone (M1 to M5, V1 to
+V4), made with the grade's spare cells.
 
 ==========  ============  ==================================  =================
 Revision    Use           Built by                            Sign-off
@@ -47,6 +51,9 @@ low-power   production    `make lp` from its patched RTL,     runs 14, 15 and 17
 1.2 GHz     faster bin    `make fast` from the low-power      runs 16 and 17 of
 grade       from          RTL, database `build/fast/final`    the run table
             release 1.3
+code-clip   both bins     `make codeclip` on the grade's      run 18 of the run
+            from          database, database                  table
+            release 1.4   `build/codeclip/final`
 ==========  ============  ==================================  =================
 
 Releases are named by their commit in the README's release table. Run 8
@@ -87,6 +94,23 @@ and 3.35 mW of clock tree among the standard cells (run 16). Its static
 drop is 0.94% on VDD and 1.03% on VSS (section 5). Its layout also holds
 42 groups of spare cells, tied low, for a later change in metal alone
 (*Gummite-DDE specification*, section 16.5).
+
+The code-clip revision changes three things for the integrator against the
+grade. Its output pixels lie in 0x0001 to 0xFFFE: a pixel of 0x0000 or
+0xFFFF leaves as 0x0001 or 0xFFFE (*Gummite-DDE interface*, section 3.3),
+so the video mux may take those two codes for its timing reference codes.
+It serves both bins: signed off at 833 ps, it meets the 1.0 GHz parts'
+targets too, with the same 23 cycles of latency. Its workload power at TT
+is 42.07 mW at 1.2 GHz (run 18, memories at 2.4 and 1.44 mW) and 35.3 mW at
+1.0 GHz, scaled from that figure: the same cycles at the longer period
+scale the 40.42 mW of dynamic power by 0.833 and leave the 1.65 mW of
+leakage, which gives the memories' per-macro figures of the 1.0 GHz parts
+(2.0 and 1.2 mW); no run was made at 1.0 GHz. Its masks differ from the
+grade's on M1, V1, M2, V2, M3, V3, M4, V4 and M5 alone (`make
+codeclip_masks`); the front-end layers and V5 to M9 are the grade's. Its
+clock tree, pins and scan chains are the grade's (frozen check and scan frame run), so
+its insertion delay is too; its static drop is 0.94% on VDD and 1.03% on
+VSS.
 
 The ECO revision holds data transitions to 90 ps instead of 120 ps and is
 signed off with a hold uncertainty of 10 ps instead of 5 ps. To reach these
@@ -193,13 +217,14 @@ M9 carry only power, and no signal of the block uses them. The block's own
 static drop is held to 2% of the supply on each rail, so the top's share of
 the drop budget must be taken from what remains. Sign-off reads 1.92% on VDD
 and 1.54% on VSS in the base, ECO and edge-fix revisions, and 0.67% and
-0.66% in the low-power revision and 0.94% and 1.03% in the grade (runs 5,
-11, 14 and 16), all estimates on typical-only memory views.
+0.66% in the low-power revision and 0.94% and 1.03% in the grade and the
+code-clip revision (runs 5, 11, 14, 16 and 18), all estimates on
+typical-only memory views.
 
 6. Hand-off views
 =================
 
-All five revisions are handed off. `make handoff_base` builds the base
+All six revisions are handed off. `make handoff_base` builds the base
 revision's views from its routed database `build/flow/final` and the
 constraints in `constraints/`. `make handoff_eco` builds the ECO revision's
 from `build/eco/final` and the patched constraints in `build/eco/constraints`,
@@ -208,15 +233,19 @@ with the same constraints as the ECO revision, and `make handoff_lp` the
 low-power revision's from `build/lp/final` with those constraints too and
 the LVT sequential views of its clock gates. `make handoff_fast` builds the
 grade's from `build/fast/final` with its own constraints in
-`build/fast/constraints` and the same views. `make handoff` builds all
-five, stops before writing anything when a database is missing, and
+`build/fast/constraints` and the same views, and `make handoff_codeclip`
+the code-clip revision's from `build/codeclip/final` with the grade's
+constraints. `make handoff` builds all six, stops before writing anything
+when a database is missing, and
 compares every LEF's PIN blocks with the base revision's (`make
 handoff_pins`). Each file name carries its revision, and the views of the
 base revision are given in the following table, where CORNER is SS, TT or
 FF and MODE is `func` or `shift`. The ECO revision's files have `eco` in
 place of `base`, the edge-fix revision's `edgefix`, the low-power
-revision's `lp` and the grade's `fast`. The five LEF files have the same
-PIN blocks, byte for byte (runs 14 and 16).
+revision's `lp`, the grade's `fast` and the code-clip revision's
+`codeclip`. The LEF files have the same PIN blocks, byte for byte (runs 14
+and 16; the code-clip revision's 174 PIN blocks were compared with the
+grade's in run 18).
 
 ====================================  ==========================================
 File                                  Contents
@@ -308,4 +337,7 @@ sign-off run 16 (`make handoff_timing_fast`, record
 `runs/16_fast_handoff_sdc.txt`), and every figure agreed within 0.6 ps in
 both modes at SS, TT and FF; they take the same Liberty as the low-power
 views.
-
+The code-clip revision's views were checked against its sign-off run 18
+(`make handoff_timing_codeclip`, record `runs/18_codeclip_handoff_sdc.txt`),
+and every figure agreed within 1.4 ps in both modes at SS, TT and FF; they
+take the same Liberty and SDC as the grade's.

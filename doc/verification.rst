@@ -109,6 +109,14 @@ test=flatedge               edge-fix revision, from `tests/cases_edgefix/`:
                             narrow, values below and above the range, two
                             frames or more of each size; expected beats and
                             the flat frame property of section 4.1
+test=codes                  code-clip revision, from `tests/cases_codeclip/`:
+                            outputs of 0x0000, 0x0001, 0xFFFE and 0xFFFF
+                            through the identity frames after reset and
+                            after a reset between frames, through the clamp
+                            at both ends, and through flat frames whose curve
+                            value is 0 or 65535, with 0x7FFF, 0x8000 and
+                            every code one bit from either end passing
+                            unchanged (section 4.2)
 ==========================  ===================================================
 
 The finisher is idle at every frame start, so a frame-start beat meets no
@@ -137,6 +145,30 @@ model. Revision 1.0 fails it, because its finisher leaves an outer vertex of
 a narrow last cell at its range level (*Gummite-DDE specification*, section
 4.3). A 1920x1536 frame does not fit a case file, so the model's self-check
 applies the same property at that size.
+
+4.2 Output code rule
+--------------------
+
+The code-clip revision sends no pixel of 0x0000 or 0xFFFF: such a pixel
+leaves with bit 0 flipped (*Gummite-DDE interface*, section 3.3). Its runs
+use the case folder `tests/cases_codeclip`, which the model writes with the
+rule (`--revision codeclip`), and the plus-argument `+code_clip`. With it
+the testbench checks every output pixel of every run against both codes
+and fails with a message that names the code, column and line, and its own
+frame-0 identity check and flat frame check of section 4.1 expect the
+clipped code in place of the input pixel or `curve(V)`. The workload's line
+checksums of `tests/cases_codeclip/workload_crc.hex` are those of the
+clipped outputs. Without `+code_clip` the runs of the other revisions are
+unchanged.
+
+The case `codes` fails on every revision before the code-clip revision, on
+the output pixels that it drives to either code: `make test_codes_grade`
+runs it on the 1.2 GHz grade's RTL and final netlist and requires the
+failure and messages naming both codes. The code-clip configuration also
+holds four planted faults of the rule (a detector bit dropped, an OR for
+the XOR, the rule before the clamp and on the wrong register), each of
+which its bench must catch, because the sign-off command's mutant draw
+rarely reaches the rule's few expressions.
 
 5. Surviving mutants
 ====================
