@@ -2055,7 +2055,8 @@ The gating check ran its twelve runs with both hazard assertions on the
 code-clip RTL (`make gating_check_codeclip`). On the final netlist the
 scan flush, the four-state reset run, the targets against the grade's
 database (no cell moved) and `make scan_frame` at 833 ps with the code
-rule (seed 1, every chain bit and all 1,474,560 beats as expected) passed.
+rule (seeds 1 to 4, every chain bit and all 1,474,560 beats as expected)
+passed.
 
 Sign-off's DRC checks 65 of the die's 325 windows a run. The change's 53
 nets cross 20 windows; the full run checked 6 of them, and the runs of

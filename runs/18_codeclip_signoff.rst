@@ -168,7 +168,36 @@ Check                              Result
                                    run 18 (`18_codeclip_handoff_sdc.txt`)
 =================================  ==================================================
 
+`make scan_frame` with the code rule also ran with seeds 2, 3 and 4 (each
+21,248 bits shifted, 0 wrong, all 1,474,560 beats as expected).
+
+6. The release target's code-clip steps
+=======================================
+
+`make signoff_codeclip SIGNOFF_JOBS=8`, the half of the release's third
+pair that `make signoff` runs, ran once on this layout at commit 80d6485,
+in the working checkout with its build folder (not a clean clone), from
+18:43 to 19:41. Every step passed, as its step log gives:
+
+=================================  ===========================================
+Step                               Result and wall time
+=================================  ===========================================
+code-clip sign-off                 SIGNOFF PASS, 31 passed, 29 minutes
+step times, own checks             passed, under a minute each
+scan frame (seed 1)                passed, 2 minutes
+spare cells, gating check,         passed, about a minute together
+compare points, codes case on the
+grade, mask list
+DRC seeds 1, 4, 5 and 7            each passed its drc check, 20 minutes at
+                                   eight threads
+DRC stand-in, DRC windows          passed: 19 windows by the command's runs,
+                                   window 23,3 by the stand-in, 1 minute
+=================================  ===========================================
+
+The seeds' draws reached the same windows as in section 4, so a draw
+follows its seed. A release pair at seven threads will take somewhat
+longer.
+
 Not run in this record: the release run of all six configurations from a
-clean clone (release 1.4), the scan frame with seeds other than 1, and a
-sign-off or power run at 1.0 GHz (the 1.0 GHz power is scaled, section 17.3
-of the specification).
+clean clone (release 1.4), and a sign-off or power run at 1.0 GHz (the
+1.0 GHz power is scaled, section 17.3 of the specification).
