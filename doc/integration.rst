@@ -152,8 +152,10 @@ scan ports, mode `shift`        4.0 ns at 100 MHz   tester interface
 ==============================  ==================  ========================
 
 Every input sees a BUFx4 driver and every output a 10 fF load. The latency
-through the block is 23 cycles from input handshake to output handshake,
-and the overlay path of the top must be matched to it.
+through the block is 23 cycles from input handshake to output handshake
+when the output is not held off and no finisher access falls between them
+(*Gummite-DDE interface*, section 3.3), and the overlay path of the top must
+be matched to it.
 
 The block's clock insertion delay, from the `clk_core` port to its register
 clock pins, is given in the following table with the range of its memory

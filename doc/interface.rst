@@ -127,7 +127,10 @@ The output carries one beat for every pixel beat of the input, in order,
 with the input beat's TUSER and TLAST. Configuration beats and dropped beats
 produce no output. The latency from an input handshake to the output
 handshake of the same beat is 23 cycles when the output is not held off and
-no finisher access falls between them. The bound is 24 cycles.
+no finisher access falls between them. The bound of 24 cycles holds under
+those conditions. Each finisher access that holds back one of the beat's
+pixels at the head (section 5) adds one cycle, and the latency is then at
+most 25 cycles.
 
 An output pixel of the code-clip revision lies in 0x0001 to 0xFFFE in
 every frame, so that the codes 0x0000 and 0xFFFF stay free for the chip's
@@ -152,9 +155,12 @@ Beat                   Condition
 =====================  ======================================================
 Pixel beat             output credit available and the serializer free in
                        the cycle after the transfer
-Frame start            no frame open, no clear running, no range scale
-                       divide running, and the previous frame's grid and
-                       curve swapped in
+Frame start            output credit available and the serializer free in
+                       the cycle after the transfer, as for a pixel beat;
+                       no frame open, no clear running, no range scale
+                       divide running, the previous frame's grid and curve
+                       swapped in, and not the cycle right after a register
+                       write's transfer
 Key or other TUSER     no frame open and no clear running
 beat
 Any other beat         no clear running

@@ -46,7 +46,7 @@ Range vertices                 R                        8
 Spatial vertices               NX * NY                  357
 Grid vertices                  NX * NY * R              2,856
 Band `j`                       lines 96j to 96j+95      16 bands
-Finisher reads per row         4 * ceil(NX/2)           44
+Finisher reads per row         ceil(R/2) * ceil(NX/2)   44
 Slice words per row            NX                       21
 Finisher accesses per frame    NY * (reads + words)     1,105
 Pixel cycles per frame         W * H                    2,949,120
@@ -375,9 +375,11 @@ required 240.
 With frames back to back, rows 0 to `NY - 3` are finished inside the frame,
 and the last two rows during the frame-start hold-off. From the frame-start
 handshake to the handshake of its last beat a frame then takes
-`4 * (beats - 1) + 65 * (NY - 2)` cycles, 2,950,091 at 1920x1536. The
-hold-off of section 6.4 follows, so the frame period is 2,953,955 cycles,
-338.5 frames/s.
+`4 * (beats - 1) + A * (NY - 2)` cycles, where
+`A = ceil(R/2) * ceil(NX/2) + NX` is the number of finisher accesses per row
+(65 at 1920x1536 and R = 8), 2,950,091 at 1920x1536. The hold-off of
+section 6.4 follows, so the frame period is 2,953,955 cycles, 338.5
+frames/s.
 
 6.4 Frame-start hold-off
 ------------------------
