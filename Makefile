@@ -1374,6 +1374,53 @@ test_codes_grade: $(FAST_DIR)/rtl/.done
 	$(call codes_verdict,$(CODES_DIR)/netlist/codes.log,grade's final netlist)
 	@echo "test_codes_grade: the grade's RTL and final netlist fail the codes case on both reserved codes, as expected"
 
+# The grade's reset run with the reset entry sequence must fail on the
+# grade's RTL and on its final netlist, and on nothing else, with messages
+# that name each of the three ports and a transfer on each stream at the
+# third edge with rst_n low, because the grade's port registers clear one
+# edge after the synchronized reset rises. The runs are built and started as
+# those of the codes case.
+RESET_ENTRY_DIR      := $(BUILD)/reset_entry_dev/grade
+RESET_ENTRY_NETLIST  ?= $(FAST_DIR)/final.v
+RESET_ENTRY_PLUSARGS := +test=reset +reset_entry +cases=$(CURDIR)/tests/cases_edgefix +period_ns=0.833 \
+                        +error_limit=1000000
+RESET_ENTRY_EDGE     := at the 3rd edge with rst_n low
+
+# reset_entry_verdict LOG RUN
+define reset_entry_verdict
+	@grep -q '^BENCH FAIL' $(1) && ! grep -q '^BENCH PASS' $(1) || \
+	  { echo "test_reset_entry_grade: the $(2) did not end with BENCH FAIL alone"; exit 1; }
+	@for port in s_axis_tready m_axis_tvalid frame_error; do grep -m1 "$$port is high $(RESET_ENTRY_EDGE)" $(1) || \
+	  { echo "test_reset_entry_grade: the $(2) failed, but no message names $$port"; exit 1; }; done
+	@for stream in input output; do grep -m1 "$$stream transfer $(RESET_ENTRY_EDGE)" $(1) || \
+	  { echo "test_reset_entry_grade: the $(2) failed, but no message names an $$stream transfer"; exit 1; }; done
+	@! grep '^ERROR' $(1) | grep -v "$(RESET_ENTRY_EDGE)" || \
+	  { echo "test_reset_entry_grade: the $(2) also failed on the errors above"; exit 1; }
+endef
+
+.PHONY: test_reset_entry_grade
+test_reset_entry_grade: $(FAST_DIR)/rtl/.done
+	@test -f $(RESET_ENTRY_NETLIST) || { echo "test_reset_entry_grade: no $(RESET_ENTRY_NETLIST)"; exit 1; }
+	@rm -rf $(RESET_ENTRY_DIR)
+	@mkdir -p $(RESET_ENTRY_DIR)/rtl $(RESET_ENTRY_DIR)/netlist
+	$(SIM_VERILATE) --Mdir $(RESET_ENTRY_DIR)/rtl/obj --top-module gating_check -o gating_check -Itb scripts/gating_check.sv \
+	  $(CODES_FILES) $(GATING_MODELS) > $(RESET_ENTRY_DIR)/rtl/build.log 2>&1 || { tail -20 $(RESET_ENTRY_DIR)/rtl/build.log; exit 1; }
+	timeout 600 $(RESET_ENTRY_DIR)/rtl/obj/gating_check +verilator+seed+1 $(RESET_ENTRY_PLUSARGS) \
+	  > $(RESET_ENTRY_DIR)/rtl/reset_entry.log 2>&1 || true
+	$(call reset_entry_verdict,$(RESET_ENTRY_DIR)/rtl/reset_entry.log,grade's RTL)
+	$(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import gate_sim; \
+	  netlist = gate_sim.Netlist("$(RESET_ENTRY_NETLIST)"); \
+	  gate_sim.prepare(netlist, "$(RESET_ENTRY_DIR)/netlist/netlist.v"); \
+	  models = gate_sim.cell_models("$(PLATFORM_DIR)") + "$(MEMORY_MODELS)".split(); \
+	  missing = gate_sim.missing_models(netlist, models); \
+	  missing and sys.exit("test_reset_entry_grade: no model for %s" % missing[:8]); \
+	  files = models + ["$(RESET_ENTRY_DIR)/netlist/netlist.v"] + "$(SCAN_FRAME_BENCH)".split(); \
+	  status, seconds = gate_sim.simulate("timeout 1200 $(SIM_GATE) $(RESET_ENTRY_PLUSARGS)", "gummite_dde_tb", files, \
+	                                      "$(RESET_ENTRY_DIR)/netlist", "reset_entry.log"); \
+	  print("test_reset_entry_grade: netlist run exit %d in %.0f s" % (status, seconds))'
+	$(call reset_entry_verdict,$(RESET_ENTRY_DIR)/netlist/reset_entry.log,grade's final netlist)
+	@echo "test_reset_entry_grade: the grade's RTL and final netlist fail the reset entry sequence on all three ports, as expected"
+
 early: $(PLACED).odb
 	$(SIGNOFF) --early $(PLACED).def --out $(BUILD)/signoff_early
 

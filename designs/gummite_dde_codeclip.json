@@ -53,7 +53,7 @@
       "+test=plateau0 +cases=tests/cases_codeclip +period_ns=0.833 +code_clip",
       "+test=geometry +cases=tests/cases_codeclip +period_ns=0.833 +code_clip",
       "+test=lines +cases=tests/cases_codeclip +period_ns=0.833 +code_clip",
-      "+test=reset +cases=tests/cases_codeclip +period_ns=0.833 +code_clip",
+      "+test=reset +reset_entry +cases=tests/cases_codeclip +period_ns=0.833 +code_clip",
       "+test=backpressure +seed=1 +cases=tests/cases_codeclip +period_ns=0.833 +code_clip",
       "+test=flatedge +cases=tests/cases_codeclip +period_ns=0.833 +code_clip",
       "+test=codes +cases=tests/cases_codeclip +period_ns=0.833 +code_clip"

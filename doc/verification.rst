@@ -101,7 +101,10 @@ test=lines                  a short line, a long line, a lost TLAST: damaged
                             frames close abnormally
 test=reset                  reset in mid-frame, a beat offered in the first
                             cycle after reset, reset geometry afterwards
-                            (review fault 3)
+                            (review fault 3); in the code-clip revision, with
+                            `+reset_entry`, six more resets in mid-traffic
+                            and the three ports low and no transfer while
+                            the synchronized reset is active (section 4.3)
 test=backpressure           random `m_axis_tready` and random gaps in
                             `s_axis_tvalid`
 test=flatedge               edge-fix revision, from `tests/cases_edgefix/`:
@@ -169,6 +172,50 @@ holds four planted faults of the rule (a detector bit dropped, an OR for
 the XOR, the rule before the clamp and on the wrong register), each of
 which its bench must catch, because the sign-off command's mutant draw
 rarely reaches the rule's few expressions.
+
+4.3 Reset entry
+---------------
+
+The synchronized reset rises at the second rising edge that samples `rst_n`
+low and falls at the second edge that samples it high again
+(*Gummite-DDE specification*, section 8). While it is active,
+`s_axis_tready`, `m_axis_tvalid` and `frame_error` must be low
+(*Gummite-DDE interface*, section 6), so they must be sampled low from the
+third edge with `rst_n` low up to the second edge with `rst_n` high. No
+transfer may take place at those edges on either stream, and the splat
+clear then keeps the input closed. A transfer at the first or second edge
+is still allowed, because the block is not in reset when it is sampled.
+
+The plus-argument `+reset_entry` adds a sequence built in the testbench to a
+case run, after the case's own verdict, and needs no case file. The run
+fails if either the case or the sequence fails. After every reset the
+sequence sends a configuration packet for a 16x4 frame and one such frame,
+whose outputs must equal its inputs, and then drops `rst_n` on a falling
+edge in one of three settings, each twice: a packet streaming register
+writes of an unknown index with TVALID held, in both phases of
+`s_axis_tready`; the output stalled after the first line of a second flat
+frame, with `m_axis_tready` rising for the second or the third edge with
+`rst_n` low; and a keyless beat offered one cycle before or as `rst_n`
+falls, so that its `frame_error` pulse is sampled at the second or the third
+edge. The second flat frame's outputs are judged by the flat frame property
+of section 4.1, so no expected value rests on the model. A last packet and
+frame after the sixth reset show the block working normally again. A failure
+names the port or stream and the edge, for example `s_axis_tready is high at
+the 3rd edge with rst_n low`.
+
+The option belongs to the code-clip revision, which holds the three ports
+low in every cycle in which the synchronized reset is active. The sign-off
+command takes at most twelve runs from a design file, so the revision's
+`reset` run carries the sequence and its run count stays at twelve. The
+earlier revisions share the grade's port registers, which clear only at the
+third edge with `rst_n` low and are sampled there as in normal operation, so
+the sequence is expected to fail on each of them with `s_axis_tready` and
+an input transfer in a streaming packet, `m_axis_tvalid` and an output
+transfer with the output stalled, and a `frame_error` pulse. It was run on
+the grade alone: `make test_reset_entry_grade` runs the grade's own `reset`
+run with the option on the 1.2 GHz grade's RTL and final netlist and
+requires that failure, a message naming each of the three ports and a
+transfer on each stream, and no other error.
 
 5. Surviving mutants
 ====================

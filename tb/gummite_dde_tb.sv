@@ -103,6 +103,8 @@ module gummite_dde_tb;
   bit          workload       = 1'b0;
   bit          backpressure   = 1'b0;
   bit          code_clip      = 1'b0;
+  bit          reset_entry    = 1'b0;
+  bit          entry_running  = 1'b0;
   bit [31:0]   source_random  = 32'h1;
   bit [31:0]   sink_random    = 32'h1;
   bit          sink_stalling  = 1'b0;
@@ -324,6 +326,9 @@ module gummite_dde_tb;
         else error("output beat withdrawn or changed before its transfer");
     end
 
+    // ports around a reset in mid-traffic
+    if (entry_running) entry_monitor(out_fire);
+
     // streams
     if (in_fire) begin
       if (s_axis_tuser && !s_axis_tlast) start_taken();
@@ -332,7 +337,8 @@ module gummite_dde_tb;
     end
     if (out_fire) begin
       if (m_axis_tuser === 1'b1) start_given();
-      if (workload) workload_output();
+      if (entry_running) entry_output();
+      else if (workload) workload_output();
       else case_output();
       out_count = out_count + 1;
     end
@@ -638,6 +644,7 @@ module gummite_dde_tb;
             source_state = SOURCE_DONE;
             if (workload) workload_verdict();
             else case_verdict();
+            if (reset_entry) entry_run();
             finish_run();
           end
         end
@@ -730,7 +737,7 @@ module gummite_dde_tb;
   // --------------------------------------------------------------------------
 
   always @(negedge clk_core) begin : sink_ready
-    if (backpressure) begin
+    if (backpressure && !entry_running) begin
       sink_random = random_next(sink_random);
       if (sink_random[15:10] == 0) sink_stalling = !sink_stalling;
       m_axis_tready = sink_stalling ? (sink_random[2:0] == 0) : (sink_random[2:0] != 0);
@@ -1083,6 +1090,348 @@ module gummite_dde_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Reset entry sequence
+  // --------------------------------------------------------------------------
+
+  localparam int          ENTRY_WIDTH       = 16;
+  localparam int          ENTRY_HEIGHT      = 4;
+  localparam int          ENTRY_LINE_BEATS  = ENTRY_WIDTH / 4;
+  localparam int          ENTRY_STREAMED    = 4;
+  localparam int          ENTRY_OWED_WAIT   = 48;
+  localparam int          ENTRY_WAIT_LIMIT  = 8192;
+  localparam int          ENTRY_SINK_OPEN   = 32'h3FFF_FFFF;
+  localparam int          ENTRY_CYCLE_LIMIT = 100_000;
+  localparam logic [7:0]  ENTRY_INDEX       = 8'hF0;
+  localparam logic [63:0] ENTRY_DROPPED     = 64'h0123_4567_89AB_CDEF;
+  localparam int          ENTRY_FLAT        = 4396;
+  localparam int          ENTRY_PLATEAU     = 131072;
+
+  typedef enum int {
+    ENTRY_STREAM_AFTER,
+    ENTRY_STREAM_BETWEEN,
+    ENTRY_STALL_LATE,
+    ENTRY_STALL_EARLY,
+    ENTRY_DROP_EARLY,
+    ENTRY_DROP_LATE
+  } entry_scene_t;
+
+  // driver
+  string       entry_name       = "";
+  bit          entry_streaming  = 1'b0;
+  int          entry_writes     = 0;
+  int          entry_sink_limit = ENTRY_SINK_OPEN;
+  int          entry_received   = 0;
+  int          entry_resets     = 0;
+  int          entry_frames     = 0;
+  logic [65:0] entry_expected [$];
+
+  // one reset in mid-traffic, as the monitor sees it
+  bit          entry_active     = 1'b0;
+  bit          entry_closed     = 1'b0;
+  int          entry_edges      = 0;
+  int          entry_low        = 0;
+  string       entry_ready_high = "";
+  string       entry_valid_high = "";
+  string       entry_error_high = "";
+  string       entry_in_fires   = "";
+  string       entry_out_fires  = "";
+
+  function automatic string ordinal(input int number);
+    case (number)
+      1: return "1st";
+      2: return "2nd";
+      3: return "3rd";
+      default: return $sformatf("%0dth", number);
+    endcase
+  endfunction
+
+  function automatic string entry_level(input logic value);
+    if (value === 1'b1) return "high";
+    return "unknown";
+  endfunction
+
+  function automatic string entry_mark(input string marks, input bit high);
+    return high ? $sformatf("%s %0d", marks, entry_edges) : marks;
+  endfunction
+
+  function automatic string entry_marks(input string marks);
+    return (marks == "") ? " none" : marks;
+  endfunction
+
+  // rst_n falls anywhere in the cycle before the first edge that samples it
+  // low, and the synchronized reset rises at the second. The ports must be
+  // low from the third edge to the second edge with rst_n high, and no
+  // transfer may take place in between.
+  task automatic entry_monitor(input bit out_fire);
+    string place;
+    string scene;
+
+    if (!entry_active) begin
+      if (rst_n == 1'b1 || entry_resets == 0) return;
+      entry_active     = 1'b1;
+      entry_edges      = 0;
+      entry_low        = 0;
+      entry_ready_high = "";
+      entry_valid_high = "";
+      entry_error_high = "";
+      entry_in_fires   = "";
+      entry_out_fires  = "";
+    end
+    entry_edges = entry_edges + 1;
+    if (rst_n == 1'b0) entry_low = entry_low + 1;
+    entry_closed = (rst_n == 1'b1) || (entry_low >= 3);
+
+    entry_ready_high = entry_mark(entry_ready_high, s_axis_tready === 1'b1);
+    entry_valid_high = entry_mark(entry_valid_high, m_axis_tvalid === 1'b1);
+    entry_error_high = entry_mark(entry_error_high, frame_error === 1'b1);
+    entry_in_fires   = entry_mark(entry_in_fires, in_fire);
+    entry_out_fires  = entry_mark(entry_out_fires, out_fire);
+
+    scene = $sformatf("reset %0d (%s)", entry_resets, entry_name);
+    if (rst_n == 1'b0) place = $sformatf("the %s edge with rst_n low", ordinal(entry_low));
+    else place = $sformatf("the %s edge with rst_n high", ordinal(entry_edges - entry_low));
+
+    if (entry_closed) begin
+      a_entry_input_closed: assert (s_axis_tready === 1'b0)
+        else error($sformatf("%s: s_axis_tready is %s at %s", scene, entry_level(s_axis_tready), place));
+      a_entry_output_idle: assert (m_axis_tvalid === 1'b0)
+        else error($sformatf("%s: m_axis_tvalid is %s at %s", scene, entry_level(m_axis_tvalid), place));
+      a_entry_no_error: assert (frame_error === 1'b0)
+        else error($sformatf("%s: frame_error is %s at %s", scene, entry_level(frame_error), place));
+      a_entry_no_input: assert (!in_fire)
+        else error($sformatf("%s: input transfer at %s, with s_axis_tvalid and s_axis_tready high", scene, place));
+      a_entry_no_output: assert (!out_fire)
+        else error($sformatf("%s: output transfer at %s, with m_axis_tvalid and m_axis_tready high", scene, place));
+    end
+
+    if (rst_n == 1'b1 && entry_edges - entry_low == RELEASE_SETTLE_EDGES) begin
+      $display("%s, high at edges counted from the first with rst_n low: s_axis_tready%s, m_axis_tvalid%s, frame_error%s; transfers in%s, out%s",
+               scene, entry_marks(entry_ready_high), entry_marks(entry_valid_high), entry_marks(entry_error_high),
+               entry_marks(entry_in_fires), entry_marks(entry_out_fires));
+      entry_active = 1'b0;
+      entry_closed = 1'b0;
+    end
+  endtask
+
+  // A transfer while the reset is active is reported by the monitor alone
+  task automatic entry_output();
+    logic [65:0] expected;
+    logic [65:0] got;
+
+    if (entry_closed) return;
+    got = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    if (code_clip) code_check($sformatf("output beat %0d after reset %0d", entry_received, entry_resets),
+                              4 * (entry_received % ENTRY_LINE_BEATS));
+    if (entry_expected.size() == 0) begin
+      error($sformatf("unexpected output beat after reset %0d: user %b last %b data %h", entry_resets,
+                      got[65], got[64], got[63:0]));
+      return;
+    end
+    expected = entry_expected.pop_front();
+    if (got !== expected) begin
+      error($sformatf("output beat %0d after reset %0d: expected user %b last %b data %h, got user %b last %b data %h",
+                      entry_received, entry_resets, expected[65], expected[64], expected[63:0],
+                      got[65], got[64], got[63:0]));
+    end
+    entry_received = entry_received + 1;
+  endtask
+
+  // Pixels of the frames, none of them a reserved code
+  function automatic logic [63:0] entry_pixels(input int line, input int beat);
+    logic [63:0] data;
+    for (int lane = 0; lane < 4; lane++) begin
+      data[16 * lane +: 16] = 16'(4096 + 3001 * entry_resets + 257 * (line * ENTRY_WIDTH + 4 * beat + lane));
+    end
+    return data;
+  endfunction
+
+  // One falling edge. A streaming packet offers its next write after each
+  // transfer, and any other beat is withdrawn once taken.
+  task automatic entry_edge();
+    @(negedge clk_core);
+    m_axis_tready = (entry_received < entry_sink_limit);
+    if (in_fire) begin
+      if (entry_streaming) begin
+        entry_writes = entry_writes + 1;
+        s_axis_tdata = {ENTRY_INDEX, 24'd0, 32'(entry_writes)};
+      end else begin
+        s_axis_tvalid = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic entry_offer(input logic user, input logic last, input logic [63:0] data);
+    s_axis_tuser  = user;
+    s_axis_tlast  = last;
+    s_axis_tdata  = data;
+    s_axis_tvalid = 1'b1;
+  endtask
+
+  // The first beat after a reset must wait for the splat clear
+  task automatic entry_send(input logic user, input logic last, input logic [63:0] data, input bit after_release);
+    int waited;
+
+    entry_offer(user, last, data);
+    waited = 0;
+    do begin
+      entry_edge();
+      waited = waited + 1;
+      if (!in_fire && waited > (after_release ? FIRST_TAKE_LIMIT : ENTRY_WAIT_LIMIT)) begin
+        fail($sformatf("after reset %0d, input beat user %b last %b data %h not taken within %0d cycles",
+                       entry_resets, user, last, data, waited - 1));
+      end
+    end while (!in_fire);
+    if (after_release) begin
+      $display("beat offered in the first cycle after reset %0d taken after %0d cycles", entry_resets, waited);
+      if (waited <= CLEAR_CYCLES) error("that beat was taken during the splat clear");
+    end
+  endtask
+
+  task automatic entry_packet();
+    entry_send(1'b1, 1'b1, CONFIG_KEY, 1'b1);
+    entry_send(1'b0, 1'b0, {8'd0, 24'd0, 32'(ENTRY_WIDTH)}, 1'b0);
+    entry_send(1'b0, 1'b1, {8'd1, 24'd0, 32'(ENTRY_HEIGHT)}, 1'b0);
+  endtask
+
+  // The first frame after a reset leaves as it came in. A flat frame that
+  // repeats a flat frame of the same size gives the curve value at every
+  // pixel (Gummite-DDE test plan, section 4.1).
+  task automatic entry_frame(input int lines, input bit flat, input bit repeated);
+    logic [63:0] data;
+    logic [63:0] sent;
+    logic        user;
+    logic        last;
+
+    for (int line = 0; line < lines; line++) begin
+      for (int beat = 0; beat < ENTRY_LINE_BEATS; beat++) begin
+        data = flat ? {4{16'(ENTRY_FLAT)}} : entry_pixels(line, beat);
+        sent = repeated ? {4{16'(flat_curve(ENTRY_FLAT, ENTRY_PLATEAU))}} : data;
+        user = (line == 0) && (beat == 0);
+        last = (beat == ENTRY_LINE_BEATS - 1);
+        entry_expected.push_back({user, last, code_clip ? sent_beat(sent) : sent});
+        entry_send(user, last, data, 1'b0);
+      end
+    end
+  endtask
+
+  task automatic entry_drain();
+    int waited;
+
+    waited = 0;
+    while (entry_expected.size() != 0) begin
+      entry_edge();
+      waited = waited + 1;
+      if (waited > ENTRY_WAIT_LIMIT) begin
+        fail($sformatf("after reset %0d, %0d output beats not received within %0d cycles",
+                       entry_resets, entry_expected.size(), ENTRY_WAIT_LIMIT));
+      end
+    end
+    entry_frames = entry_frames + 1;
+  endtask
+
+  // Drops rst_n on this falling edge with the stream and the sink as they
+  // are, opens the sink on falling edge sink_edge of the reset, and raises
+  // rst_n as the other runs do.
+  task automatic entry_reset(input string name, input int sink_edge);
+    entry_resets = entry_resets + 1;
+    entry_name   = name;
+    rst_n        = 1'b0;
+    for (int count = 1; count <= PULSE_RESET_CYCLES; count++) begin
+      if (count == sink_edge) entry_sink_limit = ENTRY_SINK_OPEN;
+      entry_edge();
+    end
+    rst_n            = 1'b1;
+    entry_streaming  = 1'b0;
+    entry_received   = 0;
+    entry_sink_limit = ENTRY_SINK_OPEN;
+    m_axis_tready    = 1'b1;
+    entry_expected.delete();
+  endtask
+
+  task automatic entry_scene(input entry_scene_t scene);
+    bit stall;
+    int waited;
+
+    stall = (scene == ENTRY_STALL_LATE) || (scene == ENTRY_STALL_EARLY);
+    entry_packet();
+    entry_frame(ENTRY_HEIGHT, stall, 1'b0);
+    entry_drain();
+
+    case (scene)
+      // packet streaming, TVALID held
+      ENTRY_STREAM_AFTER, ENTRY_STREAM_BETWEEN: begin
+        entry_send(1'b1, 1'b1, CONFIG_KEY, 1'b0);
+        entry_writes    = 0;
+        entry_streaming = 1'b1;
+        entry_offer(1'b0, 1'b0, {ENTRY_INDEX, 24'd0, 32'd0});
+        waited = 0;
+        while (entry_writes < ENTRY_STREAMED) begin
+          entry_edge();
+          waited = waited + 1;
+          if (waited > ENTRY_WAIT_LIMIT) fail($sformatf("after reset %0d, the register writes are not taken", entry_resets));
+        end
+        if (scene == ENTRY_STREAM_AFTER) begin
+          entry_reset("packet streaming, rst_n falls in the cycle after a transfer", 0);
+        end else begin
+          entry_edge();
+          entry_reset("packet streaming, rst_n falls two cycles after a transfer", 0);
+        end
+      end
+
+      // output stalled with beats owed, from a frame that reads the grid
+      ENTRY_STALL_LATE, ENTRY_STALL_EARLY: begin
+        entry_sink_limit = entry_received + ENTRY_LINE_BEATS;
+        entry_frame(2, 1'b1, 1'b1);
+        repeat (ENTRY_OWED_WAIT) entry_edge();
+        if (m_axis_tvalid !== 1'b1 || entry_received != entry_sink_limit) begin
+          error($sformatf("after reset %0d, %0d output beats received and m_axis_tvalid %b before the stall, so no beat is owed",
+                          entry_resets, entry_received, m_axis_tvalid));
+        end
+        if (scene == ENTRY_STALL_LATE) entry_reset("output stalled, m_axis_tready high from the 3rd edge with rst_n low", 2);
+        else entry_reset("output stalled, m_axis_tready high from the 2nd edge with rst_n low", 1);
+      end
+
+      // keyless beat, dropped with a frame_error pulse
+      default: begin
+        entry_offer(1'b0, 1'b0, ENTRY_DROPPED);
+        if (scene == ENTRY_DROP_EARLY) begin
+          entry_edge();
+          entry_reset("keyless beat offered a cycle before rst_n falls", 0);
+        end else begin
+          entry_reset("keyless beat offered as rst_n falls", 0);
+        end
+      end
+    endcase
+  endtask
+
+  // Runs on the falling edge after the case's verdict. The counts restart,
+  // so that the summary line holds the sequence alone.
+  task automatic entry_run();
+    $display("reset entry sequence, resets numbered from 0");
+    cycle_limit   = cycle + ENTRY_CYCLE_LIMIT;
+    in_count      = 0;
+    out_count     = 0;
+    error_pulses  = 0;
+    entry_running = 1'b1;
+    rst_n         = 1'b0;
+    repeat (START_RESET_CYCLES) @(negedge clk_core);
+    rst_n = 1'b1;
+
+    for (int scene = ENTRY_STREAM_AFTER; scene <= ENTRY_DROP_LATE; scene++) begin
+      entry_scene(entry_scene_t'(scene));
+    end
+
+    // normal operation after the last reset
+    entry_packet();
+    entry_frame(ENTRY_HEIGHT, 1'b0, 1'b0);
+    entry_drain();
+    repeat (DRAIN_CYCLES) entry_edge();
+
+    $display("%0d resets in mid-traffic, %0d frames checked, %0d beats in, %0d out, %0d frame_error pulses",
+             entry_resets, entry_frames, in_count, out_count, error_pulses);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection
   // --------------------------------------------------------------------------
 
@@ -1091,6 +1440,7 @@ module gummite_dde_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("error_limit=%d", error_limit));
     code_clip = $test$plusargs("code_clip");
+    reset_entry = $test$plusargs("reset_entry");
     source_random = random_start(seed);
     sink_random   = random_start(seed + 32'h5BD1_E995);
 
@@ -1103,6 +1453,7 @@ module gummite_dde_tb;
       identity_check = (test_name == "codes");
       $display("test %s, seed %0d", test_name, seed);
       if (code_clip) $display("code rule: 0x0000 and 0xffff sent with bit 0 inverted, neither code allowed at the output");
+      if (workload && reset_entry) fail("+reset_entry follows a case run, not the workload");
       if (workload) load_workload();
       else load_case(test_name);
       if (flat_check) plan_flat_frames();
