@@ -865,30 +865,28 @@ test_check_spares:
 # ----------------------------------------------------------------------------
 # Code-clip revision
 # ----------------------------------------------------------------------------
-# The grade with the reserved output codes kept off the stream
-# (specification, section 17), laid into the grade's routed database in the
-# metal layers alone, with its spare cells. Its RTL is the grade's with the
-# code-clip patch applied, and its synthesis the netlist that sign-off's
-# equivalence check compares the layout with.
+# The grade with the reserved output codes kept off the stream and the
+# handshake and error ports held low by the synchronized reset
+# (specification, section 17), laid out afresh with the grade's flow,
+# settings and constraints. Its RTL is the grade's with the code-clip and
+# port reset patches applied.
 #
 #   codeclip_rtl      build/codeclip/rtl          patched copy of the RTL
 #   codeclip_synth    build/codeclip/synth        its synthesis
-#   codeclip_measure  build/codeclip/measure      the grade's output pixel
-#                                                 registers at SS and FF
-#   codeclip_map      build/codeclip/map.tsv      the rule mapped onto spares
-#   codeclip_eco      19_codeclip_eco             the edits and the routing of
-#                                                 the nets they make or cut
-#   codeclip          build/codeclip/final.*      final views, GDS and picture
+#   codeclip_place    build/codeclip/flow         layout through detailed placement
+#   codeclip          build/codeclip/final.*      the whole layout, the repair and
+#                                                 routing stages, GDS and pictures
+#   codeclip_points   build/codeclip_points       RTL sweep against the grade
 
 CODECLIP_DIR        := $(BUILD)/codeclip
 CODECLIP_RTL_PATCH  := designs/gummite_dde_codeclip.patch
+CODECLIP_RESET_PATCH := designs/gummite_dde_codeclip_reset.patch
 CODECLIP_RTL        := $(patsubst rtl/%,$(CODECLIP_DIR)/rtl/%,$(RTL_FILES))
 CODECLIP_SYNTH_DIR  := $(CODECLIP_DIR)/synth
 CODECLIP_NETLIST    := $(CODECLIP_SYNTH_DIR)/$(TOP).v
-CODECLIP_MEASURE    := $(CODECLIP_DIR)/measure
 
 $(CODECLIP_DIR)/rtl.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(EDGEFIX_RTL_PATCH) $(LP_RTL_PATCH) $(FAST_RTL_PATCH) $(CODECLIP_RTL_PATCH),patch -p1)
+	$(call stamp,$(RTL_FILES) $(EDGEFIX_RTL_PATCH) $(LP_RTL_PATCH) $(FAST_RTL_PATCH) $(CODECLIP_RTL_PATCH) $(CODECLIP_RESET_PATCH),patch -p1)
 
 $(CODECLIP_DIR)/rtl/.done: $(CODECLIP_DIR)/rtl.stamp
 	rm -rf $(CODECLIP_DIR)/rtl
@@ -898,229 +896,53 @@ $(CODECLIP_DIR)/rtl/.done: $(CODECLIP_DIR)/rtl.stamp
 	cd $(CODECLIP_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(LP_RTL_PATCH)
 	$(if $(FAST_RTL_PATCH),cd $(CODECLIP_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(FAST_RTL_PATCH))
 	cd $(CODECLIP_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(CODECLIP_RTL_PATCH)
+	cd $(CODECLIP_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(CODECLIP_RESET_PATCH)
 	@touch $@
 
 $(CODECLIP_RTL): $(CODECLIP_DIR)/rtl/.done
 
-.PHONY: codeclip_rtl codeclip_synth codeclip_measure codeclip_map codeclip_eco codeclip
+.PHONY: codeclip_rtl codeclip_synth codeclip_place codeclip
 codeclip_rtl: $(CODECLIP_DIR)/rtl/.done
 
 codeclip_synth: $(CODECLIP_DIR)/rtl/.done $(FAST_FUNC_SDC)
-	$(FAST_MAKE) synth SYNTH_DIR=$(CODECLIP_SYNTH_DIR) RTL_FILES="$(CODECLIP_RTL)"
+	$(CODECLIP_MAKE) synth
 
-# Slack at both boundaries and the nets of each pixel bit, at SS and FF, one
-# corner a session
-CODECLIP_MEASURE_ENV = MEASURE_DATABASE=$(FAST_DIR)/final.odb MEASURE_SPEF=$(FAST_DIR)/final.spef \
-                       MEASURE_SDC=$(FAST_FUNC_SDC) SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)"
+# The grade's layout flow, stages and settings on the code-clip RTL, with the
+# grade's constraints, in build/codeclip/flow, and the ECO revision's repair
+# and routing stages once more on the routed database, as in the grade
+CODECLIP_FLOW_DIR := $(CODECLIP_DIR)/flow
 
-$(CODECLIP_MEASURE)/%.tsv: $(FAST_DIR)/final.odb scripts/codeclip_measure.tcl scripts/timing_session.tcl
-	@mkdir -p $(CODECLIP_MEASURE)
-	$(CODECLIP_MEASURE_ENV) MEASURE_CORNER=$* MEASURE_OUTPUT=$@ \
-	  $(PNR) $(PNR_LOG) $(CODECLIP_MEASURE)/$*.log scripts/codeclip_measure.tcl > /dev/null
+CODECLIP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(CODECLIP_FLOW_DIR) SYNTH_DIR=$(CODECLIP_SYNTH_DIR) \
+                RTL_FILES="$(CODECLIP_RTL)" FUNC_SDC=$(FAST_FUNC_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) SLOW_LIBS="$(LP_SLOW_LIBS)" \
+                FAST_LIBS="$(LP_FAST_LIBS)" DONT_USE="$(LP_DONT_USE)" STAGE_SETTINGS=flow/fast_settings.tcl \
+                STAGE_FILES="$(FAST_STAGE_FILES)"
 
-codeclip_measure: $(CODECLIP_MEASURE)/SS.tsv $(CODECLIP_MEASURE)/FF.tsv
+codeclip_place: $(CODECLIP_DIR)/rtl/.done $(FAST_FUNC_SDC)
+	$(CODECLIP_MAKE) place
 
-# The same facts on the code-clip layout, whose paths from the output pixel
-# registers to the bit 0 lane and beat registers run through the spares
-CODECLIP_MEASURE_AFTER := $(CODECLIP_DIR)/measure_after
+CODECLIP_ECO_ENV := TOP=$(TOP) FLOW_DIR=$(CODECLIP_DIR) NETLIST=$(CODECLIP_NETLIST) FUNC_SDC=$(FAST_FUNC_SDC) \
+                    SHIFT_SDC=$(FAST_SHIFT_SDC) SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" \
+                    DONT_USE="$(LP_DONT_USE)" STAGE_SETTINGS=flow/fast_settings.tcl
 
-$(CODECLIP_MEASURE_AFTER)/%.tsv: $(CODECLIP_DIR)/final.odb scripts/codeclip_measure.tcl scripts/timing_session.tcl
-	@mkdir -p $(CODECLIP_MEASURE_AFTER)
-	$(CODECLIP_MEASURE_ENV) MEASURE_DATABASE=$(CODECLIP_DIR)/final.odb MEASURE_SPEF=$(CODECLIP_DIR)/final.spef \
-	  MEASURE_CORNER=$* MEASURE_OUTPUT=$@ \
-	  $(PNR) $(PNR_LOG) $(CODECLIP_MEASURE_AFTER)/$*.log scripts/codeclip_measure.tcl > /dev/null
+$(eval $(call revision_stage,$(CODECLIP_DIR),CODECLIP_ECO_ENV,$(FAST_ECO_FILES),12_eco_repair,eco_repair,$(CODECLIP_FLOW_DIR)/final.odb,$(CODECLIP_FLOW_DIR)/final.spef $(FAST_SHIFT_SDC),$(CODECLIP_FLOW_DIR)/final.spef))
+$(eval $(call revision_stage,$(CODECLIP_DIR),CODECLIP_ECO_ENV,$(FAST_ECO_FILES),13_eco_route,eco_route,$(CODECLIP_DIR)/12_eco_repair.odb,,))
 
-.PHONY: codeclip_measure_after
-codeclip_measure_after: $(CODECLIP_MEASURE_AFTER)/SS.tsv $(CODECLIP_MEASURE_AFTER)/FF.tsv
+# Memory clock buffers whose tree net passes the slew limit at SS move to a
+# copy of that net's driver beside them (flow/clock_split.tcl)
+CODECLIP_SPLIT_ENV := $(subst STAGE_SETTINGS=flow/fast_settings.tcl,STAGE_SETTINGS=flow/codeclip_settings.tcl,$(CODECLIP_ECO_ENV))
 
-# The map reads the SS facts, the routed DEF for the layers of each net, the
-# spare cell list and the SS views of the tap drivers and the spares.
-CODECLIP_MAP_LIBS := $(filter-out %fakeram_256x128.lib %fakeregfile_128x64.lib,$(LP_SLOW_LIBS))
-CODECLIP_MAP      := $(PYTHON) scripts/codeclip_map.py --facts $(CODECLIP_MEASURE)/SS.tsv --def $(FAST_DIR)/final.def \
-                     --spares $(FAST_FLOW_DIR)/spare_cells.txt --liberty $(CODECLIP_MAP_LIBS)
+$(eval $(call revision_stage,$(CODECLIP_DIR),CODECLIP_SPLIT_ENV,$(FAST_ECO_FILES) flow/codeclip_settings.tcl,14_clock_split,clock_split,$(CODECLIP_DIR)/13_eco_route.odb,$(CODECLIP_DIR)/13_eco_route.spef,$(CODECLIP_DIR)/13_eco_route.spef))
+$(eval $(call revision_views,$(CODECLIP_DIR),codeclip,14_clock_split))
 
-$(CODECLIP_DIR)/map.stamp: $(CODECLIP_MEASURE)/SS.tsv FORCE
-	$(call stamp,scripts/codeclip_map.py $(CODECLIP_MEASURE)/SS.tsv $(FAST_DIR)/final.def $(FAST_FLOW_DIR)/spare_cells.txt,$(CODECLIP_MAP))
-
-$(CODECLIP_DIR)/map.tsv: $(CODECLIP_DIR)/map.stamp
-	$(CODECLIP_MAP) --edits $@ --report $(CODECLIP_DIR)/map.txt
-
-codeclip_map: $(CODECLIP_DIR)/map.tsv
-
-CODECLIP_ENV   := TOP=$(TOP) FLOW_DIR=$(CODECLIP_DIR) NETLIST=$(FAST_NETLIST) FUNC_SDC=$(FAST_FUNC_SDC) \
-                  SHIFT_SDC=$(FAST_SHIFT_SDC) SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)" \
-                  DONT_USE="$(LP_DONT_USE)" STAGE_SETTINGS=flow/codeclip_settings.tcl CODECLIP_EDITS=$(CODECLIP_DIR)/map.tsv \
-                  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-CODECLIP_FILES := $(FAST_ECO_FILES) flow/codeclip_settings.tcl $(CODECLIP_DIR)/map.tsv $(LAYOUT_HOOKS)
-
-$(eval $(call revision_stage,$(CODECLIP_DIR),CODECLIP_ENV,$(CODECLIP_FILES),19_codeclip_eco,codeclip_eco,$(FAST_DIR)/final.odb,$(CODECLIP_DIR)/map.tsv,))
-$(eval $(call revision_views,$(CODECLIP_DIR),codeclip,19_codeclip_eco))
-
-codeclip_eco: $(CODECLIP_DIR)/19_codeclip_eco.odb
-
-# Mask list: the GDS against the grade's, layer by layer with shape counts.
-# Only M1 to M5 and V1 to V4 may change, and no placement. The comparison
-# must fail a copy of the stream with one M6 box added in the top cell.
-CODECLIP_MASKS_ALLOWED := M1-M5,V1-V4
-CODECLIP_COMPARE_GDS    = $(PYTHON) scripts/compare_gds.py $(FAST_DIR)/final.gds $(1) --allowed $(CODECLIP_MASKS_ALLOWED)
-
-.PHONY: codeclip_masks test_codeclip_masks
-codeclip_masks: $(CODECLIP_DIR)/final.gds
-	@{ echo "# Generated by make codeclip_masks (scripts/compare_gds.py); the changed layers are the mask list"; \
-	  $(call CODECLIP_COMPARE_GDS,$(CODECLIP_DIR)/final.gds); } > $(CODECLIP_DIR)/masks.new; \
-	status=$$?; mv $(CODECLIP_DIR)/masks.new $(CODECLIP_DIR)/masks.txt; \
-	grep -E '^(changed layers|compare_gds: (PASS|FAIL))' $(CODECLIP_DIR)/masks.txt; exit $$status
-
-test_codeclip_masks: $(CODECLIP_DIR)/final.gds
-	@mkdir -p $(CODECLIP_DIR)/masks_bad
-	$(PYTHON) -c 'import klayout.db as db; layout = db.Layout(); layout.read("$(CODECLIP_DIR)/final.gds"); \
-	  top = layout.top_cell(); top.shapes(layout.layer(60, 0)).insert(db.DBox(100, 100, 101, 100.024)); \
-	  layout.write("$(CODECLIP_DIR)/masks_bad/m6_added.gds")'
-	@if $(call CODECLIP_COMPARE_GDS,$(CODECLIP_DIR)/masks_bad/m6_added.gds) > $(CODECLIP_DIR)/masks_bad/m6_added.txt 2>&1; then \
-	  echo "test_codeclip_masks: the comparison passed a stream with an M6 box added"; exit 1; fi
-	@grep "^compare_gds: FAIL layers outside the allowed list changed: M6$$" $(CODECLIP_DIR)/masks_bad/m6_added.txt || \
-	  { echo "test_codeclip_masks: the comparison failed for another reason"; exit 1; }
-	@rm -f $(CODECLIP_DIR)/masks_bad/m6_added.gds
-	@echo "test_codeclip_masks: the comparison failed the stream with an M6 box added"
-
-# DRC windows: the 10 um windows that the change's nets cross, and the
-# sign-off runs whose DRC draw checked each: the full run and the runs of the
-# seeds below, --only drc --seed N --out build/signoff_drc_N. The seeds are
-# those whose draws reached windows that the full run's did not. Window 23,3,
-# which holds spare group 12, was drawn by none of the first 36 draws
-# (the default and seeds 1 to 35), so the own stand-in checks it: the flow's
-# deck on a clip of the window from this layout and from the grade's, with
-# no rule allowed more markers here. The list must fail when one run alone is
-# to cover the windows of the DEF's first 3,000 nets, which lie all over the
-# die, and the stand-in must fail a copy of the stream with a narrow M2 box
-# added in its window.
-CODECLIP_DRC_SEEDS    := 1 4 5 7
-CODECLIP_DRC_STAND_IN := 23,3
-CODECLIP_DRC_RUNS     ?= $(BUILD)/signoff/$(TOP)_codeclip $(foreach n,$(CODECLIP_DRC_SEEDS),$(BUILD)/signoff_drc_$(n))
-CODECLIP_DRC_NETS     := $(CODECLIP_DIR)/reports/19_codeclip_eco_nets.txt
-CODECLIP_FLOW_DECK    := $(PLATFORM_DIR)/drc/asap7.lydrc
-CODECLIP_WINDOWS       = $(PYTHON) scripts/drc_windows.py --def $(CODECLIP_DIR)/final.def --lef $(TECH_LEF) \
-                         --gds $(CODECLIP_DIR)/final.gds
-stand_in_folder        = $(CODECLIP_DIR)/drc_stand_in/$(subst $(comma),_,$(1))
-comma                 := ,
-
-.PHONY: codeclip_drc_seeds codeclip_drc_stand_in codeclip_drc_windows test_codeclip_drc_windows
-codeclip_drc_seeds:
-	@for n in $(CODECLIP_DRC_SEEDS); do \
-	  signoff run $(CODECLIP_SIGNOFF_CONFIG) --only drc --seed $$n --out $(BUILD)/signoff_drc_$$n -j $(SIGNOFF_JOBS) \
-	    > $(BUILD)/signoff_drc_$$n.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff_drc_$$n.log; \
-	  test $$status -eq 0 || exit $$status; done
-
-# compare_window WINDOW CHANGED_GDS FOLDER
-define compare_window
-	box=$$($(CODECLIP_WINDOWS) --nets $(CODECLIP_DRC_NETS) --runs $(CODECLIP_DRC_RUNS) --print-box $(1)) || \
-	  { echo "$$box"; exit 1; }; \
-	$(PYTHON) scripts/drc_window_compare.py --released $(FAST_DIR)/final.gds --changed $(2) --box $$box \
-	  --name $(1) --deck $(CODECLIP_FLOW_DECK) --out $(3)
-endef
-
-codeclip_drc_stand_in:
-	@$(foreach w,$(CODECLIP_DRC_STAND_IN),$(call compare_window,$(w),$(CODECLIP_DIR)/final.gds,$(call stand_in_folder,$(w))) | tail -2 &&) true
-
-codeclip_drc_windows:
-	@{ echo "# Generated by make codeclip_drc_windows (scripts/drc_windows.py)"; \
-	  $(CODECLIP_WINDOWS) --nets $(CODECLIP_DRC_NETS) --runs $(CODECLIP_DRC_RUNS) \
-	    $(foreach w,$(CODECLIP_DRC_STAND_IN),--stand-in $(w)=$(call stand_in_folder,$(w))); } \
-	  > $(CODECLIP_DIR)/drc_windows.new; \
-	status=$$?; mv $(CODECLIP_DIR)/drc_windows.new $(CODECLIP_DIR)/drc_windows.txt; \
-	grep -E '^drc_windows: (PASS|FAIL|the |[0-9]+ windows)' $(CODECLIP_DIR)/drc_windows.txt; exit $$status
-
-test_codeclip_drc_windows:
-	@mkdir -p $(CODECLIP_DIR)/drc_windows_bad
-	@awk '/^NETS /{n = 1; next} n && $$1 == "-" {print $$2; if (++c == 3000) exit}' $(CODECLIP_DIR)/final.def \
-	  > $(CODECLIP_DIR)/drc_windows_bad/nets.txt
-	@if $(CODECLIP_WINDOWS) --nets $(CODECLIP_DIR)/drc_windows_bad/nets.txt --runs $(firstword $(CODECLIP_DRC_RUNS)) \
-	  > $(CODECLIP_DIR)/drc_windows_bad/one_run.txt 2>&1; then \
-	  echo "test_codeclip_drc_windows: one run was taken to cover the windows of 3,000 nets"; exit 1; fi
-	@grep "^drc_windows: FAIL .* windows unchecked" $(CODECLIP_DIR)/drc_windows_bad/one_run.txt || \
-	  { tail -3 $(CODECLIP_DIR)/drc_windows_bad/one_run.txt; echo "test_codeclip_drc_windows: failed for another reason"; exit 1; }
-	@w=$(firstword $(CODECLIP_DRC_STAND_IN)); \
-	box=$$($(CODECLIP_WINDOWS) --nets $(CODECLIP_DRC_NETS) --runs $(CODECLIP_DRC_RUNS) --print-box $$w); \
-	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read("$(CODECLIP_DIR)/final.gds"); \
-	  x1, y1, x2, y2 = (float(v) for v in sys.argv[1:]); x, y = (x1 + x2) / 2, (y1 + y2) / 2; \
-	  layout.top_cell().shapes(layout.layer(20, 0)).insert(db.DBox(x, y, x + 0.5, y + 0.008)); \
-	  layout.write("$(CODECLIP_DIR)/drc_windows_bad/narrow_m2.gds")' $$box
-	@if $(call compare_window,$(firstword $(CODECLIP_DRC_STAND_IN)),$(CODECLIP_DIR)/drc_windows_bad/narrow_m2.gds,$(CODECLIP_DIR)/drc_windows_bad/stand_in) \
-	  > $(CODECLIP_DIR)/drc_windows_bad/stand_in.log 2>&1; then \
-	  echo "test_codeclip_drc_windows: the stand-in passed a narrow M2 box"; exit 1; fi
-	@grep "^drc_window_compare: FAIL rule M2" $(CODECLIP_DIR)/drc_windows_bad/stand_in/verdict.txt || \
-	  { tail -3 $(CODECLIP_DIR)/drc_windows_bad/stand_in/verdict.txt; echo "test_codeclip_drc_windows: the stand-in failed for another reason"; exit 1; }
-	@rm -f $(CODECLIP_DIR)/drc_windows_bad/narrow_m2.gds $(CODECLIP_DIR)/drc_windows_bad/stand_in/*.gds
-	@echo "test_codeclip_drc_windows: the list failed 3,000 nets against one run, and the stand-in a narrow M2 box"
-
-# Transitions at SS of every net that the change makes, cuts or taps, in the
-# grade (before) and in the code-clip layout (after), from each layout's
-# extracted parasitics; the table joins them
-CODECLIP_TRANSITIONS = TRANSITION_SDC=$(FAST_FUNC_SDC) TRANSITION_NETS=$(CODECLIP_DRC_NETS) \
-                       SLOW_LIBS="$(LP_SLOW_LIBS)" FAST_LIBS="$(LP_FAST_LIBS)"
-
-$(CODECLIP_DIR)/transitions_%.tsv: $(CODECLIP_DIR)/final.odb scripts/codeclip_transitions.tcl
-	$(CODECLIP_TRANSITIONS) TRANSITION_DATABASE=$(if $(filter before,$*),$(FAST_DIR),$(CODECLIP_DIR))/final.odb \
-	  TRANSITION_SPEF=$(if $(filter before,$*),$(FAST_DIR),$(CODECLIP_DIR))/final.spef TRANSITION_OUTPUT=$@ \
-	  $(PNR) $(PNR_LOG) $(CODECLIP_DIR)/transitions_$*.log scripts/codeclip_transitions.tcl > /dev/null
-
-.PHONY: codeclip_transitions
-codeclip_transitions: $(CODECLIP_DIR)/transitions_before.tsv $(CODECLIP_DIR)/transitions_after.tsv
-	$(PYTHON) scripts/codeclip_transitions.py --before $(CODECLIP_DIR)/transitions_before.tsv \
-	  --after $(CODECLIP_DIR)/transitions_after.tsv --map $(CODECLIP_DIR)/map.txt --limit 90 \
-	  --out $(CODECLIP_DIR)/transitions.txt
-
-# The join must fail the same facts against a limit of 60 ps, which the
-# worst tapped net passes over
-.PHONY: test_codeclip_transitions
-test_codeclip_transitions: $(CODECLIP_DIR)/transitions_before.tsv $(CODECLIP_DIR)/transitions_after.tsv
-	@if $(PYTHON) scripts/codeclip_transitions.py --before $(CODECLIP_DIR)/transitions_before.tsv \
-	  --after $(CODECLIP_DIR)/transitions_after.tsv --map $(CODECLIP_DIR)/map.txt --limit 60 \
-	  --out $(CODECLIP_DIR)/transitions_60.txt > /dev/null; then \
-	  echo "test_codeclip_transitions: a limit of 60 ps was met"; exit 1; fi
-	@grep "^codeclip_transitions: FAIL net .* over the 60 ps limit" $(CODECLIP_DIR)/transitions_60.txt || \
-	  { echo "test_codeclip_transitions: failed for another reason"; exit 1; }
-	@echo "test_codeclip_transitions: the table failed a limit of 60 ps"
-
-# Spares left for a later change: the grade's list less the cells that the
-# map uses, which check_spares then holds to the code-clip layout
-$(CODECLIP_DIR)/spare_cells.txt: $(CODECLIP_DIR)/map.tsv $(FAST_FLOW_DIR)/spare_cells.txt
-	@used=$$(awk -F'\t' '$$1 == "connect" && $$2 ~ /^spare_/ {print $$2}' $< | sort -u); \
-	test -n "$$used" || { echo "codeclip: the map uses no spare cell"; exit 1; }; \
-	{ echo "# Spare cells left in the code-clip layout: $(FAST_FLOW_DIR)/spare_cells.txt less the $$(echo "$$used" | wc -l) that make codeclip_map uses"; \
-	  awk 'NR == FNR {used[$$1]; next} /^#/ || !($$2 in used)' <(echo "$$used") $(FAST_FLOW_DIR)/spare_cells.txt; } > $@; \
-	{ echo "# Spare cells that the code-clip change uses, from $<; generated by make"; echo "$$used"; } \
-	  > $(CODECLIP_DIR)/spares_used.txt
-
-codeclip: $(CODECLIP_DIR)/final.gds $(CODECLIP_DIR)/routed.png $(CODECLIP_DIR)/spare_cells.txt
+codeclip: $(CODECLIP_DIR)/rtl/.done $(FAST_FUNC_SDC)
+	$(CODECLIP_MAKE) layout
+	$(MAKE) --no-print-directory $(CODECLIP_DIR)/final.gds $(CODECLIP_DIR)/routed.png
 
 # The README's picture: the code-clip revision's routed picture at 1,000
 # pixels wide
 .PHONY: readme_picture
 readme_picture: $(CODECLIP_DIR)/routed.png
 	convert $< -resize 1000x runs/layout.png
-
-# The spare check on the code-clip layout: the cells left stay in place, tied
-# and dont_touch, and the used ones may keep unneeded inputs on their ties.
-# Its bad input is a used list without the first used AO22 cell, whose B
-# inputs stay on its group's tie, where it then counts as a foreign load.
-CODECLIP_SPARES := SPARES_DEF=$(CODECLIP_DIR)/final.def SPARES_DB=$(CODECLIP_DIR)/final.odb \
-                   SPARES_LIST=$(CODECLIP_DIR)/spare_cells.txt SPARES_USED=$(CODECLIP_DIR)/spares_used.txt
-
-.PHONY: check_spares_codeclip test_check_spares_codeclip
-check_spares_codeclip: $(CODECLIP_DIR)/spare_cells.txt
-	$(MAKE) --no-print-directory check_spares $(CODECLIP_SPARES)
-
-test_check_spares_codeclip: $(CODECLIP_DIR)/spare_cells.txt
-	@mkdir -p $(CODECLIP_DIR)/test_check_spares
-	@first=$$(grep -m1 '_ao22_' $(CODECLIP_DIR)/spares_used.txt); \
-	grep -vx "$$first" $(CODECLIP_DIR)/spares_used.txt > $(CODECLIP_DIR)/test_check_spares/used_short.txt; \
-	if $(MAKE) --no-print-directory check_spares $(CODECLIP_SPARES) \
-	  SPARES_USED=$(CODECLIP_DIR)/test_check_spares/used_short.txt > $(CODECLIP_DIR)/test_check_spares/used_short.log 2>&1; then \
-	  echo "test_check_spares_codeclip: the check passed a used list without $$first"; exit 1; fi; \
-	grep "^FAIL inputs tied" $(CODECLIP_DIR)/test_check_spares/used_short.log || \
-	  { echo "test_check_spares_codeclip: the short used list failed for another reason"; exit 1; }
-	@echo "test_check_spares_codeclip: the check failed a used list that leaves out a used cell"
 
 # Bench, coverage and mutants on the code-clip RTL, and the memory clock
 # gating check with its hazard assertions, which the change must leave as
@@ -1137,39 +959,30 @@ gating_check_codeclip:
 	$(MAKE) --no-print-directory gating_check GATING_DESIGN=$(CODECLIP_DESIGN) GATING_RTL=$(CODECLIP_DIR)/rtl/.done \
 	  GATING_DIR=$(BUILD)/gating_check_codeclip GATING_TARGET=gating_check_codeclip
 
-# Compare points that differ between the grade's routed netlist and the
-# code-clip netlist, which must be exactly the bit 0 registers of the lane and
-# beat registers that the map lists. The judgement must fail on three doctored
-# sweeps: one more differing register, one listed register left out, and one
-# point undecided.
-CODECLIP_POINTS := $(CODECLIP_DIR)/points
+# Compare points that differ between the grade's RTL and the code-clip RTL,
+# both synthesized as the references of the equivalence checks, which must be
+# those of designs/gummite_dde_codeclip_points.txt: the four bit 0 registers
+# of the lane and beat registers that the code rule feeds, and the three
+# ports that the synchronized reset gates.
+CODECLIP_POINTS_DIR  := $(BUILD)/codeclip_points
+CODECLIP_POINTS_LIST := designs/gummite_dde_codeclip_points.txt
 
-.PHONY: codeclip_points test_codeclip_points
-codeclip_points: SLOW_LIBS := $(LP_SLOW_LIBS)
-codeclip_points: $(CODECLIP_DIR)/final.odb $(CODECLIP_DIR)/map.tsv
-	$(EQUIV_POINTS) --dir $(CODECLIP_POINTS) --golden $(FAST_DIR)/final.v --candidate $(CODECLIP_DIR)/final.v \
-	  --out $(CODECLIP_DIR)/points.tsv
-	$(PYTHON) scripts/check_points.py --points $(CODECLIP_DIR)/points.tsv --cone $(CODECLIP_DIR)/map.txt --exact \
-	  --out $(CODECLIP_DIR)/points.txt
+$(CODECLIP_POINTS_DIR)/%: THREADS = 4
 
-CODECLIP_POINTS_BAD   := $(CODECLIP_DIR)/points_bad
-CODECLIP_POINTS_CHECK  = ! cmp -s $(CODECLIP_DIR)/points.tsv $(CODECLIP_POINTS_BAD)/$(1).tsv && \
-                         { $(PYTHON) scripts/check_points.py --points $(CODECLIP_POINTS_BAD)/$(1).tsv \
-                           --cone $(CODECLIP_DIR)/map.txt --exact --out $(CODECLIP_POINTS_BAD)/$(1).txt \
-                           > $(CODECLIP_POINTS_BAD)/$(1).log 2>&1; test $$? -eq 1; } && \
-                         grep -F '$(2)' $(CODECLIP_POINTS_BAD)/$(1).txt
+$(CODECLIP_POINTS_DIR)/codeclip_reference.v: $(CODECLIP_DIR)/rtl/.done tools/tools.mk flow/kit.mk
+	@mkdir -p $(CODECLIP_POINTS_DIR)
+	$(SYNTH_REF_LP) -o $@ --findings $(CODECLIP_POINTS_DIR)/codeclip_reference.findings $(CODECLIP_RTL) \
+	  2>&1 | tee $(CODECLIP_POINTS_DIR)/codeclip_reference.log
 
-test_codeclip_points:
-	@test -f $(CODECLIP_DIR)/points.tsv || { echo "test_codeclip_points: no sweep; run make codeclip_points"; exit 1; }
-	@mkdir -p $(CODECLIP_POINTS_BAD)
-	{ cat $(CODECLIP_DIR)/points.tsv; printf 'u_stream_output.lanes[1]$$_DFFE_PP_:data\tu_stream_output.lanes[1]$$_DFFE_PP_:data\n'; } \
-	  > $(CODECLIP_POINTS_BAD)/extra.tsv
-	$(call CODECLIP_POINTS_CHECK,extra,1 differing points outside the cone)
-	grep -v '^u_stream_output.lanes\[16\]' $(CODECLIP_DIR)/points.tsv > $(CODECLIP_POINTS_BAD)/missing.tsv
-	$(call CODECLIP_POINTS_CHECK,missing,1 changed endpoints not seen to differ)
-	sed 's/^# undecided 0$$/# undecided 1/' $(CODECLIP_DIR)/points.tsv > $(CODECLIP_POINTS_BAD)/undecided.tsv
-	$(call CODECLIP_POINTS_CHECK,undecided,1 points undecided)
-	@echo "test_codeclip_points: each doctored sweep failed with its message"
+$(CODECLIP_POINTS_DIR)/points.tsv: $(BUILD)/fast_points/fast_reference.v $(CODECLIP_POINTS_DIR)/codeclip_reference.v \
+                                   tools/equiv_rtl_points.py
+	$(EQUIV_RTL_POINTS) --libs $(LP_SLOW_LIBS) $(MACRO_LIBS) --dir $(CODECLIP_POINTS_DIR)/sweep \
+	  --golden $(FAST_POINTS_DIR)/fast_reference.v --candidate $(CODECLIP_POINTS_DIR)/codeclip_reference.v --out $@
+
+.PHONY: codeclip_points
+codeclip_points: $(CODECLIP_POINTS_DIR)/points.tsv
+	$(PYTHON) scripts/check_lp_points.py --points $< --allowed $(CODECLIP_POINTS_LIST) --out $(CODECLIP_POINTS_DIR)/points.txt \
+	  --compare "the code-clip RTL against the grade's RTL"
 
 # ----------------------------------------------------------------------------
 # 1.2 GHz grade: RTL checks against the low-power revision
@@ -1528,20 +1341,18 @@ signoff_codeclip:
 	$(call signoff_step,code-clip sign-off,signoff run $(CODECLIP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call signoff_step,code-clip step times,$(PYTHON) scripts/step_times.py --run $(BUILD)/signoff/$(TOP)_codeclip \
 	  --config $(CODECLIP_SIGNOFF_CONFIG) --out $(BUILD)/step_times_codeclip.txt > /dev/null)
-	$(call signoff_step,code-clip own checks,$(MAKE) --no-print-directory own_checks check_codeclip_targets \
-	  CHECK_NETLIST=$(CODECLIP_DIR)/final.v CHECK_DEF=$(CODECLIP_DIR)/final.def CHECK_START=$(FAST_FLOW_DIR)/4_scan.def \
-	  CHECK_CHAINS=$(FAST_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(BUILD)/own_checks_codeclip HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
+	$(call signoff_step,code-clip own checks,$(MAKE) --no-print-directory own_checks \
+	  CHECK_NETLIST=$(CODECLIP_DIR)/final.v CHECK_DEF=$(CODECLIP_DIR)/final.def CHECK_START=$(CODECLIP_FLOW_DIR)/4_scan.def \
+	  CHECK_CHAINS=$(CODECLIP_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(BUILD)/own_checks_codeclip HOLD_LIMIT_PCT=$(ECO_HOLD_LIMIT_PCT))
 	$(call signoff_step,code-clip scan frame,$(MAKE) --no-print-directory scan_frame CHECK_NETLIST=$(CODECLIP_DIR)/final.v \
-	  CHECK_CHAINS=$(FAST_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(BUILD)/own_checks_codeclip SCAN_FRAME_PERIOD=0.833 \
+	  CHECK_CHAINS=$(CODECLIP_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(BUILD)/own_checks_codeclip SCAN_FRAME_PERIOD=0.833 \
 	  SCAN_FRAME_CASES=tests/cases_codeclip SCAN_FRAME_PLUSARGS=+code_clip)
-	$(call signoff_step,code-clip spare cells,$(MAKE) --no-print-directory check_spares_codeclip)
+	$(call signoff_step,code-clip spare cells,$(MAKE) --no-print-directory check_spares SPARES_DEF=$(CODECLIP_DIR)/final.def \
+	  SPARES_DB=$(CODECLIP_DIR)/final.odb SPARES_LIST=$(CODECLIP_FLOW_DIR)/spare_cells.txt)
 	$(call signoff_step,code-clip gating check,$(MAKE) --no-print-directory gating_check_codeclip)
 	$(call signoff_step,code-clip compare points,$(MAKE) --no-print-directory codeclip_points)
 	$(call signoff_step,codes case on the grade,$(MAKE) --no-print-directory test_codes_grade)
-	$(call signoff_step,code-clip mask list,$(MAKE) --no-print-directory codeclip_masks)
-	$(call signoff_step,code-clip DRC seeds,$(MAKE) --no-print-directory codeclip_drc_seeds)
-	$(call signoff_step,code-clip DRC stand-in,$(MAKE) --no-print-directory codeclip_drc_stand_in)
-	$(call signoff_step,code-clip DRC windows,$(MAKE) --no-print-directory codeclip_drc_windows)
+	$(call signoff_step,reset entry on the grade,$(MAKE) --no-print-directory test_reset_entry_grade)
 
 # The step-time table on a made-up run folder: a 26-minute activity run
 # passes at patience 3 and fails at patience 1, and a run with no wall time
@@ -1597,7 +1408,7 @@ FROZEN_PATCHES_lp       := $(EDGEFIX_RTL_PATCH) $(LP_RTL_PATCH)
 FROZEN_REPORT_lp        := $(BUILD)/signoff_mutants_lp
 FROZEN_TARGET_codeclip  := mutants_codeclip
 FROZEN_CONFIG_codeclip  := $(CODECLIP_SIGNOFF_CONFIG)
-FROZEN_PATCHES_codeclip := $(EDGEFIX_RTL_PATCH) $(LP_RTL_PATCH) $(FAST_RTL_PATCH) $(CODECLIP_RTL_PATCH)
+FROZEN_PATCHES_codeclip := $(EDGEFIX_RTL_PATCH) $(LP_RTL_PATCH) $(FAST_RTL_PATCH) $(CODECLIP_RTL_PATCH) $(CODECLIP_RESET_PATCH)
 FROZEN_REPORT_codeclip  := $(BUILD)/signoff_mutants_codeclip
 
 frozen_args = --revision $(1) --target $(FROZEN_TARGET_$(1)) --config $(FROZEN_CONFIG_$(1)) \
@@ -1719,13 +1530,6 @@ check_edgefix_targets:
 	$(CHECK_TARGETS) --def $(EDGEFIX_DEF) --netlist $(EDGEFIX_NETLIST_FINAL) --start $(CHECK_START) \
 	  --base $(ECO_DEF) --allowed $(EDGEFIX_DIR)/allowed.tsv --moved-limit $(MOVED_LIMIT_PCT) \
 	  --hold-limit $(ECO_HOLD_LIMIT_PCT)
-
-# The code-clip layout against the grade's routed database: no cell moved,
-# the grade's flops and clock tree as they were, and the hold buffer limit
-.PHONY: check_codeclip_targets
-check_codeclip_targets:
-	$(CHECK_TARGETS) --def $(CODECLIP_DIR)/final.def --netlist $(CODECLIP_DIR)/final.v --start $(CHECK_START) \
-	  --base $(FAST_DIR)/final.def --moved-limit 0 --hold-limit $(ECO_HOLD_LIMIT_PCT)
 
 # Each check must fail on its bad input, and for the fault put in: a chain
 # cut in its middle, one active register flop loaded with the wrong reset

@@ -5,10 +5,10 @@
 source flow/fast_settings.tcl
 
 # ----------------------------------------------------------------------------
-# Metal-only change
+# Memory clock taps
 # ----------------------------------------------------------------------------
 
-# Routing layers of the nets that the change makes or cuts, which the
-# global and detailed routers keep to, so that the masks from V5 up stay
-# those of the grade. Pin access may leave the range only on M1.
-set codeclip_net_layers M2-M5
+# Slew at SS at a memory clock buffer's input above which its tree net is
+# split, under the 90 ps data transition limit with room for sign-off's
+# extraction
+set clock_split_slew 85.0

@@ -18,6 +18,7 @@ COVERS = {
     "enable": {("unmatched", "register")},
     "unread": {("unmatched", "register")},
     "register": {("differs", "register")},
+    "output": {("differs", "output")},
 }
 STATES = {"equal", "differs", "unmatched", "cut", "open"}
 KINDS = {"register", "gate", "pin", "output", "point"}

@@ -45,13 +45,12 @@ sdc  = ["build/fast/constraints/shift.sdc"]
 # Frozen against the grade
 # ----------------------------------------------------------------------------
 
-# The grade's base layers are committed to masks, so the change lies in the
-# metal and via layers up to M5, with the grade's spare cells.
+# Laid out afresh, the revision keeps the grade's outline and pins, so that
+# the chip's floorplan and routing to the block stay as they are.
 [frozen]
 start  = "build/fast/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the code-clip revision is a metal-only change of the 1.2 GHz grade, whose base layers and upper metal are committed to masks"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the code-clip revision replaces the 1.2 GHz grade in the same slot of the chip, with the same outline and pins"
 
 # ----------------------------------------------------------------------------
 # Scan, added in layout
