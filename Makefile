@@ -515,6 +515,12 @@ fast_clock_report:
 	$(FAST_MAKE) clock_report CLOCK_DATABASE=$(FAST_DIR)/final.odb CLOCK_SPEF=$(FAST_DIR)/final.spef \
 	  CLOCK_SDC=$(FAST_FUNC_SDC) CLOCK_DIR=$(FAST_DIR)/clock_report CLOCK_RECORD=runs/16_fast_clock_structure.txt
 
+# Clock structure record of the code-clip revision's routed layout
+.PHONY: codeclip_clock_report
+codeclip_clock_report:
+	$(FAST_MAKE) clock_report CLOCK_DATABASE=$(CODECLIP_DIR)/final.odb CLOCK_SPEF=$(CODECLIP_DIR)/final.spef \
+	  CLOCK_SDC=$(FAST_FUNC_SDC) CLOCK_DIR=$(CODECLIP_DIR)/clock_report CLOCK_RECORD=runs/19_codeclip_clock_structure.txt
+
 # ----------------------------------------------------------------------------
 # Memory clock gating check of the low-power revision
 # ----------------------------------------------------------------------------
@@ -1794,7 +1800,7 @@ endef
 
 $(eval $(call worst_paths_of,lp_worst_paths,$(LP_DIR)/final,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(LP_PATHS_DIR),runs/14_lp_worst_paths,$(BUILD)/signoff/$(TOP)_lp))
 $(eval $(call worst_paths_of,fast_worst_paths,$(FAST_DIR)/final,$(FAST_FUNC_SDC),$(FAST_SHIFT_SDC),$(BUILD)/path_families_fast_paths,runs/16_fast_worst_paths,$(BUILD)/signoff/$(TOP)_fast))
-$(eval $(call worst_paths_of,codeclip_worst_paths,$(CODECLIP_DIR)/final,$(FAST_FUNC_SDC),$(FAST_SHIFT_SDC),$(BUILD)/path_families_codeclip_paths,runs/18_codeclip_worst_paths,$(BUILD)/signoff/$(TOP)_codeclip))
+$(eval $(call worst_paths_of,codeclip_worst_paths,$(CODECLIP_DIR)/final,$(FAST_FUNC_SDC),$(FAST_SHIFT_SDC),$(BUILD)/path_families_codeclip_paths,runs/19_codeclip_worst_paths,$(BUILD)/signoff/$(TOP)_codeclip))
 
 # ----------------------------------------------------------------------------
 # Drop shares of the memories
