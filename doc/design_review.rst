@@ -248,7 +248,10 @@ No.  Failing case                    Severity  Fix                              
 A reading of the plan for the code-clip revision (release 1.4) against the
 grade's routed layout, its spare cells, the sign-off command's DRC draw and
 mutant draw, and CI's time found the five cases below, and each is fixed in
-the plan.
+the plan. Rows 28 to 30 concern the change in metal alone on the grade's
+database, signed off in run 18, whose scripts run at commit d131be4. The
+revision was laid out afresh for its port reset (section 7), so those
+three rows hold for run 18 alone.
 
 ===  ==============================  ========  ===============================  ===============================
 No.  Failing case                    Severity  Fix                              Covered by
@@ -284,4 +287,31 @@ No.  Failing case                    Severity  Fix                              
                                                the committed record of a        clone is in the README
                                                passing run, and the runs that
                                                are due share the cores.
+===  ==============================  ========  ===============================  ===============================
+
+7. Port reset review
+====================
+
+A reading of the port reset change of the code-clip revision against the
+sign-off command's crossings rule and the revision's metal-only layout
+found the two cases below, and each is fixed in the plan.
+
+===  ==============================  ========  ===============================  ===============================
+No.  Failing case                    Severity  Fix                              Covered by
+===  ==============================  ========  ===============================  ===============================
+33   Clearing the three port         high      The ports are gated by the       `signoff run signoff/
+     registers from the OR of the              synchronizer's output, which     gummite_dde_codeclip.toml
+     synchronizer's first stage                reaches nothing but through the  --only crossings` on the
+     and its output lets the first             second stage; the registers      metal-only trial (failed: the
+     stage feed three more                     keep their reset.                first stage feeds four
+     flip-flops, so the pin's                                                   flip-flops), and the crossings
+     metastability can reach the                                                check of run 19 (passed)
+     ports.
+34   A gate at each port buffer      high      The revision is laid out afresh  the stage timing of the metal
+     in metal alone, fed from the              from its patched RTL, where the  trial (setup -222.1 ps at SS
+     grade's reset tree, puts the              port paths from the reset        on `frame_error`), and the
+     tree's nine levels (about                 register are placed, timed and   slack check of run 19 (output
+     300 ps) into output paths                 repaired with the rest.          setup +66.4 ps at SS)
+     that must end 450 ps before
+     the edge.
 ===  ==============================  ========  ===============================  ===============================

@@ -19,19 +19,18 @@ Six revisions are handed off, and they are given in the following table.
 Engineering samples use the base revision. Production uses the ECO revision
 up to release 1.0.1, the edge-fix revision in release 1.1 and the low-power
 revision from release 1.2, and the chip's faster bin the 1.2 GHz grade from
-release 1.3. The code-clip revision, signed off in run 18, is to serve both
+release 1.3. The code-clip revision, signed off in run 19, is to serve both
 bins from release 1.4, which has not been run yet. All six have the same
-outline, pins, pin order,
-LEF pins, macros, supplies and port budgets. The base, ECO and edge-fix
+outline, pins, pin order, LEF pins, macros, supplies and port budgets. The base, ECO and edge-fix
 revisions also share the clock tree and flip-flops. The edge-fix revision
 differs from the ECO revision only in the grid finisher's logic and its
 wiring, and in one output rule of the interface document (*Gummite-DDE
 interface*, section 8). The low-power revision has the edge-fix revision's
 function and is laid out afresh, with its own clock tree, logic and
 placement. The grade has the low-power revision's RTL and is laid out
-afresh for a period of 833 ps. The code-clip revision is the grade's routed
-database with a change in its metal and via layers alone (M1 to M5, V1 to
-V4), made with the grade's spare cells.
+afresh for a period of 833 ps. The code-clip revision has the grade's RTL
+with the reserved code rule and the port reset gates, and is laid out
+afresh with the grade's flow and settings.
 
 ==========  ============  ==================================  =================
 Revision    Use           Built by                            Sign-off
@@ -51,8 +50,8 @@ low-power   production    `make lp` from its patched RTL,     runs 14, 15 and 17
 1.2 GHz     faster bin    `make fast` from the low-power      runs 16 and 17 of
 grade       from          RTL, database `build/fast/final`    the run table
             release 1.3
-code-clip   both bins     `make codeclip` on the grade's      run 18 of the run
-            from          database, database                  table
+code-clip   both bins     `make codeclip` from its patched    run 19 of the run
+            from          RTL, database                       table
             release 1.4   `build/codeclip/final`
 ==========  ============  ==================================  =================
 
@@ -95,22 +94,30 @@ drop is 0.94% on VDD and 1.03% on VSS (section 5). Its layout also holds
 42 groups of spare cells, tied low, for a later change in metal alone
 (*Gummite-DDE specification*, section 16.5).
 
-The code-clip revision changes three things for the integrator against the
+The code-clip revision changes four things for the integrator against the
 grade. Its output pixels lie in 0x0001 to 0xFFFE: a pixel of 0x0000 or
 0xFFFF leaves as 0x0001 or 0xFFFE (*Gummite-DDE interface*, section 3.3),
 so the video mux may take those two codes for its timing reference codes.
-It serves both bins: signed off at 833 ps, it meets the 1.0 GHz parts'
-targets too, with the same 23 cycles of latency. Its workload power at TT
-is 42.07 mW at 1.2 GHz (run 18, memories at 2.4 and 1.44 mW) and 35.3 mW at
-1.0 GHz, scaled from that figure: the same cycles at the longer period
-scale the 40.42 mW of dynamic power by 0.833 and leave the 1.65 mW of
-leakage, which gives the memories' per-macro figures of the 1.0 GHz parts
-(2.0 and 1.2 mW); no run was made at 1.0 GHz. Its masks differ from the
-grade's on M1, V1, M2, V2, M3, V3, M4, V4 and M5 alone (`make
-codeclip_masks`); the front-end layers and V5 to M9 are the grade's. Its
-clock tree, pins and scan chains are the grade's (frozen check and scan frame run), so
-its insertion delay is too; its static drop is 0.94% on VDD and 1.03% on
-VSS.
+`s_axis_tready`, `m_axis_tvalid` and `frame_error` are low in every cycle
+of the synchronized reset, its first included, so that no transfer takes
+place from the third edge with `rst_n` low until the clear after the reset
+(*Gummite-DDE interface*, sections 6 and 8). Each of the three is its
+register ANDed with the complement of the synchronized reset, so its output
+path also starts at the reset register, and in the first cycle of the
+reset it can pulse before it settles low. It is low at every rising edge,
+so a receiver on `clk_core` sees no such pulse, while a receiver that takes
+`frame_error` on another clock must sample it through a synchronizer, as
+any `clk_core` signal. It serves both bins: signed off at 833 ps, it meets
+the 1.0 GHz parts' targets too, with the same 23 cycles of latency. Its
+workload power at TT is 42.01 mW at 1.2 GHz (run 19, memories at 2.4 and
+1.44 mW) and 35.3 mW at 1.0 GHz, scaled from that figure: the same cycles
+at the longer period scale the 40.37 mW of dynamic power by 0.833 and
+leave the 1.64 mW of leakage, which gives the memories' per-macro figures
+of the 1.0 GHz parts (2.0 and 1.2 mW); no run was made at 1.0 GHz. It is
+laid out afresh, so every mask layer differs from the grade's, and its
+clock tree is its own: its insertion delay is 18.5 ps longer at SS and
+9.5 ps longer at FF than the grade's (section 3), and its static drop is
+0.79% on VDD and on VSS.
 
 The ECO revision holds data transitions to 90 ps instead of 120 ps and is
 signed off with a hold uncertainty of 10 ps instead of 5 ps. To reach these
@@ -162,8 +169,9 @@ clock pins, is given in the following table with the range of its memory
 clock pins beside it, in ps. The base revision was measured in run 5, the
 ECO revision in run 6, the edge-fix revision on the layout of run 11 and
 the low-power revision on that of run 14 (record
-`runs/14_lp_clock_structure.txt`) and the grade on that of run 16 (record
-`runs/16_fast_clock_structure.txt`)
+`runs/14_lp_clock_structure.txt`), the grade on that of run 16 (record
+`runs/16_fast_clock_structure.txt`) and the code-clip revision on that of
+run 19 (record `runs/19_codeclip_clock_structure.txt`)
 (`make clock_report`, script `scripts/clock_report.tcl`, records
 `runs/05_clock_structure.txt`, `runs/06_eco_clock_structure.txt` and
 `runs/11_edgefix_clock_structure.txt`), each arrival taken midway between
@@ -192,6 +200,9 @@ low-power  FF      144.4          136.3 to 167.5   105.1 to 169.4
 grade      SS      233.0          221.7 to 256.5   166.0 to 265.9
 grade      TT      175.2          165.2 to 195.5   124.6 to 202.1
 grade      FF      143.2          133.4 to 162.5   101.8 to 166.9
+code-clip  SS      251.5          240.3 to 266.5   192.6 to 280.6
+code-clip  TT      187.9          176.9 to 198.3   144.5 to 209.4
+code-clip  FF      152.7          141.6 to 162.0   117.6 to 170.1
 =========  ======  =============  ===============  ===============
 
 4. Test
@@ -219,9 +230,9 @@ M9 carry only power, and no signal of the block uses them. The block's own
 static drop is held to 2% of the supply on each rail, so the top's share of
 the drop budget must be taken from what remains. Sign-off reads 1.92% on VDD
 and 1.54% on VSS in the base, ECO and edge-fix revisions, and 0.67% and
-0.66% in the low-power revision and 0.94% and 1.03% in the grade and the
-code-clip revision (runs 5, 11, 14, 16 and 18), all estimates on
-typical-only memory views.
+0.66% in the low-power revision, 0.94% and 1.03% in the grade, and 0.79%
+on both in the code-clip revision (runs 5, 11, 14, 16 and 19), all
+estimates on typical-only memory views.
 
 6. Hand-off views
 =================
@@ -247,7 +258,7 @@ place of `base`, the edge-fix revision's `edgefix`, the low-power
 revision's `lp`, the grade's `fast` and the code-clip revision's
 `codeclip`. The LEF files have the same PIN blocks, byte for byte (runs 14
 and 16; the code-clip revision's 174 PIN blocks were compared with the
-grade's in run 18).
+grade's on the layout of run 19).
 
 ====================================  ==========================================
 File                                  Contents
@@ -339,7 +350,7 @@ sign-off run 16 (`make handoff_timing_fast`, record
 `runs/16_fast_handoff_sdc.txt`), and every figure agreed within 0.6 ps in
 both modes at SS, TT and FF; they take the same Liberty as the low-power
 views.
-The code-clip revision's views were checked against its sign-off run 18
-(`make handoff_timing_codeclip`, record `runs/18_codeclip_handoff_sdc.txt`),
-and every figure agreed within 1.4 ps in both modes at SS, TT and FF; they
+The code-clip revision's views were checked against its sign-off run 19
+(`make handoff_timing_codeclip`, record `runs/19_codeclip_handoff_sdc.txt`),
+and every figure agreed within 0.7 ps in both modes at SS, TT and FF; they
 take the same Liberty and SDC as the grade's.

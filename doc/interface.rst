@@ -23,10 +23,12 @@ s_axis_tuser            in   1      frame start, on the first beat of a frame
 s_axis_tlast            in   1      line end, on the last beat of each line
 s_axis_tvalid           in   1      input handshake
 s_axis_tready           out  1      input handshake, driven by a register
+                                    (section 8)
 m_axis_tdata            out  64     output pixels, same format as the input
 m_axis_tuser            out  1      copy of the input beat's TUSER
 m_axis_tlast            out  1      copy of the input beat's TLAST
 m_axis_tvalid           out  1      output handshake, driven by a register
+                                    (section 8)
 m_axis_tready           in   1      output handshake
 frame_error             out  1      one-cycle pulse for each stream fault
 scan_en                 in   1      scan shift enable, clock gate test enable
@@ -218,37 +220,56 @@ transferred before reset are lost.
 7. Errors
 =========
 
-`frame_error` is a one-cycle pulse, driven by a register, in the cycle after
-the event. The events are a dropped beat, and an abnormal frame close
+`frame_error` is a one-cycle pulse, driven by a register (section 8), in
+the cycle after the event. The events are a dropped beat, and an abnormal frame close
 (by a TUSER beat or at the end of a damaged frame). One beat gives at most
 one pulse.
 
 8. Revisions
 ============
 
-The six revisions have the same ports, registers, stream rules, reset and
-errors. They differ in the output rules given in the following table.
+The six revisions have the same ports, registers, stream rules and errors.
+They differ in the output rules given in the following table.
 
-============  =============  ===============================================
-Revision      Release        Flat frame of a size that is not a multiple of
-                             96 in width or height
-============  =============  ===============================================
-base          1.0, 1.0.1     may show detail near the narrow edge, up to
-                             2,161 counts off the curve value in the bench
-                             case at 8x2 (*Gummite-DDE specification*,
-                             section 4.3)
-ECO           1.0, 1.0.1     as the base revision
-edge-fix      1.1            every output pixel after the first frame of a
-                             size is the curve value (edge fill, section
-                             4.3.1)
-low-power     1.2            as the edge-fix revision, with the memory clocks
-                             stopped where no access needs them (section 15)
-1.2 GHz       1.3            as the low-power revision, at `clk_core` of
-grade                        1.2 GHz (section 16)
-code-clip     1.4            as the 1.2 GHz grade, with the output codes
-                             0x0000 and 0xFFFF sent as 0x0001 and 0xFFFE
-                             (section 3.3; specification, section 17)
-============  =============  ===============================================
+==============  =============  ===============================================
+Revision        Release        Flat frame of a size that is not a multiple of
+                               96 in width or height
+==============  =============  ===============================================
+base            1.0, 1.0.1     may show detail near the narrow edge, up to
+                               2,161 counts off the curve value in the bench
+                               case at 8x2 (*Gummite-DDE specification*,
+                               section 4.3)
+ECO             1.0, 1.0.1     as the base revision
+edge-fix        1.1            every output pixel after the first frame of a
+                               size is the curve value (edge fill, section
+                               4.3.1)
+low-power       1.2            as the edge-fix revision, with the memory clocks
+                               stopped where no access needs them (section 15)
+1.2 GHz grade   1.3            as the low-power revision, at `clk_core` of
+                               1.2 GHz (section 16)
+code-clip       1.4            as the 1.2 GHz grade, with the output codes
+                               0x0000 and 0xFFFF sent as 0x0001 and 0xFFFE
+                               (section 3.3; specification, section 17)
+==============  =============  ===============================================
+
+The revisions also differ in the first cycle of the synchronized reset, as
+given in the following table. Only the code-clip revision meets section 6
+as written.
+
+==============  =============================================================
+Revision        `s_axis_tready`, `m_axis_tvalid` and `frame_error` in the
+                first cycle of the synchronized reset
+==============  =============================================================
+base to grade   driven by their registers alone, which take the reset at the
+                end of that cycle, so each can still be high in it, and a
+                transfer on either stream can take place at its end; low from
+                the second cycle
+code-clip       each is its register ANDed with the complement of the
+                synchronized reset, so it is low from the first cycle; the
+                register and the reset can switch at the same edge, so a port
+                can pulse within that cycle, but it is low at every rising
+                edge
+==============  =============================================================
 
 At a width and a height that are both multiples of 96, 1920x1536 among
 them, every revision up to the 1.2 GHz grade gives the same output for every

@@ -437,7 +437,9 @@ There is one functional clock, `clk_core`, at 1.000 ns. `rst_n` is
 asynchronous at the port. It passes the two-stage synchronizer, whose output
 resets the control registers synchronously. Datapath registers have no
 reset. The synchronized reset is ORed into every clock gate's enable, so
-that gated control registers take their reset values.
+that gated control registers take their reset values. In the code-clip
+revision it also gates `s_axis_tready`, `m_axis_tvalid` and `frame_error`
+at the ports, which are then low from its first cycle (section 17.1).
 
 Clock gates (ICG cells, test enable on `scan_en`) stop the finisher, the
 tone builder, the histogram, the back curve, the configuration registers and
@@ -1830,244 +1832,166 @@ passed on the same layout.
 17. Code-clip revision
 ======================
 
-The code-clip revision is the 1.2 GHz grade with the output codes 0x0000
-and 0xFFFF kept off the stream, for a chip whose video mux takes those codes
-for its timing reference codes, in the manner of the reserved 8-bit codes of
-ITU-R BT.656. A pixel `q` of 0x0000 or 0xFFFF is sent as `q ^ 1`, and every
-other pixel passes unchanged, in every frame (*Gummite-DDE interface*,
-sections 3.3, 6 and 8). No register, stage or state is added: the latency
-stays at 23 cycles and the frame-start hold-off at 3,864 cycles.
+The code-clip revision is the 1.2 GHz grade with two changes of its RTL.
+The output codes 0x0000 and 0xFFFF are kept off the stream, for a chip
+whose video mux takes those codes for its timing reference codes, in the
+manner of the reserved 8-bit codes of ITU-R BT.656: a pixel `q` of 0x0000
+or 0xFFFF is sent as `q ^ 1`, and every other pixel passes unchanged, in
+every frame. And `s_axis_tready`, `m_axis_tvalid` and `frame_error` are
+low in every cycle of the synchronized reset, its first included
+(*Gummite-DDE interface*, sections 3.3, 6 and 8). No register, stage or
+state is added: the latency stays at 23 cycles and the frame-start
+hold-off at 3,864 cycles.
 
-The grade's base layers are taken as committed to masks, so the change is
-made in the metal and via layers alone, with the grade's spare cells
-(section 16.5), on the grade's routed database. Signed off at 833 ps, the
-revision meets every target of the 1.0 GHz parts too: setup at the longer
-period follows from setup at 833 ps, and the hold, transition and drop
-limits of the grade are the same as those parts' or tighter. From release
-1.4 it serves both bins. The low-power revision and the grade stay
-buildable and signed off with the full code range. Its sign-off
+It is laid out afresh with the grade's flow, settings and constraints, in
+the grade's outline and with its pins, and signed off at 833 ps. It meets
+every target of the 1.0 GHz parts too: setup at the longer period follows
+from setup at 833 ps, and the hold, transition and drop limits of the
+grade are the same as those parts' or tighter. From release 1.4 it serves
+both bins. The low-power revision and the grade stay buildable and signed
+off with the full code range and the earlier reset behaviour. Its sign-off
 configuration is `signoff/gummite_dde_codeclip.toml`, which includes the
 grade's limits, with the design file `designs/gummite_dde_codeclip.json`;
 it is built in `build/codeclip`.
 
-17.1 Measurement
-----------------
-
-Before any mapping, `make codeclip_measure` timed the grade's routed
-database, rebuilt with run 16's digest, at SS and at FF with the grade's
-constraints and extracted parasitics (`scripts/codeclip_measure.tcl`). Two
-boundaries were candidates for the rule, given with their slack over the
-sixteen pixel bits in the following table, in ps.
-
-=================================================  ==============  ============
-Boundary                                           Setup at SS     Hold at FF
-=================================================  ==============  ============
-A: data input of the enhance's output pixel        61.7 to 88.0    41.3 to 74.4
-register `out_pixel` (sum and clamp stage)
-B: from `out_pixel` to the stream output's lane    490.6 to 532.8  54.8 to 74.3
-and beat registers
-=================================================  ==============  ============
-
-At boundary A the rule, a 16-input detector and an XOR, would take about
-two thirds of the setup slack through small spare cells 20 to 50 um away.
-At boundary B it has half a period to spare, and hold there is bounded by
-the spares' own delay, so the rule goes at B: between `out_pixel` and the
-bit 0 registers `lanes[0]`, `lanes[16]`, `lanes[32]` and `beat_data[48]`
-of the stream output. Boundary B changes no register, so equivalence holds
-register by register, and the compare points predicted to differ from the
-grade are those four registers' data inputs alone.
-
-Each pixel bit is tapped on one net of its register's fan-out, its driver
-then driving the new pin as well. The taps chosen and their facts at SS in
-the grade are given in the following table. The bit 0 net is also the net
-that the change cuts: its four register loads move to the new bit 0.
-
-===  =========  ==========  ========  ========  =========
-Bit  Net        Driver      Load, fF  Wire, um  Slew, ps
-===  =========  ==========  ========  ========  =========
-0    _043992_   INVx5       7.673     35.6      34.4
-1    net17786   INVx4       6.306     30.2      33.9
-2    net24753   INVx2       4.461     15.8      39.2
-3    net1736    BUFx4       7.324     26.8      40.5
-4    net24754   BUFx3       5.181     23.3      32.1
-5    net1738    BUFx5       7.977     37.1      35.9
-6    net19513   INVx1       1.063     4.0       23.7
-7    net19515   BUFx3       4.836     25.4      31.1
-8    net1741    INVx1       1.689     8.2       32.9
-9    net24759   INVx1       1.567     4.8       30.8
-10   net19518   INVx4       5.337     24.4      29.4
-11   net19520   INVx4       7.055     28.2      36.9
-12   net24761   INVx4       6.221     27.1      33.0
-13   net19522   BUFx3       4.831     28.9      31.4
-14   net19524   INVx2       4.760     18.6      39.8
-15   net24765   BUFx5       8.151     38.1      36.1
-===  =========  ==========  ========  ========  =========
-
-The taps avoid the scan flops' own outputs, which already drive four lane
-registers and cannot be resized: every tapped net is driven by a buffer or
-inverter of the fan-out. The map gives each tap a load budget, the load at
-which its driver would reach the 80 ps target at SS, and bit 6, whose
-INVx1 has the least drive, is carried by a spare BUFx4 to the group where
-its cells stand.
-
-The six spare groups nearest the centre of the bit 0 registers,
-(219.5, 19.0) um, were the candidates; each holds all twelve logic cells
-before the change. Their centres lie 13.1 um (group 08), 22.5 (12), 23.6
-(07), 32.8 (11), 48.1 (25) and 50.2 um (06) from it.
-
-17.2 Change
+17.1 Change
 -----------
 
 The RTL patch `designs/gummite_dde_codeclip.patch`, applied after the
 low-power patch to a copy under `build/codeclip` (`make codeclip_rtl`),
 adds to the stream output a detector of the two codes on its `pixel`
 input and feeds the lane and beat registers `{pixel[15:1], pixel[0] ^
-reserved_code}`. It is combinational only and adds no register.
-`make codeclip_synth` synthesizes it as the reference of the equivalence
-checks.
+reserved_code}`. The rule sits between the enhance's output pixel register
+and the bit 0 registers `lanes[0]`, `lanes[16]`, `lanes[32]` and
+`beat_data[48]`, where the grade has half a period of setup slack, and it
+changes no register.
 
-`scripts/codeclip_map.py` (`make codeclip_map`) maps the rule onto the
-spares cell by cell. The detector takes four bits a group in four groups,
-with an AO22 for "both 1", a NOR2 for "both 0" and a NAND2 for each of
-"not all four 1" and "any of four 1"; OA22 cells used as two-input ORs
-join the groups, a further OA22 makes "neither code", an XOR2 flips the
-inverted bit 0 and an INVx2 drives the four registers. The map uses 32
-cells of groups 06, 07, 08, 11 and 12, a BUFx4 of group 06 among them,
-which carries bit 6 from its INVx1 to group 07, and predicts every new net's transition at the cells' places: the
-worst is 80.2 ps, on `codeclip_g07_any_1`, over the 80 ps target at which
-the groups' centres were chosen and within the 90 ps limit.
+The patch `designs/gummite_dde_codeclip_reset.patch`, applied after it,
+gates the three ports at the top level: each is its register ANDed with
+the complement of the synchronized reset. The port registers take the
+synchronized reset at the edge after it rises, as every control register
+does, so without the gate each port shows its last value in the first
+cycle of the reset, and a beat can transfer at the end of that cycle and be
+lost. Clearing the port registers from the OR of the synchronizer's first
+stage and its output would keep the ports driven by registers alone, but
+the first stage would then feed three more flip-flops, so that the pin's
+metastability could reach the ports. Sign-off's crossings check fails that
+structure (the first of two stages must feed one flip-flop and nothing
+else), so the gate takes the second stage only. A port's path then starts
+at the reset register too, and where the port register and the reset
+switch at the same edge the port can pulse within the first cycle of the
+reset, while it is low at every rising edge.
 
-The stage `flow/codeclip_eco.tcl` (`make codeclip`, stage
-`19_codeclip_eco`) reads the grade's routed database, lifts the
-dont_touch flag of each used spare and tie net for the edit and sets it
-again, cuts the used inputs from their ties, makes the 32 new nets,
-connects the spares and moves the four bit 0 loads to the new net. It then
-routes only the 53 nets that the edits make, cut or tap: the cut net loses
-its wiring, the tapped nets keep theirs, and every one of them is held to
-M2 to M5 in both routers (pin access may use M1). Nothing else moves: the
-stage compares every instance's master, place, orientation and status
-before and after and stops on any difference. It repeats byte for byte.
-Three set-ups of the routing were tried before this one and left new V5
-and V6 vias on 11 nets (guides on M2 to M5 with the cut nets' wires
-destroyed; the tapped nets' wires kept with M6 and M7 closed; guides on M2
-to M4 with M5 to M7 closed to the global router), because the detailed
-router leaves a net's guides when it finds no room inside them, and a
-detailed route with its top layer lowered for the whole design routed
-every net above it again.
+Both patches are combinational. `make codeclip_synth` synthesizes the
+result, the reference of the equivalence checks.
+
+17.2 Layout
+-----------
+
+`make codeclip` runs the grade's stages (section 16.3) on the code-clip
+synthesis in `build/codeclip/flow`, with the grade's 42 spare cell groups
+(section 16.5), and then the ECO revision's repair and routing stages on
+the routed database, as for the grade. The frozen section of the
+configuration holds the ports, pins, pin order and outline to the grade's
+routed layout, so that the chip's floorplan and its routing to the block
+stay as they are.
+
+One stage is the revision's own. After the repair stages, three memory
+clock buffers of the north-west register files tapped the tree net
+`clknet_4_0_0_clk_core`, whose driver reaches them over 286 um of wire, and
+two of them saw a slew of 92 ps at SS in sign-off, over the 90 ps limit.
+The stage `flow/clock_split.tcl` (`14_clock_split`) moves the memory clock
+buffers of each tree net with a memory buffer input over 85 ps at SS to a
+copy of that net's driver, placed at their centre and fed from the
+driver's own input, so that their arrival stays that of the same tree
+level. It adds one BUFx12f, moves no cell of the base and routes the three
+nets that it changes. Their inputs then see 32.5 to 33.6 ps.
 
 17.3 Results
 ------------
 
-The revision's figures are those of its sign-off in run 18 unless a row
+The revision's figures are those of its sign-off in run 19 unless a row
 names an own check, and are given in the following table.
 
 ===========================  ===============================  ===================================
-Target                       Limit                            Run 18
+Target                       Limit                            Run 19
 ===========================  ===============================  ===================================
-Setup, `func`                zero WNS at SS, TT and FF,       +13.4 ps at SS (TT +132.1, FF
-                             833 ps, 30 ps uncertainty,       +192.9); through the spares
-                             5% OCV                           +271.6 ps at SS (own timing)
+Setup, `func`                zero WNS at SS, TT and FF,       +12.8 ps at SS (TT +134.3, FF
+                             833 ps, 30 ps uncertainty,       +195.2); the gated ports' output
+                             5% OCV                           paths within the worst output
+                                                              slack of +66.4 ps at SS
 Setup, `shift`               10 ns                            +5.58 ns at SS
-Hold                         every corner, 10 ps uncertainty  +10.2 ps at FF (SS +36.2, TT +23.1);
-                                                              through the spares +87.9 ps at FF
-                                                              (own timing)
-Data transition              90 ps                            worst 79.6 ps at SS; the change's 53
-                                                              nets at most 62.4 ps (own table)
-Clock transition             80 ps                            clock pin slew 41.6 ps at TT
-SLVT share                   at most 28% of cells             14.4% (own check)
-Hold buffers                 under 10% of cell area           1.88% (own check)
-Static drop                  at most 2% a rail, memories at   VDD 0.94%, VSS 1.03%
+Hold                         every corner, 10 ps uncertainty  +7.9 ps at FF (SS +39.2, TT +21.4)
+Data transition              90 ps                            worst 88.3 ps at SS, at the input of
+                                                              the split clock copy
+Clock transition             80 ps                            clock pin slew 39.8 ps at TT
+SLVT share                   at most 28% of cells             11.9% (own check)
+Hold buffers                 under 10% of cell area           2.29% (own check)
+Static drop                  at most 2% a rail, memories at   VDD 0.79%, VSS 0.79%
                              2.4 and 1.44 mW
-Layers                       signals M1 to M7; the change on  no net above M7; masks changed: M1
-                             M1 to M5 and V1 to V4            to M5 and V1 to V4 (own comparison)
+Layers                       signals M1 to M7                 signals on M2 to M7
 Throughput                   at least 400 frames/s at 833 ps  406.40 frames/s
 Latency                      at most 24 cycles                23 cycles, hold-off 3,864 cycles
-Workload power               at most 50 mW at TT              42.07 mW at 833 ps
-Base layers, frozen          no cell added, removed, resized  frozen check passed (base layers,
-                             or moved                         clock tree, pins, V5 to M9);
-                                                              0 of 73,046 moved (own check)
+Workload power               at most 50 mW at TT              42.01 mW at 833 ps
+Outline and pins             the grade's                      frozen check passed on ports, pins,
+                                                              pin order and outline
 ===========================  ===============================  ===================================
 
-The worst paths are the grade's: setup at SS and hold at every corner
-equal run 16's figures to 0.1 ps, and setup at FF reads +192.9 against
-+192.2 ps. The paths from the output pixel registers through the spares to
-the bit 0 registers have 271.6 ps of setup slack at SS and 87.9 ps of hold
-slack at FF, timed on the code-clip database with the stage's own
-extraction (`make codeclip_measure_after`).
+The register skew is 26.1 ps at SS, inside the tree builder's 30 ps target,
+and the port registers lie within 10.4 ps of their mean arrival. The
+memory clock buffers moved by the clock split stage keep their tree level.
+The worst hold path at FF, 7.9 ps, ends at a register file's write
+address.
 
 At 1.0 GHz the workload takes the same cycles, so the dynamic power scales
-with the clock and the leakage stays: 1.65 + (42.07 - 1.65) x 0.833 =
+with the clock and the leakage stays: 1.64 + (42.01 - 1.64) x 0.833 =
 35.3 mW at TT, with the memories' per-macro figures scaled to the clock in
 the same way (2.0 and 1.2 mW). This is a scaled figure, not a run.
 
-`make codeclip_transitions` lists the change's 53 nets with their load,
-wire and worst transition at SS before the change (in the grade) and after
-it, from each layout's own extraction, against the map's prediction. The
-tapped nets rose from 23.7 to 40.5 ps to 39.8 to 62.4 ps, the worst being
-bit 2's INVx2 net (39.2 to 62.4 ps), and the new nets lie between 14.4 and
-62.2 ps.
-
-`make codeclip_masks` compares the code-clip GDS with the grade's layer by
-layer (`scripts/compare_gds.py --allowed M1-M5,V1-V4`): the shapes changed
-on M1, V1, M2, V2, M3, V3, M4, V4 and M5, every placement in the top cell
-is equal, and V5 to M9 and every front-end layer are unchanged. These nine
-layers are the hand-off's mask list.
-
-`make check_spares_codeclip` holds the layout to the grade's spare list
-less the 32 used cells: 514 spares in 42 groups stay in place, tied low and
-dont_touch, and the used cells may keep the inputs that the rule does not
-need on their ties. Every standard cell lies within 25.24 um of a group;
-the reach of each kind left is INVx2 24.95, BUFx4 35.02, XOR2x1 34.59,
-OA22x2 44.23, NOR2x1 69.42, AO22x1 70.04 and NAND2x1 70.44 um, because
-groups 07, 08, 11 and 12 gave up all their NAND2, NOR2 and AO22 cells.
+`make check_spares` on this layout finds the 546 spare cells of the
+grade's 42 groups at their places, tied low and dont_touch, and every
+standard cell within 25.27 um of a group.
 
 17.4 Verification
 -----------------
 
 The bench runs with the revision's own cases, `tests/cases_codeclip`,
-generated by the model with the rule, and the plus-argument `+code_clip`,
-under which its frame-0 identity check and flat-frame check expect the
-clipped code and every output pixel is checked against 0x0000 and 0xFFFF,
-with a message that names the code. The released revisions' runs keep their
-plus-arguments and case data. The directed case `codes` drives outputs to
-0x0000, 0x0001, 0xFFFE and 0xFFFF through the identity frames after reset,
-through the clamp at both ends and through flat frames whose curve value is
-0 or 65535, with 0x7FFF and 0x8000 passing unchanged. `make
-test_codes_grade` runs it on the grade's RTL and final netlist, and both
-fail with messages that name 0x0000 and 0xFFFF.
+generated by the model with the code rule, and the plus-argument
+`+code_clip`, under which its frame-0 identity check and flat-frame check
+expect the clipped code and every output pixel is checked against 0x0000
+and 0xFFFF, with a message that names the code. The released revisions'
+runs keep their plus-arguments and case data. The directed case `codes`
+drives outputs to 0x0000, 0x0001, 0xFFFE and 0xFFFF through the identity
+frames after reset, through the clamp at both ends and through flat frames
+whose curve value is 0 or 65535, with 0x7FFF and 0x8000 passing unchanged.
+The revision's `reset` run takes `+reset_entry`, which adds six resets in
+mid-traffic and holds the three ports low, and both streams without a
+transfer, from the third edge with `rst_n` low to the end of the
+synchronized reset (*Gummite-DDE test plan*, section 4.3). `make
+test_codes_grade` and `make test_reset_entry_grade` run both on the grade's
+RTL and final netlist, and both fail there with messages that name each
+code, each port and a transfer on each stream.
 
-In run 18 the bench passed its twelve runs, `codes` among them, on the RTL
-and, from four start states each, on the synthesis and final netlists.
-Coverage was 99.0% of lines and 97.2% of branches, and the mutants 27 of 30
-and 19 of 20 in control logic, against bars of 85% and 70%. The sign-off
-command's mutant draw rarely reaches the patch's expressions, so its four
-planted faults are entries of the configuration, and each was caught by
-the workload run: one detector bit dropped, the XOR replaced by an OR, the
-rule applied before the clamp and the rule applied on the wrong register.
+In run 19 the bench passed its twelve runs on the RTL and, from four start
+states each, on the synthesis and final netlists. Coverage was 99.0% of
+lines and 97.2% of branches, and the mutants 27 of 30 and 19 of 20 in
+control logic, against bars of 85% and 70%. The sign-off command's mutant
+draw rarely reaches the code rule's expressions, so its four planted faults
+are entries of the configuration, and each was caught by the workload run:
+one detector bit dropped, the XOR replaced by an OR, the rule applied
+before the clamp and the rule applied on the wrong register.
 
-The layout netlist is equal to the patched RTL's synthesis (`equiv`) and to
-the RTL (`rtl`), as for the grade. `make codeclip_points` sweeps the
-code-clip netlist against the grade's final netlist: 4 compare points
-differ, exactly the data inputs of `lanes[0]`, `lanes[16]`, `lanes[32]` and
-`beat_data[48]`, and none is undecided. `make test_codeclip_points` shows
-the judgement failing on a sweep with one more differing register, one
-with a listed register left out and one with a point undecided.
+The layout netlist is equal to the patched RTL's synthesis (`equiv`) and
+to the RTL (`rtl`, 813 compare points on random cycles, as for the
+grade). `make codeclip_points` sweeps the code-clip RTL against the grade's
+RTL: exactly the data inputs of `lanes[0]`, `lanes[16]`, `lanes[32]` and
+`beat_data[48]` and the outputs `s_axis_tready`, `m_axis_tvalid` and
+`frame_error` differ, and none is undecided. The crossings check finds the
+reset pin reaching the two-stage synchronizer alone.
 
 The gating check ran its twelve runs with both hazard assertions on the
 code-clip RTL (`make gating_check_codeclip`). On the final netlist the
-scan flush, the four-state reset run, the targets against the grade's
-database (no cell moved) and `make scan_frame` at 833 ps with the code
-rule (seeds 1 to 4, every chain bit and all 1,474,560 beats as expected)
-passed.
-
-Sign-off's DRC checks 65 of the die's 325 windows a run. The change's 53
-nets cross 20 windows; the full run checked 6 of them, and the runs of
-seeds 1, 4, 5 and 7 (`make codeclip_drc_seeds`) checked 13 more. Window
-23,3 (x 224.0 to 233.7 um, y 28.6 to 38.1 um), which holds group 12, was
-drawn by none of 36 draws (the default and seeds 1 to 35, the others
-stopped once their draw was known), so the own stand-in checks it: the
-flow's KLayout deck on a clip of the window from this layout and from the
-grade's, with no rule allowed more markers here (636 in each clip, the
-same count in every rule). `make codeclip_drc_windows` lists every window with
-the run that checked it, and the router reported 0 violations on the
-changed nets. The sign-off item stays pending for that window.
+scan flush, the four-state reset run, the targets and `make scan_frame` at
+833 ps with the code rule (seed 1, every chain bit and all 1,474,560 beats
+as expected) passed. Sign-off's DRC checked 65 of the die's 325 windows, as
+for the other revisions.

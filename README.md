@@ -16,16 +16,15 @@ function with the memory clocks stopped where no access needs them, laid
 out afresh from its RTL, for production from release 1.2, and the 1.2 GHz
 grade, the low-power revision synthesized and laid out again for an 833 ps
 clock in the same slot, for the chip's faster bin, and the code-clip
-revision, the grade changed in its metal layers alone so that no output
-pixel is 0x0000 or 0xFFFF, to serve both bins from release 1.4.
+revision, the grade's RTL changed so that no output pixel is 0x0000 or
+0xFFFF and the handshake and error ports are low in every cycle of reset,
+laid out afresh to serve both bins from release 1.4.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of the code-clip revision, run 18
-(layout of commit 66b2af7, made by `make codeclip` and scaled by `make
-readme_picture`), with the supply straps and fill hidden; its change of 32
-spare cells near the stream output registers is too small to see here and
-is listed in `runs/18_codeclip_map.txt`. The layout is the grade's: eight splat register files north-west in two rows around their
+The picture shows the routed layout of the code-clip revision, run 19
+(layout of commit 197ce8b, made by `make codeclip` and scaled by `make
+readme_picture`), with the supply straps and fill hidden. Its floorplan is the grade's: eight splat register files north-west in two rows around their
 accumulate channels, four slice SRAMs north-east, and the stream pins on the
 south edge, as in the other revisions, whose floorplan it keeps. The base
 layout of run 4 (commit 5323f72) has the same floorplan. The ECO revision
@@ -42,9 +41,9 @@ the low-power revision from a copy with that patch and then
 `designs/gummite_dde_lp.patch`, the 1.2 GHz grade from the low-power
 revision's RTL with its own constraints patch
 (`designs/gummite_dde_fast_constraints.patch`), and the code-clip revision
-from a copy with the low-power patch and then
-`designs/gummite_dde_codeclip.patch`, laid into the grade's routed
-database:
+from a copy with the low-power patch, then `designs/gummite_dde_codeclip.patch`
+and `designs/gummite_dde_codeclip_reset.patch`, laid out afresh with the
+grade's flow and constraints:
 
 | Revision | Use | Sign-off | Verdict |
 |---|---|---|---|
@@ -53,7 +52,7 @@ database:
 | edge-fix | production in release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12; release runs 13 (210dc55), 15 (83875f8) and 17 (78c7c8f) | SIGNOFF PASS, 29 passed (run 11, figures recorded) and 30 passed (runs 13, 15 and 17) |
 | low-power | production from release 1.2, the 1.0 GHz bin | run 14, commit ef8ee42 (faults check with the gating check of 2b85e16), figures recorded; release runs 15 (83875f8) and 17 (78c7c8f) | SIGNOFF PASS, 30 passed (run 14, figures recorded) and 31 passed (runs 15 and 17) |
 | 1.2 GHz grade | the 1.2 GHz bin from release 1.3 | run 16, layout and configuration of commit df17e8f, figures recorded; release run 17 (78c7c8f) | SIGNOFF PASS, 30 passed (run 16, figures recorded) and 31 passed (run 17) |
-| code-clip | both bins from release 1.4 (not yet released) | run 18, layout and configuration of commit 66b2af7, figures recorded | SIGNOFF PASS, 30 passed (run 18, figures recorded) |
+| code-clip | both bins from release 1.4 (not yet released) | run 19, layout and configuration of commit 197ce8b, figures recorded | SIGNOFF PASS, 30 passed (run 19, figures recorded) |
 
 Releases are named by their commit, as given in the following table.
 
@@ -152,20 +151,34 @@ serves the 1.2 GHz bin and the low-power revision the 1.0 GHz bin.
 The code-clip revision keeps the output codes 0x0000 and 0xFFFF free for
 the chip's timing reference codes: such a pixel leaves with bit 0 flipped,
 and every other pixel as before (specification, section 17; interface,
-section 3.3). The grade's base layers are taken as committed to masks, so
-the rule, a combinational patch between the enhance's output pixel register
-and the stream output's bit 0 registers, was measured on the grade's routed
-database, mapped cell by cell onto 32 of its spare cells in five groups by
-`scripts/codeclip_map.py`, and laid in by the scripted stage
-`19_codeclip_eco`, which moves, adds and resizes no cell and holds the 53
-nets that it makes, cuts or taps to M2 to M5 in both routers. Run 18
-signed it off (SIGNOFF PASS, 30 passed) with the grade's figures: +13.4 ps
-of setup at SS, +10.2 ps of hold at FF, 406.40 frames/s and 42.07 mW; its
-masks differ from the grade's on M1 to M5 and V1 to V4 alone, and an
-equivalence sweep against the grade's netlist finds only the four bit 0
-registers' inputs differing. Release 1.4, in which it serves both bins, has
-not been run: it starts at the beginning of a session, now that the layout
-is signed off.
+section 3.3). It also holds `s_axis_tready`, `m_axis_tvalid` and
+`frame_error` low in every cycle of the synchronized reset (interface,
+sections 6 and 8). In the earlier revisions those port registers take the
+reset one edge after it rises, so in its first cycle a beat could still
+transfer and be lost. Both changes are combinational patches of the grade's
+RTL: the code rule between the enhance's output pixel register and the
+stream output's bit 0 registers, and an AND of each of the three ports
+with the complement of the synchronized reset. Clearing the port registers
+from the synchronizer's first stage instead keeps the ports register-driven
+but fails the sign-off command's crossings check, and a gate made in metal
+alone on the earlier layout missed setup at the ports by 222 ps, so the
+revision is laid out afresh with the grade's flow, settings, constraints
+and spare cells, in the grade's outline and pins, plus one stage of its
+own that splits a long memory clock tap. Run 19 signed it off (SIGNOFF
+PASS, 30 passed) with +12.8 ps of setup at SS, +7.9 ps of hold at FF,
+406.40 frames/s and 42.01 mW on the workload; an RTL sweep against the
+grade finds only the four bit 0 registers and the three gated ports
+differing. Release 1.4, in which it serves both bins, has not been run.
+
+The revision's first layout, the code rule laid into the grade's routed
+database in the metal layers alone with 32 spare cells (run 18), is
+superseded. Its scripts stay in the tree outside the build and CI, and run
+at commit d131be4 (`make codeclip` there): `scripts/codeclip_measure.tcl`,
+`scripts/codeclip_map.py`, `flow/codeclip_eco.tcl` with
+`tools/layout_hooks.tcl`, `scripts/codeclip_transitions.tcl` and `.py`,
+`scripts/drc_windows.py`, `scripts/drc_window_compare.py`, the `--used`
+list of `scripts/check_spares.py` and the `--allowed` mask list of
+`scripts/compare_gds.py`.
 
 The ECO revision holds data transitions to 90 ps and hold to a 10 ps
 uncertainty on the routed base database. Its first whole run (run 6)
@@ -181,7 +194,7 @@ in `runs/README.rst`. Base figures are from run 5 (commit 4f76a67), ECO
 figures from run 7 (commit 77395c3), edge-fix figures from run 11
 (commit 73753d7), low-power figures from run 14 (layout of commit
 ef8ee42), the grade's from run 16 (layout of commit df17e8f) and the
-code-clip revision's from run 18 (layout of commit 66b2af7), unless the row
+code-clip revision's from run 19 (layout of commit 197ce8b), unless the row
 says otherwise. The release runs 8 (commit
 40aaf2f) and 9 (commit fb3eadf) compared all their figures with the base
 and ECO ones, release run 13 (commit 210dc55) with those of all three
@@ -189,52 +202,50 @@ revisions, release run 15 (commit 83875f8) with those of all four, and
 release run 17 (commit 78c7c8f) with those of all five, and found them
 equal.
 
-| Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | Low-power (run 14) | Grade (run 16) | Code-clip (run 18) | State |
+| Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | Low-power (run 14) | Grade (run 16) | Code-clip (run 19) | State |
 |---|---|---|---|---|---|---|---|---|
-| Setup | `clk_core` 1.0 GHz (grade 1.2 GHz) at SS, 5% OCV, 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst over both modes and SS, TT, FF | +17.9 ps | +23.3 ps (TT +231.2, FF +322.7) | +25.3 ps (TT +211.5, FF +310.8) | +13.4 ps at 833 ps (TT +132.0, FF +192.2) | +13.4 ps at 833 ps (TT +132.1, FF +192.9); the change's paths +271.6 ps at SS (own timing) | met |
-| Hold | every corner; uncertainty 5 ps (base), 10 ps (ECO) | +13.1 ps at FF | +8.1 ps at FF | +7.6 ps at FF | +10.2 ps at FF (SS +38.8, TT +23.4) | +10.2 ps at FF (SS +36.2, TT +23.1) | +10.2 ps at FF (SS +36.2, TT +23.1); the change's paths +87.9 ps at FF (own timing) | met |
+| Setup | `clk_core` 1.0 GHz (grade 1.2 GHz) at SS, 5% OCV, 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst over both modes and SS, TT, FF | +17.9 ps | +23.3 ps (TT +231.2, FF +322.7) | +25.3 ps (TT +211.5, FF +310.8) | +13.4 ps at 833 ps (TT +132.0, FF +192.2) | +12.8 ps at 833 ps (TT +134.3, FF +195.2); the gated ports within the worst output slack of +66.4 ps | met |
+| Hold | every corner; uncertainty 5 ps (base), 10 ps (ECO) | +13.1 ps at FF | +8.1 ps at FF | +7.6 ps at FF | +10.2 ps at FF (SS +38.8, TT +23.4) | +10.2 ps at FF (SS +36.2, TT +23.1) | +7.9 ps at FF (SS +39.2, TT +21.4) | met |
 | Scan shift | `scan_clk` 100 MHz | +5.52 ns setup slack | +5.52 ns | +5.52 ns | +5.46 ns | +5.58 ns | +5.58 ns | met |
-| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF | sdc check passed; port skew 10.7 ps | same | sdc check passed; port skew 10.4 ps | sdc check passed; port skew 21.1 ps | sdc check passed, budgets kept in ps; port skew 19.2 ps | sdc check passed; port skew 19.2 ps | met |
+| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF | sdc check passed; port skew 10.7 ps | same | sdc check passed; port skew 10.4 ps | sdc check passed; port skew 21.1 ps | sdc check passed, budgets kept in ps; port skew 19.2 ps | sdc check passed; port skew 10.4 ps | met |
 | Throughput | at least 240 frames/s (grade 400 at 833 ps) | 338.53 frames/s (bench `workload`) | 338.53 | 338.53 | 338.53 | 406.40 frames/s at 833 ps, against at least 400 | 406.40 frames/s at 833 ps | met |
 | Latency | at most 24 cycles | 23 cycles | 23 | 23 | 23 | 23 | 23 | met |
-| Outline | about 2:1 at 54% starting utilization, fixed at RTL freeze | die 30,175 um2 (goal passed), core 2.00:1, 53.91% | same | same | same (frozen check against the edge-fix layout) | same (frozen check against the low-power layout) | same (frozen check against the grade's routed layout) | met |
+| Outline | about 2:1 at 54% starting utilization, fixed at RTL freeze | die 30,175 um2 (goal passed), core 2.00:1, 53.91% | same | same | same (frozen check against the edge-fix layout) | same (frozen check against the low-power layout) | same (frozen check against the grade) | met |
 | Pins | streams south, clock, reset and scan west | 172 ports in the pin order file's order | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against the edge-fix layout) | unchanged (frozen check against the low-power layout) | unchanged (frozen check against the grade) | met |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, mesh on M8 and M9 | same | same | same | same | no signal above M7; the change on M1 to M5 and V1 to V4 only (frozen layers V5 to M9 unchanged; GDS comparison) | met |
-| Static drop | at most 2% a rail | VDD 1.92%, VSS 1.54% (estimate) | 1.92%, 1.54% | 1.92%, 1.54% | 0.67%, 0.66% | 0.94%, 1.03% (memories at 2.4 and 1.44 mW) | 0.94%, 1.03% | met |
-| Workload power | at most 50 mW at TT (low-power revision and grade) | 87.70 mW (estimate) | 87.70 mW | 87.73 mW | 34.93 mW (goal passed; 34.6 expected) | 42.05 mW at 1.2 GHz (goal passed) | 42.07 mW at 1.2 GHz (goal passed); 35.3 mW at 1.0 GHz scaled, not run | met |
-| SLVT share | at most 28% of cells | 7.0% | 7.0% | 7.4% | 3.6% | 14.4% | 14.4% | met |
-| Data transition | 120 ps (base), 90 ps (ECO) | worst 95.5 ps at SS | worst 79.9 ps at SS, none over 90 | worst 77.9 ps at SS, none over 90 | worst 78.2 ps at SS, none over 90 | worst 79.6 ps at SS, none over 90 | worst 79.6 ps at SS; the change's 53 nets at most 62.4 ps (own table) | met |
-| Clock transition | 80 ps | clock pin slew 42.1 ps at TT; worst clock net 69.5 ps at SS (flow census) | same | clock pin slew 42.1 ps at TT | clock pin slew 41.9 ps at TT | clock pin slew 41.6 ps at TT | clock pin slew 41.6 ps at TT | met |
-| Hold buffers | under 10% of cell area (ECO) | 1.64% | 1.64% (1,846 cells) | 1.61% (1,846 cells) | 1.97% (2,407 cells) | 1.88% (2,288 cells) | 1.88% (2,288 cells) | met |
-| Instances moved | at most 3% (ECO) | n/a | 0 of 61,551 (`cells_moved` 0) | 82 of 61,572 (`cells_moved` 82, own count 82) | n/a (laid out afresh) | n/a (laid out afresh) | 0 of 73,046 (frozen check and own check) | met |
-| Frozen design | clock tree, flops, macros, pins, outline, logic (ECO) | n/a | frozen check: no change; proved equal to the base netlist | frozen check passed on ports, clock tree, pins, pin order and outline; flops and macros unchanged (own check); proved equal to the patched RTL's synthesis | frozen check passed on ports, pins, pin order and outline; clock tree, logic and placement built afresh | frozen check passed on ports, pins, pin order and outline against the low-power layout; 42 spare cell groups, every cell within 25.24 um of one | frozen check passed on ports, pins, pin order, outline, clock tree, base layers and V5 to M9 against the grade; 32 spares used, 514 left tied | met |
-| Size | about 50,000 cells, 6 to 8 range vertices | 45,186 at synthesis with 8 range vertices | +21 cells | 45,832 at synthesis; +1,441 cells on the ECO layout | 46,913 at synthesis (69,011 placed) | 48,183 at synthesis (73,034 placed) | 48,480 at synthesis of the patched RTL; the layout's cells are the grade's | noted |
-| Function | bench, 90% lines and branches, mutant bars | lines 99.0%, branches 97.1%, mutants 29/30 and 18/20 | same RTL | lines 99.0%, branches 97.2%, mutants 29/30 and 18/20 (run 12, after run 11 left one new survivor at 28/30) | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20; gating check 11 of 11 runs | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20 on the same RTL at 833 ps; gating check 11 of 11 runs | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20; 4 planted faults of the rule caught; `codes` fails on the grade; gating check 12 of 12 runs | met |
-| Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | 22 of 22, with `flatedge` (runs 11 and 12) | 22 of 22 | 22 of 22 at 833 ps; scan shift and frame run passed | 24 of 24 with `codes` at 833 ps; scan frame runs with seeds 1 to 4 passed | met |
-| Equivalence | final netlist against its reference and the RTL | both passed, scan held off | both passed | both passed; 810 rtl points on random cycles | both passed; 804 rtl points on random cycles; RTL sweep against the edge-fix revision: only the 20 memory clock pins differ | both passed; 811 rtl points on random cycles; RTL sweep against the low-power revision: every point equal | both passed; 817 rtl points on random cycles; sweep against the grade's netlist: exactly the 4 bit 0 registers differ | met |
-| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | passed | passed | passed | passed | passed; the change's 20 windows: 19 by the full run and seeds 1, 4, 5, 7, window 23,3 by the own stand-in only (open item) | met |
-| Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | 16 of 16 chains, no unknown control output, targets passed with the allowed-change list (run 11 layout) | 16 of 16 chains, no unknown control output, targets passed (run 14 layout) | 16 of 16 chains, no unknown control output, targets passed, spare cells in place (run 16 layout) | 16 of 16 chains, no unknown control output, targets passed with 0 moved, spare cells left in place (run 18 layout) | met |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, mesh on M8 and M9 | same | same | same | same | signals M2 to M7, mesh on M8 and M9; laid out afresh, every mask its own | met |
+| Static drop | at most 2% a rail | VDD 1.92%, VSS 1.54% (estimate) | 1.92%, 1.54% | 1.92%, 1.54% | 0.67%, 0.66% | 0.94%, 1.03% (memories at 2.4 and 1.44 mW) | 0.79%, 0.79% | met |
+| Workload power | at most 50 mW at TT (low-power revision and grade) | 87.70 mW (estimate) | 87.70 mW | 87.73 mW | 34.93 mW (goal passed; 34.6 expected) | 42.05 mW at 1.2 GHz (goal passed) | 42.01 mW at 1.2 GHz (goal passed); 35.3 mW at 1.0 GHz scaled, not run | met |
+| SLVT share | at most 28% of cells | 7.0% | 7.0% | 7.4% | 3.6% | 14.4% | 11.9% | met |
+| Data transition | 120 ps (base), 90 ps (ECO) | worst 95.5 ps at SS | worst 79.9 ps at SS, none over 90 | worst 77.9 ps at SS, none over 90 | worst 78.2 ps at SS, none over 90 | worst 79.6 ps at SS, none over 90 | worst 88.3 ps at SS (input of the split clock copy), none over 90 | met |
+| Clock transition | 80 ps | clock pin slew 42.1 ps at TT; worst clock net 69.5 ps at SS (flow census) | same | clock pin slew 42.1 ps at TT | clock pin slew 41.9 ps at TT | clock pin slew 41.6 ps at TT | clock pin slew 39.8 ps at TT; register skew 26.1 ps at SS | met |
+| Hold buffers | under 10% of cell area (ECO) | 1.64% | 1.64% (1,846 cells) | 1.61% (1,846 cells) | 1.97% (2,407 cells) | 1.88% (2,288 cells) | 2.29% (2,832 cells) | met |
+| Instances moved | at most 3% (ECO) | n/a | 0 of 61,551 (`cells_moved` 0) | 82 of 61,572 (`cells_moved` 82, own count 82) | n/a (laid out afresh) | n/a (laid out afresh) | n/a (laid out afresh) | met |
+| Frozen design | clock tree, flops, macros, pins, outline, logic (ECO) | n/a | frozen check: no change; proved equal to the base netlist | frozen check passed on ports, clock tree, pins, pin order and outline; flops and macros unchanged (own check); proved equal to the patched RTL's synthesis | frozen check passed on ports, pins, pin order and outline; clock tree, logic and placement built afresh | frozen check passed on ports, pins, pin order and outline against the low-power layout; 42 spare cell groups, every cell within 25.24 um of one | frozen check passed on ports, pins, pin order and outline against the grade; 42 spare cell groups, every cell within 25.27 um of one | met |
+| Size | about 50,000 cells, 6 to 8 range vertices | 45,186 at synthesis with 8 range vertices | +21 cells | 45,832 at synthesis; +1,441 cells on the ECO layout | 46,913 at synthesis (69,011 placed) | 48,183 at synthesis (73,034 placed) | 48,088 at synthesis of the patched RTL (72,675 placed) | noted |
+| Function | bench, 90% lines and branches, mutant bars | lines 99.0%, branches 97.1%, mutants 29/30 and 18/20 | same RTL | lines 99.0%, branches 97.2%, mutants 29/30 and 18/20 (run 12, after run 11 left one new survivor at 28/30) | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20; gating check 11 of 11 runs | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20 on the same RTL at 833 ps; gating check 11 of 11 runs | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20; 4 planted faults of the code rule caught; `codes` and the reset entry sequence fail on the grade; gating check 12 of 12 runs | met |
+| Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | 22 of 22, with `flatedge` (runs 11 and 12) | 22 of 22 | 22 of 22 at 833 ps; scan shift and frame run passed | 24 of 24 with `codes` and the reset entry sequence at 833 ps; scan frame run passed | met |
+| Equivalence | final netlist against its reference and the RTL | both passed, scan held off | both passed | both passed; 810 rtl points on random cycles | both passed; 804 rtl points on random cycles; RTL sweep against the edge-fix revision: only the 20 memory clock pins differ | both passed; 811 rtl points on random cycles; RTL sweep against the low-power revision: every point equal | both passed; 813 rtl points on random cycles; RTL sweep against the grade: exactly the 4 bit 0 registers and the 3 gated ports differ | met |
+| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | passed | passed | passed | passed | passed (DRC on 65 of 325 windows) | met |
+| Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | 16 of 16 chains, no unknown control output, targets passed with the allowed-change list (run 11 layout) | 16 of 16 chains, no unknown control output, targets passed (run 14 layout) | 16 of 16 chains, no unknown control output, targets passed, spare cells in place (run 16 layout) | 16 of 16 chains, no unknown control output, targets passed, spare cells in place (run 19 layout) | met |
 
 ## Open items
 
-No check of the sign-off command fails in any revision. `signoff/pending`
-holds one row of the project's own, for the DRC window of the code-clip
-change that the command's draw does not reach. The following are open, estimated or weak, and are listed so that
-they are not taken as closed.
+No check of the sign-off command fails in any revision, and
+`signoff/pending` holds no row. The following are open, estimated or weak,
+and are listed so that they are not taken as closed.
 
 | Item | State |
 |---|---|
-| Release 1.4 | not run. The code-clip revision is signed off (run 18), and release 1.4, one `make signoff SIGNOFF_FLAGS=--release` of all six configurations from a clean clone started by `scripts/launch_signoff.sh`, which records make's exit status, is to run at the start of a session. Until then the low-power revision serves the 1.0 GHz bin and the grade the 1.2 GHz bin, as in release 1.3. A whole `--release` run of the code-clip configuration alone, on the layout of run 18 with `signoff/pending` in place, ended SIGNOFF PASS with 31 passed (`runs/18_codeclip_signoff.rst`, section 1) |
-| DRC window 23,3 of the code-clip change | tool: the sign-off command's DRC draw reached window 23,3 (x 224.0 to 233.7 um, y 28.6 to 38.1 um, spare group 12, 11 of the change's nets) in none of 36 draws (the default and seeds 1 to 35), while it checked the change's other 19 windows; listed in `signoff/pending`. The own stand-in, `make codeclip_drc_stand_in`, runs the flow's KLayout deck on a clip of the window from the code-clip and the grade's GDS and finds the same 636 markers rule by rule; it is not the command's check |
-| Code-clip power at 1.0 GHz | 35.3 mW at TT is scaled from run 18's 42.07 mW at 833 ps (dynamic power times 0.833, leakage of 1.65 mW kept), not measured by a run at 1.0 GHz |
-| Code-clip own timing and transitions | the slack of the change's paths (+271.6 ps setup at SS, +87.9 ps hold at FF) and the transition table of its 53 nets come from the layout tool's timer on the stage's own extraction, which reads about 10% more wire capacitance than sign-off's; sign-off itself passed every path and pin of the layout |
-| Code-clip spares left | 514 spares stay tied, but groups 07, 08, 11 and 12 gave up all their NAND2, NOR2 and AO22 cells, so the nearest of those kinds now lies up to 70.4 um from a standard cell (INVx2 24.95, XOR2 34.59, BUFx4 35.02, OA22 44.23 um) |
+| Release 1.4 | not run. The code-clip revision is signed off (run 19), and release 1.4, one `make signoff SIGNOFF_FLAGS=--release` of all six configurations from a clean clone started by `scripts/launch_signoff.sh`, which records make's exit status, is still to run. Until then the low-power revision serves the 1.0 GHz bin and the grade the 1.2 GHz bin, as in release 1.3. No `--release` run of the code-clip configuration was made on the layout of run 19 |
+| Code-clip power at 1.0 GHz | 35.3 mW at TT is scaled from run 19's 42.01 mW at 833 ps (dynamic power times 0.833, leakage of 1.64 mW kept), not measured by a run at 1.0 GHz |
+| Code-clip ports in reset | `s_axis_tready`, `m_axis_tvalid` and `frame_error` are each a register ANDed with the complement of the synchronized reset, so they are no longer driven by a register alone, and where the register and the reset switch at the first edge of the reset a port can pulse within that cycle; it is low at every rising edge. Clearing the registers from the synchronizer's first stage would avoid both, but fails the crossings check (design review, row 33). The reset entry sequence was run on the code-clip revision and the grade; the base, ECO, edge-fix and low-power revisions have the grade's port registers and were not run with it |
+| Code-clip margins | the new layout has +7.9 ps of hold at FF (grade +10.2) and its worst data transition is 88.3 ps at SS against the 90 ps limit, at the input of the copy that the clock split stage adds on a level-3 tree net |
 | CI of the frozen revisions | CI runs a revision's bench, coverage and mutants only when an input file or the version of the sign-off command, Poppy or Verilator differs from `tests/frozen_runs.txt`; a change of another tool or library that the command uses without a file of the project is not seen, and the record must be written again (`make ci_mutants frozen_record`) after any change of those inputs |
 | Memory views | the two memories have typical-only views, so every path through them, the power (87.7 mW in the released revisions, 73.1 mW of it in the memories; 34.9 mW in the low-power revision, 19.9 mW of it in the memories) and the drop are estimates; the memory power is each view's own plus the specification's per-macro figure, which alone adds 0.32 points of the VDD drop (specification, section 11.1) |
 | Drop share | the layout tool's own drop analysis reproduces sign-off's VDD drop but reads VSS 0.30 points higher, so its VSS split is its own estimate |
 | Surviving mutants | three mutants that no port can show survive; the reasons are in the test plan, section 5. In the low-power revision two of them and two in the gating survive the locked testbench; the gating check catches the two in the gating (test plan, section 6) |
 | RTL proof | 814 of 32,012 compare points (the finisher's blur word) rest on 20,000 random cycles, not a proof |
-| DRC | the command ran the kit's deck on 65 of the die's 325 windows, as it samples a large die; for the code-clip change, further seeds covered all but one of its windows (see above) |
+| DRC | the command ran the kit's deck on 65 of the die's 325 windows, as it samples a large die |
 | Memory clock lead | the planned 40 ps early memory clock is not reached (57 ps early to 17 ps late at SS); setup and hold are met without it (specification, section 9.3) |
 | Clock skew | register skew is 35.7 ps at SS against the tree builder's 30 ps target, and 43% of the leaf clock wiring lies on M2 and M3 although clocks are given M4 to M7 |
 | Clock threshold voltages | in the base, ECO and edge-fix revisions the tree mixes 138 LVT, 130 SLVT and 17 RVT buffers with RVT clock gates, so its branches do not scale alike from SS to FF: the earliest register arrival falls by a factor of 1.60 and the latest by 1.50, skew falls only from 35.7 to 31.8 ps, and memory clock leads move by up to 21 ps. The low-power revision builds it from LVT buffers and LVT clock gates alone: the factors are then 1.65 and 1.58, skew falls from 40.1 to 31.2 ps, and the leads move by up to 28 ps, so the wires still keep the branches from scaling alike; its tree is 36 ps slower at SS and its register skew is further over the 30 ps target (specification, section 15.3) |
@@ -247,8 +258,8 @@ they are not taken as closed.
 | Edge-fix tests | run 11 left one mutant of the new fill alive (the range neighbour above, at range 2); the `flatedge` case was extended with last rows empty at every range index, and run 12 repeated bench, coverage, mutants and gate-level runs on it and caught it. Run 11's other checks were not repeated on the extended case, which changes no RTL, netlist or layout |
 | Edge-fix proof | 810 of 32,012 rtl compare points rest on random cycles, as in release 1.0; the cone was found by structure and by values over random patterns, which the equivalence proof of the routed netlist then decided; the range step reads the window's left flags again at the last column, shown by bench and gate-level runs, not proved |
 | Edge-fix layout | the repairs see no wiring on nets that they or the patch make, so both aim 20 ps and 20% further from the limits and run twice; their legalisation moved 82 cells of the ECO revision (0.13%), none of them a flip-flop, clock tree cell or macro |
-| Grade clock tree | the grade keeps the low-power revision's LVT tree and memory taps: register skew 34.8 ps at SS against the tree builder's 30 ps target, memory leads from 32.9 ps late to 67.0 ps early at SS, inside every loop endpoint's window (specification, section 16.4); the code-clip revision keeps the same tree, which a metal-only change cannot alter |
-| Spare cells | the grade's 42 spare groups hold no flip-flop, so a later metal-only change can add no state; a change that needs more than one group's twelve logic cells takes cells from neighbouring groups, which can lie 50 um and more away (specification, section 16.5) |
+| Grade clock tree | the grade keeps the low-power revision's LVT tree and memory taps: register skew 34.8 ps at SS against the tree builder's 30 ps target, memory leads from 32.9 ps late to 67.0 ps early at SS, inside every loop endpoint's window (specification, section 16.4); the code-clip revision's own tree has 26.1 ps of register skew at SS |
+| Spare cells | the 42 spare groups of the grade and of the code-clip revision hold no flip-flop, so a later metal-only change can add no state; a change that needs more than one group's twelve logic cells takes cells from neighbouring groups, which can lie 50 um and more away (specification, section 16.5) |
 | Write mask | the register file's mask is tied to all ones, taken as active high; the kit's views do not state its polarity |
 | Hand-off shift timing | the kit's clock gate Liberty stops OpenSTA from timing mode `shift` with `scan_en` at 1; the hand-off check reads a corrected copy (integration notes, section 6) |
 
@@ -284,12 +295,12 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 | `make gating_check`, `make lp_points`, `make memory_clock_power` | the low-power gating check on every bench run; the RTL sweep against the edge-fix revision; the expected memory power from the gating check's edge counts |
 | `make fast`, `make fast_clock_report`, `make fast_worst_paths` | the 1.2 GHz grade: its constraints, synthesis for 833 ps, the base stages with spare cells, the ECO repair and routing stages, GDS and the routed picture; its clock structure and worst-path records |
 | `make gating_check_fast`, `make fast_points`, `make check_spares` | the gating check on the grade's RTL; the RTL sweep against the low-power revision; the spare cells of a routed DEF and their dont_touch flags in its database against their list |
-| `make codeclip`, `make codeclip_points`, `make check_spares_codeclip`, `make codeclip_masks`, `make codeclip_transitions`, `make codeclip_drc_seeds codeclip_drc_stand_in codeclip_drc_windows`, `make codeclip_worst_paths`, `make test_codes_grade` | the code-clip revision: patched RTL, its synthesis, the measurement of the grade's database, the map onto spare cells and stage `19_codeclip_eco` with GDS and picture; its compare points against the grade, the spares left, the mask list, the transitions of the change's nets, the DRC seeds, stand-in and window list, the worst-path record, and the `codes` case failing on the grade; `test_codeclip_points`, `test_check_spares_codeclip`, `test_codeclip_masks`, `test_codeclip_transitions` and `test_codeclip_drc_windows` show the project's own checks among them failing on bad inputs |
+| `make codeclip`, `make codeclip_points`, `make codeclip_clock_report`, `make codeclip_worst_paths`, `make test_codes_grade`, `make test_reset_entry_grade` | the code-clip revision: patched RTL, its synthesis, the grade's stages with spare cells, the ECO repair and routing stages and the clock split stage, GDS and picture; the RTL sweep against the grade, the clock structure and worst-path records, and the `codes` case and the reset entry sequence failing on the grade's RTL and final netlist |
 | `make ci_mutants`, `make frozen_record` | the bench, coverage and mutants of the revisions whose inputs differ from `tests/frozen_runs.txt`; the record written again from this checkout's passing runs |
 | `make path_families` | the worst path of each path family, split into memory access, clock-to-output, cells, wires, skew and setup, at placement or on a routed layout |
 | `make scan_frame` | random data shifted through every chain of a final netlist, a reset and a checked testbench run |
 | `make sweep_flat` | flat frames over 8,977 sizes in both model revisions (about 15 minutes) |
-| `make signoff` | all six revisions from committed files, the sign-off command on each configuration (two at a time at seven threads each, the short one starting 18 minutes after the long one to keep their memory peaks apart: the grade beside the base, the low-power revision beside the ECO revision, the code-clip revision beside the edge-fix revision), the code-clip revision's own steps (DRC seeds and stand-in, windows, mask list, compare points, spares, codes case on the grade), the long steps' times against their time-outs, the own checks on each layout, the edge-fix compare points, the scan frame runs, the gating checks, the spare cells and the RTL sweeps; each step's wall time goes to its log; fails on any failure (`SIGNOFF_FLAGS=--release` for a release; 200 minutes for release 1.3, run 17) |
+| `make signoff` | all six revisions from committed files, the sign-off command on each configuration (two at a time at seven threads each, the short one starting 18 minutes after the long one to keep their memory peaks apart: the grade beside the base, the low-power revision beside the ECO revision, the code-clip revision beside the edge-fix revision), the code-clip revision's own steps (compare points, spares, codes case and reset entry sequence on the grade), the long steps' times against their time-outs, the own checks on each layout, the edge-fix compare points, the scan frame runs, the gating checks, the spare cells and the RTL sweeps; each step's wall time goes to its log; fails on any failure (`SIGNOFF_FLAGS=--release` for a release; 200 minutes for release 1.3, run 17) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of all six revisions, and their LEF pins compared with the base's |
 | `make clock_report`, `make worst_paths`, `make channel_usage`, `make drop_share` | the measurement records in `runs/` |
 | `make cases` | regenerates `tests/cases/`, `tests/cases_edgefix/` and `tests/cases_codeclip/` from the reference model |
