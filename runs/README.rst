@@ -49,6 +49,8 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
                               +13.4            +10.2                    9,424
 18   66b2af7    code-clip     +13.4   0        +10.2   0         0      9,424        `18_codeclip_signoff.rst`
                 sign-off
+19   197ce8b    code-clip     +12.8   0        +7.9    0         0      9,490        `19_codeclip_reset.rst`
+                sign-off
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 8 give sign-off's own slack over both modes and all three
@@ -105,3 +107,14 @@ that no draw reached, and the own checks, and its other files the verdict
 lines, step times, worst paths, transitions, map, mask list, compare
 points and hand-off timing. Section 2 of run 17's record was corrected: it
 had said that `make signoff` exited with 0, which was not captured.
+Run 19 is the code-clip revision with the port reset gates: the two mends
+tried in metal alone on run 18's layout (a first-stage reset of the port
+registers, which the crossings check failed, and a gate fed from the
+grade's reset tree, which missed setup at the ports by 222.1 ps), then the
+revision laid out afresh from its patched RTL with the grade's flow and a
+clock split stage of its own, and signed off whole on the layout of commit
+197ce8b (SIGNOFF PASS, 30 passed, +12.8 ps at 833 ps, 42.01 mW on the
+workload). Run 18's layout is superseded; its scripts run at commit
+d131be4. Its record gives the trials, the stage timing, the figures beside
+runs 16 and 18 and the own steps, and its other files the verdict lines,
+step times, RTL sweep against the grade and clock structure.

@@ -20,19 +20,19 @@ gummite_dde_codeclip,bench_cycles,5.90472e+06
 gummite_dde_codeclip,bench_frame_rate_fps,406.4
 gummite_dde_codeclip,bench_holdoff_cycles,3864
 gummite_dde_codeclip,bench_latency_cycles,23
-gummite_dde_codeclip,cell_area_um2,9423.62
+gummite_dde_codeclip,cell_area_um2,9490.44
 gummite_dde_codeclip,core_area_um2,28606.6
 gummite_dde_codeclip,die_area_um2,30175.2
 gummite_dde_codeclip,excepted_endpoints,2
 gummite_dde_codeclip,exceptions,5
-gummite_dde_codeclip,hold_slack_ns,0.010177
+gummite_dde_codeclip,hold_slack_ns,0.007938
 gummite_dde_codeclip,max_delays_ns,0.833
 gummite_dde_codeclip,period_ns,0.833
-gummite_dde_codeclip,power_mw,42.065
-gummite_dde_codeclip,setup_slack_ns,0.013418
-gummite_dde_codeclip,synth_cells,48480
+gummite_dde_codeclip,power_mw,42.013
+gummite_dde_codeclip,setup_slack_ns,0.012755
+gummite_dde_codeclip,synth_cells,48088
 gummite_dde_codeclip,timed_endpoints,43077
-gummite_dde_codeclip,wire_length_um,333222
+gummite_dde_codeclip,wire_length_um,333873
 gummite_dde_eco,bench_cycles,5.90472e+06
 gummite_dde_eco,bench_frame_rate_fps,338.53
 gummite_dde_eco,bench_holdoff_cycles,3864
