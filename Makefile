@@ -1171,25 +1171,32 @@ define codes_verdict
 	  { echo "test_codes_grade: the $(2) failed, but no message names $$code"; exit 1; }; done
 endef
 
-.PHONY: test_codes_grade
-test_codes_grade: $(FAST_DIR)/rtl/.done
-	@test -f $(CODES_NETLIST) || { echo "test_codes_grade: no $(CODES_NETLIST)"; exit 1; }
-	@rm -rf $(CODES_DIR)
-	@mkdir -p $(CODES_DIR)/rtl $(CODES_DIR)/netlist
-	$(SIM_VERILATE) --Mdir $(CODES_DIR)/rtl/obj --top-module gating_check -o gating_check -Itb scripts/gating_check.sv \
-	  $(CODES_FILES) $(GATING_MODELS) > $(CODES_DIR)/rtl/build.log 2>&1 || { tail -20 $(CODES_DIR)/rtl/build.log; exit 1; }
-	timeout 600 $(CODES_DIR)/rtl/obj/gating_check +verilator+seed+1 $(CODES_PLUSARGS) > $(CODES_DIR)/rtl/codes.log 2>&1 || true
-	$(call codes_verdict,$(CODES_DIR)/rtl/codes.log,grade's RTL)
+# grade_runs TARGET DIR NETLIST PLUSARGS LOG: the run on the grade's RTL in
+# the gating check's bench top and on a netlist, logs DIR/rtl/LOG and
+# DIR/netlist/LOG
+define grade_runs
+	@test -f $(3) || { echo "$(1): no $(3)"; exit 1; }
+	@rm -rf $(2)
+	@mkdir -p $(2)/rtl $(2)/netlist
+	$(SIM_VERILATE) --Mdir $(2)/rtl/obj --top-module gating_check -o gating_check -Itb scripts/gating_check.sv \
+	  $(CODES_FILES) $(GATING_MODELS) > $(2)/rtl/build.log 2>&1 || { tail -20 $(2)/rtl/build.log; exit 1; }
+	timeout 600 $(2)/rtl/obj/gating_check +verilator+seed+1 $(4) > $(2)/rtl/$(5) 2>&1 || true
 	$(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import gate_sim; \
-	  netlist = gate_sim.Netlist("$(CODES_NETLIST)"); \
-	  gate_sim.prepare(netlist, "$(CODES_DIR)/netlist/netlist.v"); \
+	  netlist = gate_sim.Netlist("$(3)"); \
+	  gate_sim.prepare(netlist, "$(2)/netlist/netlist.v"); \
 	  models = gate_sim.cell_models("$(PLATFORM_DIR)") + "$(MEMORY_MODELS)".split(); \
 	  missing = gate_sim.missing_models(netlist, models); \
-	  missing and sys.exit("test_codes_grade: no model for %s" % missing[:8]); \
-	  files = models + ["$(CODES_DIR)/netlist/netlist.v"] + "$(SCAN_FRAME_BENCH)".split(); \
-	  status, seconds = gate_sim.simulate("timeout 1200 $(SIM_GATE) $(CODES_PLUSARGS)", "gummite_dde_tb", files, \
-	                                      "$(CODES_DIR)/netlist", "codes.log"); \
-	  print("test_codes_grade: netlist run exit %d in %.0f s" % (status, seconds))'
+	  missing and sys.exit("$(1): no model for %s" % missing[:8]); \
+	  files = models + ["$(2)/netlist/netlist.v"] + "$(SCAN_FRAME_BENCH)".split(); \
+	  status, seconds = gate_sim.simulate("timeout 1200 $(SIM_GATE) $(4)", "gummite_dde_tb", files, \
+	                                      "$(2)/netlist", "$(5)"); \
+	  print("$(1): netlist run exit %d in %.0f s" % (status, seconds))'
+endef
+
+.PHONY: test_codes_grade
+test_codes_grade: $(FAST_DIR)/rtl/.done
+	$(call grade_runs,test_codes_grade,$(CODES_DIR),$(CODES_NETLIST),$(CODES_PLUSARGS),codes.log)
+	$(call codes_verdict,$(CODES_DIR)/rtl/codes.log,grade's RTL)
 	$(call codes_verdict,$(CODES_DIR)/netlist/codes.log,grade's final netlist)
 	@echo "test_codes_grade: the grade's RTL and final netlist fail the codes case on both reserved codes, as expected"
 
@@ -1197,8 +1204,7 @@ test_codes_grade: $(FAST_DIR)/rtl/.done
 # grade's RTL and on its final netlist, and on nothing else, with messages
 # that name each of the three ports and a transfer on each stream at the
 # third edge with rst_n low, because the grade's port registers clear one
-# edge after the synchronized reset rises. The runs are built and started as
-# those of the codes case.
+# edge after the synchronized reset rises.
 RESET_ENTRY_DIR      := $(BUILD)/reset_entry_dev/grade
 RESET_ENTRY_NETLIST  ?= $(FAST_DIR)/final.v
 RESET_ENTRY_PLUSARGS := +test=reset +reset_entry +cases=$(CURDIR)/tests/cases_edgefix +period_ns=0.833 \
@@ -1219,24 +1225,8 @@ endef
 
 .PHONY: test_reset_entry_grade
 test_reset_entry_grade: $(FAST_DIR)/rtl/.done
-	@test -f $(RESET_ENTRY_NETLIST) || { echo "test_reset_entry_grade: no $(RESET_ENTRY_NETLIST)"; exit 1; }
-	@rm -rf $(RESET_ENTRY_DIR)
-	@mkdir -p $(RESET_ENTRY_DIR)/rtl $(RESET_ENTRY_DIR)/netlist
-	$(SIM_VERILATE) --Mdir $(RESET_ENTRY_DIR)/rtl/obj --top-module gating_check -o gating_check -Itb scripts/gating_check.sv \
-	  $(CODES_FILES) $(GATING_MODELS) > $(RESET_ENTRY_DIR)/rtl/build.log 2>&1 || { tail -20 $(RESET_ENTRY_DIR)/rtl/build.log; exit 1; }
-	timeout 600 $(RESET_ENTRY_DIR)/rtl/obj/gating_check +verilator+seed+1 $(RESET_ENTRY_PLUSARGS) \
-	  > $(RESET_ENTRY_DIR)/rtl/reset_entry.log 2>&1 || true
+	$(call grade_runs,test_reset_entry_grade,$(RESET_ENTRY_DIR),$(RESET_ENTRY_NETLIST),$(RESET_ENTRY_PLUSARGS),reset_entry.log)
 	$(call reset_entry_verdict,$(RESET_ENTRY_DIR)/rtl/reset_entry.log,grade's RTL)
-	$(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import gate_sim; \
-	  netlist = gate_sim.Netlist("$(RESET_ENTRY_NETLIST)"); \
-	  gate_sim.prepare(netlist, "$(RESET_ENTRY_DIR)/netlist/netlist.v"); \
-	  models = gate_sim.cell_models("$(PLATFORM_DIR)") + "$(MEMORY_MODELS)".split(); \
-	  missing = gate_sim.missing_models(netlist, models); \
-	  missing and sys.exit("test_reset_entry_grade: no model for %s" % missing[:8]); \
-	  files = models + ["$(RESET_ENTRY_DIR)/netlist/netlist.v"] + "$(SCAN_FRAME_BENCH)".split(); \
-	  status, seconds = gate_sim.simulate("timeout 1200 $(SIM_GATE) $(RESET_ENTRY_PLUSARGS)", "gummite_dde_tb", files, \
-	                                      "$(RESET_ENTRY_DIR)/netlist", "reset_entry.log"); \
-	  print("test_reset_entry_grade: netlist run exit %d in %.0f s" % (status, seconds))'
 	$(call reset_entry_verdict,$(RESET_ENTRY_DIR)/netlist/reset_entry.log,grade's final netlist)
 	@echo "test_reset_entry_grade: the grade's RTL and final netlist fail the reset entry sequence on all three ports, as expected"
 
