@@ -1992,6 +1992,6 @@ reset pin reaching the two-stage synchronizer alone.
 The gating check ran its twelve runs with both hazard assertions on the
 code-clip RTL (`make gating_check_codeclip`). On the final netlist the
 scan flush, the four-state reset run, the targets and `make scan_frame` at
-833 ps with the code rule (seed 1, every chain bit and all 1,474,560 beats
-as expected) passed. Sign-off's DRC checked 65 of the die's 325 windows, as
+833 ps with the code rule (seeds 1 to 4, every chain bit and all 1,474,560
+beats as expected) passed. Sign-off's DRC checked 65 of the die's 325 windows, as
 for the other revisions.

@@ -19,7 +19,10 @@ interface, sections 6 and 8). On a machine with an empty build folder,
 metal-only code-clip layout to run 18's (odb 94a6261bba86af38, DEF
 68c299ff469a21e0) before the trials of section 2. The revision was then
 laid out afresh by `make codeclip THREADS=8` from committed files, in
-under two minutes of stage time after synthesis (section 3). Its views:
+under two minutes of stage time after synthesis (section 3). The same
+command in a fresh clone of commit 69921f6, with an empty build folder,
+rebuilt the synthesis and every view below byte for byte in 2.1 minutes.
+Its views:
 
 =============================  ================
 File                           sha256, first 16
@@ -193,14 +196,16 @@ exactly the four bit 0 registers and the three gated ports differing from
 the grade's RTL, none undecided. The gating check passed its twelve runs,
 and on the final netlist the scan flush (16 of 16 chains), the four-state
 reset run, the targets and the scan frame run with seed 1 (1,474,560 beats)
-passed. `make check_spares` found the 546 spares of 42 groups in place,
+passed; after the run, `make scan_frame` with seeds 2, 3 and 4 on the same
+netlist passed too, with every chain bit and all 1,474,560 beats as
+expected. `make check_spares` found the 546 spares of 42 groups in place,
 tied and dont_touch, every cell within 25.27 um of a group.
 `make test_codes_grade` and `make test_reset_entry_grade` saw the grade's
 RTL and final netlist fail: the second with seven errors, for example
 `reset 2 (packet streaming, rst_n falls two cycles after a transfer):
 s_axis_tready is high at the 3rd edge with rst_n low`.
 
-Not run: a `--release` run of this configuration, scan frame seeds 2 to 4,
-the reset entry sequence on the base, ECO, edge-fix and low-power
+Not run: a `--release` run of this configuration, the reset entry
+sequence on the base, ECO, edge-fix and low-power
 revisions, and a workload run at 1.0 GHz; the 1.0 GHz power of 35.3 mW is
 scaled from this run's figure.

@@ -223,7 +223,7 @@ equal.
 | Frozen design | clock tree, flops, macros, pins, outline, logic (ECO) | n/a | frozen check: no change; proved equal to the base netlist | frozen check passed on ports, clock tree, pins, pin order and outline; flops and macros unchanged (own check); proved equal to the patched RTL's synthesis | frozen check passed on ports, pins, pin order and outline; clock tree, logic and placement built afresh | frozen check passed on ports, pins, pin order and outline against the low-power layout; 42 spare cell groups, every cell within 25.24 um of one | frozen check passed on ports, pins, pin order and outline against the grade; 42 spare cell groups, every cell within 25.27 um of one | met |
 | Size | about 50,000 cells, 6 to 8 range vertices | 45,186 at synthesis with 8 range vertices | +21 cells | 45,832 at synthesis; +1,441 cells on the ECO layout | 46,913 at synthesis (69,011 placed) | 48,183 at synthesis (73,034 placed) | 48,088 at synthesis of the patched RTL (72,675 placed) | noted |
 | Function | bench, 90% lines and branches, mutant bars | lines 99.0%, branches 97.1%, mutants 29/30 and 18/20 | same RTL | lines 99.0%, branches 97.2%, mutants 29/30 and 18/20 (run 12, after run 11 left one new survivor at 28/30) | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20; gating check 11 of 11 runs | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20 on the same RTL at 833 ps; gating check 11 of 11 runs | lines 99.0%, branches 97.2%, mutants 27/30 and 19/20; 4 planted faults of the code rule caught; `codes` and the reset entry sequence fail on the grade; gating check 12 of 12 runs | met |
-| Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | 22 of 22, with `flatedge` (runs 11 and 12) | 22 of 22 | 22 of 22 at 833 ps; scan shift and frame run passed | 24 of 24 with `codes` and the reset entry sequence at 833 ps; scan frame run passed | met |
+| Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | 22 of 22, with `flatedge` (runs 11 and 12) | 22 of 22 | 22 of 22 at 833 ps; scan shift and frame run passed | 24 of 24 with `codes` and the reset entry sequence at 833 ps; scan frame runs with seeds 1 to 4 passed | met |
 | Equivalence | final netlist against its reference and the RTL | both passed, scan held off | both passed | both passed; 810 rtl points on random cycles | both passed; 804 rtl points on random cycles; RTL sweep against the edge-fix revision: only the 20 memory clock pins differ | both passed; 811 rtl points on random cycles; RTL sweep against the low-power revision: every point equal | both passed; 813 rtl points on random cycles; RTL sweep against the grade: exactly the 4 bit 0 registers and the 3 gated ports differ | met |
 | DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | passed | passed | passed | passed | passed (DRC on 65 of 325 windows) | met |
 | Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | 16 of 16 chains, no unknown control output, targets passed with the allowed-change list (run 11 layout) | 16 of 16 chains, no unknown control output, targets passed (run 14 layout) | 16 of 16 chains, no unknown control output, targets passed, spare cells in place (run 16 layout) | 16 of 16 chains, no unknown control output, targets passed, spare cells in place (run 19 layout) | met |
@@ -285,7 +285,7 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` (6.4 minutes in a fresh clone of commit 0c93776 and 5.9 minutes in one of 80d6485, in which `tests/frozen_runs.txt` matched every input and left the four bench and mutant runs out; with all four due, `make ci_mutants` ran them side by side at three threads each in 6.5 minutes in this build, 17:24 to 17:31 on 2026-12-22): model self-checks of all three model revisions, the bench with coverage and mutants of release 1.0, of the edge-fix, low-power and code-clip revisions where their inputs changed since the record, the record's test, the flat edge run failing on release 1.0, the gating checks of the low-power and code-clip RTL and the hazard assertions' bad inputs, the grade's RTL checks where its RTL differs from the low-power revision's, the RTL sweep against the edge-fix revision and its bad inputs, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
+| `make ci` | the test command, run by `.ci/run` (6.5 minutes in a fresh clone of commit 69921f6 with an empty HOME, in which `tests/frozen_runs.txt` matched every input and left the four bench and mutant runs out; with all four due after the testbench changed, `make ci_mutants` ran them side by side at three threads each in about 11 minutes in this build, 04:22 to 04:33 on 2026-12-23): model self-checks of all three model revisions, the bench with coverage and mutants of release 1.0, of the edge-fix, low-power and code-clip revisions where their inputs changed since the record, the record's test, the flat edge run failing on release 1.0, the gating checks of the low-power and code-clip RTL and the hazard assertions' bad inputs, the grade's RTL checks where its RTL differs from the low-power revision's, the RTL sweep against the edge-fix revision and its bad inputs, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
 | `make synth`, `make place` | synthesis; layout through detailed placement |
 | `make layout` | the base revision: clock tree, routing, hold repair, fill, GDS and the routed picture |
 | `make eco` | the ECO revision on the routed base: repair, routing, GDS |
