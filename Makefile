@@ -990,6 +990,28 @@ codeclip_points: $(CODECLIP_POINTS_DIR)/points.tsv
 	$(PYTHON) scripts/check_lp_points.py --points $< --allowed $(CODECLIP_POINTS_LIST) --out $(CODECLIP_POINTS_DIR)/points.txt \
 	  --compare "the code-clip RTL against the grade's RTL"
 
+# The judgement must fail on the allowed list without frame_error, so that
+# an output that differs off the list is seen, and on the sweep with one
+# point undecided.
+CODECLIP_POINTS_BAD := $(CODECLIP_POINTS_DIR)/bad
+
+.PHONY: test_codeclip_points
+test_codeclip_points: $(CODECLIP_POINTS_DIR)/points.tsv
+	@mkdir -p $(CODECLIP_POINTS_BAD)
+	grep -v '^output *frame_error ' $(CODECLIP_POINTS_LIST) > $(CODECLIP_POINTS_BAD)/list_short.txt
+	sed 's/^# undecided 0$$/# undecided 1/' $< > $(CODECLIP_POINTS_BAD)/undecided.tsv
+	@if $(PYTHON) scripts/check_lp_points.py --points $< --allowed $(CODECLIP_POINTS_BAD)/list_short.txt \
+	  --out $(CODECLIP_POINTS_BAD)/list_short.out > $(CODECLIP_POINTS_BAD)/list_short.log 2>&1; then \
+	  echo "test_codeclip_points: a differing frame_error off the list passed"; exit 1; fi
+	@grep -F 'outside the allowed list: frame_error' $(CODECLIP_POINTS_BAD)/list_short.log || \
+	  { echo "test_codeclip_points: the short list failed for another reason"; exit 1; }
+	@if $(PYTHON) scripts/check_lp_points.py --points $(CODECLIP_POINTS_BAD)/undecided.tsv --allowed $(CODECLIP_POINTS_LIST) \
+	  --out $(CODECLIP_POINTS_BAD)/undecided.out > $(CODECLIP_POINTS_BAD)/undecided.log 2>&1; then \
+	  echo "test_codeclip_points: an undecided sweep passed"; exit 1; fi
+	@grep -F '1 points undecided' $(CODECLIP_POINTS_BAD)/undecided.log || \
+	  { echo "test_codeclip_points: the undecided sweep failed for another reason"; exit 1; }
+	@echo "test_codeclip_points: the judgement failed an output off the list and an undecided point"
+
 # ----------------------------------------------------------------------------
 # 1.2 GHz grade: RTL checks against the low-power revision
 # ----------------------------------------------------------------------------
@@ -1347,6 +1369,7 @@ signoff_codeclip:
 	  SPARES_DB=$(CODECLIP_DIR)/final.odb SPARES_LIST=$(CODECLIP_FLOW_DIR)/spare_cells.txt)
 	$(call signoff_step,code-clip gating check,$(MAKE) --no-print-directory gating_check_codeclip)
 	$(call signoff_step,code-clip compare points,$(MAKE) --no-print-directory codeclip_points)
+	$(call signoff_step,code-clip compare points' bad inputs,$(MAKE) --no-print-directory test_codeclip_points)
 	$(call signoff_step,codes case on the grade,$(MAKE) --no-print-directory test_codes_grade)
 	$(call signoff_step,reset entry on the grade,$(MAKE) --no-print-directory test_reset_entry_grade)
 

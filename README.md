@@ -295,7 +295,7 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 | `make gating_check`, `make lp_points`, `make memory_clock_power` | the low-power gating check on every bench run; the RTL sweep against the edge-fix revision; the expected memory power from the gating check's edge counts |
 | `make fast`, `make fast_clock_report`, `make fast_worst_paths` | the 1.2 GHz grade: its constraints, synthesis for 833 ps, the base stages with spare cells, the ECO repair and routing stages, GDS and the routed picture; its clock structure and worst-path records |
 | `make gating_check_fast`, `make fast_points`, `make check_spares` | the gating check on the grade's RTL; the RTL sweep against the low-power revision; the spare cells of a routed DEF and their dont_touch flags in its database against their list |
-| `make codeclip`, `make codeclip_points`, `make codeclip_clock_report`, `make codeclip_worst_paths`, `make test_codes_grade`, `make test_reset_entry_grade` | the code-clip revision: patched RTL, its synthesis, the grade's stages with spare cells, the ECO repair and routing stages and the clock split stage, GDS and picture; the RTL sweep against the grade, the clock structure and worst-path records, and the `codes` case and the reset entry sequence failing on the grade's RTL and final netlist |
+| `make codeclip`, `make codeclip_points`, `make codeclip_clock_report`, `make codeclip_worst_paths`, `make test_codes_grade`, `make test_reset_entry_grade` | the code-clip revision: patched RTL, its synthesis, the grade's stages with spare cells, the ECO repair and routing stages and the clock split stage, GDS and picture; the RTL sweep against the grade (`test_codeclip_points` shows its judgement failing on an output off the list and on an undecided point), the clock structure and worst-path records, and the `codes` case and the reset entry sequence failing on the grade's RTL and final netlist |
 | `make ci_mutants`, `make frozen_record` | the bench, coverage and mutants of the revisions whose inputs differ from `tests/frozen_runs.txt`; the record written again from this checkout's passing runs |
 | `make path_families` | the worst path of each path family, split into memory access, clock-to-output, cells, wires, skew and setup, at placement or on a routed layout |
 | `make scan_frame` | random data shifted through every chain of a final netlist, a reset and a checked testbench run |
