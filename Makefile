@@ -1369,6 +1369,8 @@ signoff_codeclip:
 	  SPARES_DB=$(CODECLIP_DIR)/final.odb SPARES_LIST=$(CODECLIP_FLOW_DIR)/spare_cells.txt)
 	$(call signoff_step,code-clip gating check,$(MAKE) --no-print-directory gating_check_codeclip)
 	$(call signoff_step,code-clip compare points,$(MAKE) --no-print-directory codeclip_points)
+	$(call signoff_step,code-clip clock-path transitions,$(MAKE) --no-print-directory clock_slew CLOCK_SLEW_REVISION=codeclip)
+	$(call signoff_step,code-clip clock-path transitions' bad inputs,$(MAKE) --no-print-directory test_clock_slew CLOCK_SLEW_REVISION=codeclip)
 	$(call signoff_step,code-clip compare points' bad inputs,$(MAKE) --no-print-directory test_codeclip_points)
 	$(call signoff_step,codes case on the grade,$(MAKE) --no-print-directory test_codes_grade)
 	$(call signoff_step,reset entry on the grade,$(MAKE) --no-print-directory test_reset_entry_grade)
@@ -2088,3 +2090,68 @@ test_handoff_timing: $(filter $(HANDOFF_LIBERTY)/%,$(HANDOFF_LIBS_SS))
 	@grep -E '^func +SS +output setup .*FAIL' $(HANDOFF_BAD)/compare.txt || { \
 	  echo "test_handoff_timing: the comparison failed, but not on the output delay"; tail -5 $(HANDOFF_BAD)/compare.log; exit 1; }
 	@echo "test_handoff_timing: rejected, as expected"
+
+# ----------------------------------------------------------------------------
+# Clock-path transitions
+# ----------------------------------------------------------------------------
+# Both modes' SDCs hold every pin of a clock path to 80 ps with
+# set_max_transition -clock_path. Sign-off's electrical check here judges
+# clock pins against the design-wide limit alone, so this check stands in
+# for that one part: the routed layout is extracted as for the hand-off,
+# and the independent timer writes every clock pin's slew in each mode and
+# corner, with the limit that the SDC sets (scripts/clock_slew.tcl). Any pin
+# over it fails. For example
+#   make clock_slew CLOCK_SLEW_REVISION=fast
+CLOCK_SLEW_REVISION ?= codeclip
+CLOCK_SLEW_DIR      ?= $(BUILD)/clock_slew/$(CLOCK_SLEW_REVISION)
+CLOCK_SLEW_RECORD   ?= $(CLOCK_SLEW_DIR)/clock_slew.txt
+
+# clock_slew_session REVISION MODE CORNER SDC OUTPUT, one shell command
+clock_slew_session = { echo "clock_slew: $(2) $(3)"; TOP=$(TOP) CLOCK_SLEW_LIBS="$(call handoff_libs,$(1),$(3))" \
+  CLOCK_SLEW_NETLIST=$(HANDOFF_DB_$(1)).v CLOCK_SLEW_SPEF=$(CLOCK_SLEW_DIR)/parasitics.spef CLOCK_SLEW_SDC=$(4) \
+  CLOCK_SLEW_OUTPUT=$(5) $(TIMER) scripts/clock_slew.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }; }
+
+.PHONY: clock_slew clock_slew_extract test_clock_slew
+clock_slew_extract: $(filter $(HANDOFF_LIBERTY)/%,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(CLOCK_SLEW_REVISION),$(corner))))
+	@for file in $(addprefix $(HANDOFF_DB_$(CLOCK_SLEW_REVISION)),.def .v) $(HANDOFF_SDC_$(CLOCK_SLEW_REVISION))/func.sdc \
+	  $(HANDOFF_SDC_$(CLOCK_SLEW_REVISION))/shift.sdc; do \
+	  test -f $$file || { echo "clock_slew: no $$file"; exit 1; }; done
+	@rm -rf $(CLOCK_SLEW_DIR) && mkdir -p $(CLOCK_SLEW_DIR)
+	HANDOFF_DEF=$(HANDOFF_DB_$(CLOCK_SLEW_REVISION)).def HANDOFF_SPEF=$(CLOCK_SLEW_DIR)/parasitics.spef \
+	  $(EXTRACTOR) flow/handoff_spef.tcl > $(CLOCK_SLEW_DIR)/parasitics.log 2>&1 || { tail -5 $(CLOCK_SLEW_DIR)/parasitics.log; exit 1; }
+
+clock_slew: clock_slew_extract
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call clock_slew_session,$(CLOCK_SLEW_REVISION),$(mode),$(corner),$(HANDOFF_SDC_$(CLOCK_SLEW_REVISION))/$(mode).sdc,$(CLOCK_SLEW_DIR)/$(mode)_$(corner)) && )) true
+	$(PYTHON) scripts/clock_slew.py --dir $(CLOCK_SLEW_DIR) --out $(CLOCK_SLEW_RECORD) \
+	  --label "$(HANDOFF_DB_$(CLOCK_SLEW_REVISION)).def (sha256 $$(sha256sum $(HANDOFF_DB_$(CLOCK_SLEW_REVISION)).def | cut -c1-16))" \
+	  --command "make clock_slew CLOCK_SLEW_REVISION=$(CLOCK_SLEW_REVISION)"
+
+# The check must fail on the revision's func SDC with the clock-path limit
+# lowered from 80 to 60 ps, naming pins over 60 ps, and on that SDC without
+# its clock-path limit. Run after clock_slew, on its extraction.
+CLOCK_SLEW_BAD := $(CLOCK_SLEW_DIR)/bad
+
+test_clock_slew:
+	@test -f $(CLOCK_SLEW_DIR)/parasitics.spef || { echo "test_clock_slew: run make clock_slew first"; exit 1; }
+	@rm -rf $(CLOCK_SLEW_BAD) && mkdir -p $(CLOCK_SLEW_BAD)/low $(CLOCK_SLEW_BAD)/none
+	sed '/^set_max_transition -clock_path/s/ 80 / 60 /' $(HANDOFF_SDC_$(CLOCK_SLEW_REVISION))/func.sdc > $(CLOCK_SLEW_BAD)/low.sdc
+	@if cmp -s $(HANDOFF_SDC_$(CLOCK_SLEW_REVISION))/func.sdc $(CLOCK_SLEW_BAD)/low.sdc; then \
+	  echo "test_clock_slew: the clock-path limit to change was not found"; exit 1; fi
+	grep -v '^set_max_transition -clock_path' $(HANDOFF_SDC_$(CLOCK_SLEW_REVISION))/func.sdc > $(CLOCK_SLEW_BAD)/none.sdc
+	@$(call clock_slew_session,$(CLOCK_SLEW_REVISION),func,SS,$(CLOCK_SLEW_BAD)/low.sdc,$(CLOCK_SLEW_BAD)/low/func_SS)
+	@if $(PYTHON) scripts/clock_slew.py --dir $(CLOCK_SLEW_BAD)/low --modes func --corners SS --label "limit lowered to 60 ps" \
+	    --command "make test_clock_slew" --out $(CLOCK_SLEW_BAD)/low.txt > $(CLOCK_SLEW_BAD)/low.log; then \
+	  echo "test_clock_slew: the check passed a 60 ps limit"; exit 1; fi
+	@grep -E '^FAIL: func SS: .* ps, over 60 ps$$' $(CLOCK_SLEW_BAD)/low.txt | head -3
+	@grep -qE '^FAIL: func SS: .* ps, over 60 ps$$' $(CLOCK_SLEW_BAD)/low.txt || { \
+	  echo "test_clock_slew: the check failed, but named no pin over 60 ps"; exit 1; }
+	@if TOP=$(TOP) CLOCK_SLEW_LIBS="$(call handoff_libs,$(CLOCK_SLEW_REVISION),SS)" \
+	    CLOCK_SLEW_NETLIST=$(HANDOFF_DB_$(CLOCK_SLEW_REVISION)).v CLOCK_SLEW_SPEF=$(CLOCK_SLEW_DIR)/parasitics.spef \
+	    CLOCK_SLEW_SDC=$(CLOCK_SLEW_BAD)/none.sdc CLOCK_SLEW_OUTPUT=$(CLOCK_SLEW_BAD)/none/func_SS \
+	    $(TIMER) scripts/clock_slew.tcl > $(CLOCK_SLEW_BAD)/none.log 2>&1; then \
+	  echo "test_clock_slew: the session passed an SDC without a clock-path limit"; exit 1; fi
+	@grep 'the SDC sets no clock-path transition limit' $(CLOCK_SLEW_BAD)/none.log
+	@if $(PYTHON) scripts/clock_slew.py --dir $(CLOCK_SLEW_BAD)/none --modes func --corners SS --label "no limit" \
+	    --command "make test_clock_slew" --out $(CLOCK_SLEW_BAD)/none.txt > /dev/null; then \
+	  echo "test_clock_slew: the judgement passed a session that wrote nothing"; exit 1; fi
+	@echo "test_clock_slew: rejected, as expected"
