@@ -33,20 +33,34 @@ proc driver_of {net} {
 # ----------------------------------------------------------------------------
 
 # A memory's clock buffer taps a tree net whose arrival suits it, and that
-# net can reach far for it. Where the slew at a memory buffer's input passes
-# the limit at SS, the memory buffers on that net move to a copy of the net's
-# driver beside them, fed from the driver's own input, so that their arrival
-# stays that of the same tree level.
+# net can reach far for it. The SDC holds every pin of a clock path to its
+# clock-path transition limit. Where any pin of a tree net that feeds memory
+# buffers passes clock_split_slew at SS, the memory buffers on that net move
+# to a copy of the net's driver placed beside the driver and fed from the
+# driver's own input. The copy then adds only a short stub to the net above,
+# the long reach to the memories becomes a net of its own, and the memory
+# buffers keep the arrival of the same tree level.
+proc max_slew {iterm} {
+    set pin [sta_pin $iterm]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
 set splits [dict create]
 foreach inst [$block getInsts] {
     if {![string match macro_clock_buffer* [$inst getName]]} continue
-    set input [$inst findITerm A]
-    set slew [get_property [sta_pin $input] slew_max_rise]
-    set fall [get_property [sta_pin $input] slew_max_fall]
-    if {$fall > $slew} { set slew $fall }
-    if {$slew <= $clock_split_slew} continue
-    set net [$input getNet]
-    puts [format "%s: %s/A at %.1f ps on %s" $stage [$inst getName] $slew [$net getName]]
+    set net [[$inst findITerm A] getNet]
+    if {[dict exists $splits [$net getName]]} continue
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+        set slew [max_slew $iterm]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {$worst <= $clock_split_slew} continue
+    puts [format "%s: %s at %.1f ps on %s" $stage $worst_pin $worst [$net getName]]
     dict set splits [$net getName] $net
 }
 
@@ -64,17 +78,10 @@ dict for {name net} $splits {
     set driver [[driver_of $net] getInst]
     set source [[$driver findITerm A] getNet]
     set loads {}
-    set x 0
-    set y 0
     foreach iterm [$net getITerms] {
-        if {![string match macro_clock_buffer* [[$iterm getInst] getName]]} continue
-        lappend loads $iterm
-        set box [[$iterm getInst] getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[string match macro_clock_buffer* [[$iterm getInst] getName]]} { lappend loads $iterm }
     }
-    set x [expr {$x / [llength $loads]}]
-    set y [expr {$y / [llength $loads]}]
+    lassign [$driver getLocation] x y
 
     # The tree's cells and nets are dont_touch, which also bars edits of
     # their connections: the flag is lifted for the edit and set again.
@@ -102,8 +109,9 @@ dict for {name net} $splits {
         $copy_net setDoNotTouch 1
     }
     foreach item [list $net $source $copy_net] { dict set touched [$item getName] $item }
-    puts [format "%s: %d memory buffers of %s moved to clock_split_%d (%s) at (%.1f, %.1f)" $stage [llength $loads] \
-        $name $count [[$driver getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts [format "%s: %d memory buffers of %s moved to clock_split_%d (%s), placed beside %s at (%.1f, %.1f)" \
+        $stage [llength $loads] $name $count [[$driver getMaster] getName] [$driver getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr count
 }
 if {!$count} { puts "$stage: no memory clock buffer over $clock_split_slew ps" }
@@ -181,9 +189,25 @@ read_sdc $::env(FUNC_SDC)
 foreach corner $timing_corners { read_spef -corner $corner $stage_output.spef }
 report_stage_timing $stage
 report_stage_area $stage
-foreach inst [$block getInsts] {
-    if {![string match macro_clock_buffer* [$inst getName]]} continue
-    set pin [sta_pin [$inst findITerm A]]
-    puts [format "%s: %s/A slew %.1f ps" $stage [$inst getName] \
-        [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+
+# Every pin of a clock path over clock_split_slew at either corner, and the
+# timer's own list of pins over the SDC's limits. A clock pin over
+# clock_split_slew fails the stage, since sign-off's extraction reads these
+# nets a few percent slower than the layout tool's.
+set over 0
+foreach db_net [$block getNets] {
+    if {[$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND}} continue
+    set net [get_nets -quiet [$db_net getName]]
+    if {$net eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {![llength [get_property $pin clocks]]} continue
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $clock_split_slew} continue
+        puts [format "%s: clock pin %s at %.1f ps on %s, over %.1f ps" $stage [get_full_name $pin] $slew \
+            [$db_net getName] $clock_split_slew]
+        incr over
+    }
 }
+report_check_types -max_slew -violators -digits 1 > $reports/${stage}_slew.rpt
+if {$over} { error "$stage: $over clock pins over $clock_split_slew ps" }
+puts "$stage: no clock pin over $clock_split_slew ps"
