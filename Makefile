@@ -519,7 +519,7 @@ fast_clock_report:
 .PHONY: codeclip_clock_report
 codeclip_clock_report:
 	$(FAST_MAKE) clock_report CLOCK_DATABASE=$(CODECLIP_DIR)/final.odb CLOCK_SPEF=$(CODECLIP_DIR)/final.spef \
-	  CLOCK_SDC=$(FAST_FUNC_SDC) CLOCK_DIR=$(CODECLIP_DIR)/clock_report CLOCK_RECORD=runs/19_codeclip_clock_structure.txt
+	  CLOCK_SDC=$(FAST_FUNC_SDC) CLOCK_DIR=$(CODECLIP_DIR)/clock_report CLOCK_RECORD=runs/20_codeclip_clock_structure.txt
 
 # ----------------------------------------------------------------------------
 # Memory clock gating check of the low-power revision
@@ -933,8 +933,9 @@ CODECLIP_ECO_ENV := TOP=$(TOP) FLOW_DIR=$(CODECLIP_DIR) NETLIST=$(CODECLIP_NETLI
 $(eval $(call revision_stage,$(CODECLIP_DIR),CODECLIP_ECO_ENV,$(FAST_ECO_FILES),12_eco_repair,eco_repair,$(CODECLIP_FLOW_DIR)/final.odb,$(CODECLIP_FLOW_DIR)/final.spef $(FAST_SHIFT_SDC),$(CODECLIP_FLOW_DIR)/final.spef))
 $(eval $(call revision_stage,$(CODECLIP_DIR),CODECLIP_ECO_ENV,$(FAST_ECO_FILES),13_eco_route,eco_route,$(CODECLIP_DIR)/12_eco_repair.odb,,))
 
-# Memory clock buffers whose tree net passes the slew limit at SS move to a
-# copy of that net's driver beside them (flow/clock_split.tcl)
+# The memory clock buffers of a tree net with a pin over clock_split_slew at
+# SS move to a copy of that net's driver placed beside the driver, and the
+# stage fails on any clock pin still over it (flow/clock_split.tcl)
 CODECLIP_SPLIT_ENV := $(subst STAGE_SETTINGS=flow/fast_settings.tcl,STAGE_SETTINGS=flow/codeclip_settings.tcl,$(CODECLIP_ECO_ENV))
 
 $(eval $(call revision_stage,$(CODECLIP_DIR),CODECLIP_SPLIT_ENV,$(FAST_ECO_FILES) flow/codeclip_settings.tcl,14_clock_split,clock_split,$(CODECLIP_DIR)/13_eco_route.odb,$(CODECLIP_DIR)/13_eco_route.spef,$(CODECLIP_DIR)/13_eco_route.spef))
@@ -1815,7 +1816,7 @@ endef
 
 $(eval $(call worst_paths_of,lp_worst_paths,$(LP_DIR)/final,$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(LP_PATHS_DIR),runs/14_lp_worst_paths,$(BUILD)/signoff/$(TOP)_lp))
 $(eval $(call worst_paths_of,fast_worst_paths,$(FAST_DIR)/final,$(FAST_FUNC_SDC),$(FAST_SHIFT_SDC),$(BUILD)/path_families_fast_paths,runs/16_fast_worst_paths,$(BUILD)/signoff/$(TOP)_fast))
-$(eval $(call worst_paths_of,codeclip_worst_paths,$(CODECLIP_DIR)/final,$(FAST_FUNC_SDC),$(FAST_SHIFT_SDC),$(BUILD)/path_families_codeclip_paths,runs/19_codeclip_worst_paths,$(BUILD)/signoff/$(TOP)_codeclip))
+$(eval $(call worst_paths_of,codeclip_worst_paths,$(CODECLIP_DIR)/final,$(FAST_FUNC_SDC),$(FAST_SHIFT_SDC),$(BUILD)/path_families_codeclip_paths,runs/20_codeclip_worst_paths,$(BUILD)/signoff/$(TOP)_codeclip))
 
 # ----------------------------------------------------------------------------
 # Drop shares of the memories

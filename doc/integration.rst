@@ -19,7 +19,7 @@ Six revisions are handed off, and they are given in the following table.
 Engineering samples use the base revision. Production uses the ECO revision
 up to release 1.0.1, the edge-fix revision in release 1.1 and the low-power
 revision from release 1.2, and the chip's faster bin the 1.2 GHz grade from
-release 1.3. The code-clip revision, signed off in run 19, is to serve both
+release 1.3. The code-clip revision, signed off in run 20, is to serve both
 bins from release 1.4, which has not been run yet. All six have the same
 outline, pins, pin order, LEF pins, macros, supplies and port budgets. The base, ECO and edge-fix
 revisions also share the clock tree and flip-flops. The edge-fix revision
@@ -50,7 +50,7 @@ low-power   production    `make lp` from its patched RTL,     runs 14, 15 and 17
 1.2 GHz     faster bin    `make fast` from the low-power      runs 16 and 17 of
 grade       from          RTL, database `build/fast/final`    the run table
             release 1.3
-code-clip   both bins     `make codeclip` from its patched    run 19 of the run
+code-clip   both bins     `make codeclip` from its patched    run 20 of the run
             from          RTL, database                       table
             release 1.4   `build/codeclip/final`
 ==========  ============  ==================================  =================
@@ -109,14 +109,14 @@ so a receiver on `clk_core` sees no such pulse, while a receiver that takes
 `frame_error` on another clock must sample it through a synchronizer, as
 any `clk_core` signal. It serves both bins: signed off at 833 ps, it meets
 the 1.0 GHz parts' targets too, with the same 23 cycles of latency. Its
-workload power at TT is 42.01 mW at 1.2 GHz (run 19, memories at 2.4 and
+workload power at TT is 42.01 mW at 1.2 GHz (run 20, memories at 2.4 and
 1.44 mW) and 35.3 mW at 1.0 GHz, scaled from that figure: the same cycles
 at the longer period scale the 40.37 mW of dynamic power by 0.833 and
 leave the 1.64 mW of leakage, which gives the memories' per-macro figures
 of the 1.0 GHz parts (2.0 and 1.2 mW); no run was made at 1.0 GHz. It is
 laid out afresh, so every mask layer differs from the grade's, and its
-clock tree is its own: its insertion delay is 18.5 ps longer at SS and
-9.5 ps longer at FF than the grade's (section 3), and its static drop is
+clock tree is its own: its insertion delay is 17.1 ps longer at SS and
+8.7 ps longer at FF than the grade's (section 3), and its static drop is
 0.79% on VDD and on VSS.
 
 The ECO revision holds data transitions to 90 ps instead of 120 ps and is
@@ -171,7 +171,7 @@ ECO revision in run 6, the edge-fix revision on the layout of run 11 and
 the low-power revision on that of run 14 (record
 `runs/14_lp_clock_structure.txt`), the grade on that of run 16 (record
 `runs/16_fast_clock_structure.txt`) and the code-clip revision on that of
-run 19 (record `runs/19_codeclip_clock_structure.txt`)
+run 20 (record `runs/20_codeclip_clock_structure.txt`)
 (`make clock_report`, script `scripts/clock_report.tcl`, records
 `runs/05_clock_structure.txt`, `runs/06_eco_clock_structure.txt` and
 `runs/11_edgefix_clock_structure.txt`), each arrival taken midway between
@@ -200,9 +200,9 @@ low-power  FF      144.4          136.3 to 167.5   105.1 to 169.4
 grade      SS      233.0          221.7 to 256.5   166.0 to 265.9
 grade      TT      175.2          165.2 to 195.5   124.6 to 202.1
 grade      FF      143.2          133.4 to 162.5   101.8 to 166.9
-code-clip  SS      251.5          240.3 to 266.5   192.6 to 280.6
-code-clip  TT      187.9          176.9 to 198.3   144.5 to 209.4
-code-clip  FF      152.7          141.6 to 162.0   117.6 to 170.1
+code-clip  SS      250.1          240.3 to 263.2   192.6 to 280.6
+code-clip  TT      186.9          176.9 to 195.7   144.5 to 209.4
+code-clip  FF      151.9          141.6 to 159.5   117.6 to 170.1
 =========  ======  =============  ===============  ===============
 
 4. Test
@@ -258,7 +258,7 @@ place of `base`, the edge-fix revision's `edgefix`, the low-power
 revision's `lp`, the grade's `fast` and the code-clip revision's
 `codeclip`. The LEF files have the same PIN blocks, byte for byte (runs 14
 and 16; the code-clip revision's 174 PIN blocks were compared with the
-grade's on the layout of run 19).
+grade's on the layout of run 20).
 
 ====================================  ==========================================
 File                                  Contents
@@ -350,7 +350,7 @@ sign-off run 16 (`make handoff_timing_fast`, record
 `runs/16_fast_handoff_sdc.txt`), and every figure agreed within 0.6 ps in
 both modes at SS, TT and FF; they take the same Liberty as the low-power
 views.
-The code-clip revision's views were checked against its sign-off run 19
-(`make handoff_timing_codeclip`, record `runs/19_codeclip_handoff_sdc.txt`),
+The code-clip revision's views were checked against its sign-off run 20
+(`make handoff_timing_codeclip`, record `runs/20_codeclip_handoff_sdc.txt`),
 and every figure agreed within 0.7 ps in both modes at SS, TT and FF; they
 take the same Liberty and SDC as the grade's.

@@ -1896,35 +1896,51 @@ configuration holds the ports, pins, pin order and outline to the grade's
 routed layout, so that the chip's floorplan and its routing to the block
 stay as they are.
 
-One stage is the revision's own. After the repair stages, three memory
-clock buffers of the north-west register files tapped the tree net
-`clknet_4_0_0_clk_core`, whose driver reaches them over 286 um of wire, and
-two of them saw a slew of 92 ps at SS in sign-off, over the 90 ps limit.
-The stage `flow/clock_split.tcl` (`14_clock_split`) moves the memory clock
-buffers of each tree net with a memory buffer input over 85 ps at SS to a
-copy of that net's driver, placed at their centre and fed from the
-driver's own input, so that their arrival stays that of the same tree
-level. It adds one BUFx12f, moves no cell of the base and routes the three
-nets that it changes. Their inputs then see 32.5 to 33.6 ps.
+One stage is the revision's own. Both SDCs hold every pin of a clock path
+to 80 ps (`set_max_transition -clock_path`), and data pins to 90 ps. After
+the repair stages, the tree net `clknet_4_0_0_clk_core`, which a BUFx12f
+drives over 286.5 um of wire to 11 loads, four of them the memory clock
+buffers of north-west register files, reached 90.3 ps at SS in the layout
+tool's extraction; the repair stages do not touch clock nets. The stage
+`flow/clock_split.tcl` (`14_clock_split`) takes each tree net that feeds
+memory clock buffers and has any pin over 72 ps at SS in the layout tool's
+extraction, and moves that net's memory clock buffers to a copy of its
+driver, placed beside the driver and fed from the driver's own input. The
+net above gains only a short stub, the reach to the memories becomes the
+copy's own net, and the memory buffers keep the arrival of the same tree
+level. The 72 ps bound lies 8 ps under the limit, because sign-off's
+extraction read the pins of these nets up to 5.2% slower than the layout
+tool's. The stage adds one BUFx12f, moves no cell of the base, routes the
+three nets that it changes, and fails if any clock pin is still over 72 ps
+at SS; on this layout the worst is then 67.0 ps.
+
+Sign-off's electrical check here judges clock pins against the 90 ps
+design-wide limit alone, so `make clock_slew` stands in for the clock-path
+limit: it extracts the routed layout as for the hand-off, and the
+independent timer writes every clock pin's slew in both modes at SS, TT
+and FF with the limit that the SDC sets; any pin over it fails (section
+17.3).
 
 17.3 Results
 ------------
 
-The revision's figures are those of its sign-off in run 19 unless a row
+The revision's figures are those of its sign-off in run 20 unless a row
 names an own check, and are given in the following table.
 
 ===========================  ===============================  ===================================
-Target                       Limit                            Run 19
+Target                       Limit                            Run 20
 ===========================  ===============================  ===================================
-Setup, `func`                zero WNS at SS, TT and FF,       +12.8 ps at SS (TT +134.3, FF
-                             833 ps, 30 ps uncertainty,       +195.2); the gated ports' output
+Setup, `func`                zero WNS at SS, TT and FF,       +10.1 ps at SS (TT +133.5, FF
+                             833 ps, 30 ps uncertainty,       +193.3); the gated ports' output
                              5% OCV                           paths within the worst output
-                                                              slack of +66.4 ps at SS
+                                                              slack of +65.5 ps at SS
 Setup, `shift`               10 ns                            +5.58 ns at SS
-Hold                         every corner, 10 ps uncertainty  +7.9 ps at FF (SS +39.2, TT +21.4)
-Data transition              90 ps                            worst 88.3 ps at SS, at the input of
-                                                              the split clock copy
-Clock transition             80 ps                            clock pin slew 39.8 ps at TT
+Hold                         every corner, 10 ps uncertainty  +8.7 ps at FF (SS +37.5, TT +20.9)
+Data transition              90 ps                            worst 80.4 ps at SS
+Clock transition             80 ps on every clock pin         worst 66.6 ps at SS, none over 80
+                                                              in either mode at SS, TT and FF
+                                                              (`make clock_slew`, own check);
+                                                              clock pin slew 39.8 ps at TT
 SLVT share                   at most 28% of cells             11.9% (own check)
 Hold buffers                 under 10% of cell area           2.29% (own check)
 Static drop                  at most 2% a rail, memories at   VDD 0.79%, VSS 0.79%
@@ -1937,11 +1953,12 @@ Outline and pins             the grade's                      frozen check passe
                                                               pin order and outline
 ===========================  ===============================  ===================================
 
-The register skew is 26.1 ps at SS, inside the tree builder's 30 ps target,
-and the port registers lie within 10.4 ps of their mean arrival. The
+The register skew is 21.6 ps at SS, inside the tree builder's 30 ps target,
+and the port registers lie within 7.7 ps of their mean arrival. The
 memory clock buffers moved by the clock split stage keep their tree level.
-The worst hold path at FF, 7.9 ps, ends at a register file's write
-address.
+The worst setup path at SS, +10.1 ps, runs from `u_config_registers.low[0]`
+to the coordinates unit, and the worst hold path at FF, +8.7 ps, between
+two registers of the splat unit.
 
 At 1.0 GHz the workload takes the same cycles, so the dynamic power scales
 with the clock and the leakage stays: 1.64 + (42.01 - 1.64) x 0.833 =
@@ -1972,7 +1989,7 @@ test_codes_grade` and `make test_reset_entry_grade` run both on the grade's
 RTL and final netlist, and both fail there with messages that name each
 code, each port and a transfer on each stream.
 
-In run 19 the bench passed its twelve runs on the RTL and, from four start
+In run 20 the bench passed its twelve runs on the RTL and, from four start
 states each, on the synthesis and final netlists. Coverage was 99.0% of
 lines and 97.2% of branches, and the mutants 27 of 30 and 19 of 20 in
 control logic, against bars of 85% and 70%. The sign-off command's mutant
@@ -1992,6 +2009,8 @@ reset pin reaching the two-stage synchronizer alone.
 The gating check ran its twelve runs with both hazard assertions on the
 code-clip RTL (`make gating_check_codeclip`). On the final netlist the
 scan flush, the four-state reset run, the targets and `make scan_frame` at
-833 ps with the code rule (seeds 1 to 4, every chain bit and all 1,474,560
-beats as expected) passed. Sign-off's DRC checked 65 of the die's 325 windows, as
+833 ps with the code rule (every chain bit and all 1,474,560 beats as
+expected) passed: seed 1 in run 20, and seeds 2 to 4 after run 19 on the
+same netlist, which the clock split stage of run 20 left byte for byte as
+it was (it moves one cell and reroutes three nets). Sign-off's DRC checked 65 of the die's 325 windows, as
 for the other revisions.

@@ -341,3 +341,22 @@ the final netlists of the low-power revision (at 1.0 ns) and of the grade
 (at 0.833 ns) with `make scan_frame SCAN_FRAME_SEED=N`, on the layouts of
 runs 14 and 16, and all six runs passed with no wrong chain bit and every
 output beat of the workload as expected.
+
+7.2 Clock-path transitions
+--------------------------
+
+Both SDCs hold every pin of a clock path to 80 ps with
+`set_max_transition -clock_path`. The sign-off command's electrical check
+here judges clock pins against the design-wide limit alone (90 ps, 120 ps
+in the base revision), so `make
+clock_slew` (`scripts/clock_slew.tcl` and `.py`) stands in for that part:
+it extracts a revision's routed DEF as for the hand-off, reads the routed
+netlist, each corner's Liberty and each mode's SDC in the independent
+timer with clocks propagated, takes each clock's limit from the timer's
+own `write_sdc`, and writes every pin that a clock reaches with its slew.
+A pin over its limit fails the check, and so does a session that did not
+finish, a line that is not understood, a clock pin without a limit and an
+SDC with none. `make test_clock_slew` shows it failing on the func SDC
+with the limit lowered to 60 ps and on that SDC without its clock-path
+line. It runs among the code-clip revision's own steps in `make signoff`;
+on the other revisions it was run by hand for run 20.

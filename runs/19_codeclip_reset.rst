@@ -141,7 +141,8 @@ Stage             Setup, SS  Hold, FF   Note
 A first sign-off of the logic, timing, layout and deck groups on
 `13_eco_route` failed electrical on two pins: `macro_clock_buffer23539/A`
 at 92.0 ps and `macro_clock_buffer23538/A` at 91.7 ps at SS, over the
-90 ps limit. Both are clock buffers of north-west register files whose
+90 ps limit that it judged them against (the SDCs hold clock pins to
+80 ps; see the note in section 4). Both are clock buffers of north-west register files whose
 tap, `clknet_4_0_0_clk_core`, a BUFx12f drives over 286.5 um of wire to 11
 loads. The repair stages do not touch clock nets, so the stage
 `14_clock_split` moved the four memory buffers of that net to a copy of
@@ -168,7 +169,7 @@ Setup, SS / TT / FF (ps)    +13.4 / +132.0 /  +13.4 / +132.1 /  +12.8 / +134.3 /
 Hold, FF / SS / TT (ps)     +10.2 / +36.2 /   +10.2 / +36.2 /   +7.9 / +39.2 /
                             +23.1             +23.1             +21.4
 Shift setup, SS (ns)        +5.58             +5.58             +5.58
-Worst data transition (ps)  79.6              79.6              88.3
+Worst slew pin, SS (ps)     79.6              79.6              88.3 (clock pin)
 Clock pin slew, TT (ps)     41.6              41.6              39.8
 Register skew, SS (ps)      34.8              34.8              26.1
 Port skew (ps)              19.2              19.2              10.4
@@ -181,6 +182,13 @@ Placed cells                73,034            73,046            72,675
 Frame rate (frames/s)       406.40            406.40            406.40
 Latency, hold-off (cycles)  23, 3,864         23, 3,864         23, 3,864
 ==========================  ================  ================  ================
+
+The 88.3 ps is the clock pin `clock_split_0/A`, whose limit is the SDCs'
+80 ps for clock paths, not the 90 ps data limit: this layout has it and
+`macro_clock_buffer23534/A` (82.1 ps) over 80 ps at SS and the first at
+80.4 ps at TT, which the sign-off command's electrical check does not
+judge (run 20, section 3). Its worst data pin is `rebuffer6388/A` at
+80.4 ps. Run 20 replaces this layout.
 
 5. Verification
 ===============

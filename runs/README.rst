@@ -51,6 +51,8 @@ Run  Commit     Stage         WNS     TNS      Hold    Overflow  DRC    Cell are
                 sign-off
 19   197ce8b    code-clip     +12.8   0        +7.9    0         0      9,490        `19_codeclip_reset.rst`
                 sign-off
+20   d4508af    code-clip     +10.1   0        +8.7    0         0      9,490        `20_codeclip_clock_split.rst`
+                sign-off
 ===  =========  ============  ======  =======  ======  ========  =====  ===========  ==============================
 
 Runs 2 to 8 give sign-off's own slack over both modes and all three
@@ -118,3 +120,16 @@ workload). Run 18's layout is superseded; its scripts run at commit
 d131be4. Its record gives the trials, the stage timing, the figures beside
 runs 16 and 18 and the own steps, and its other files the verdict lines,
 step times, RTL sweep against the grade and clock structure.
+Run 19's layout has two clock pins over the SDCs' 80 ps clock-path limit
+(`clock_split_0/A`, 88.3 ps at SS and 80.4 ps at TT, and
+`macro_clock_buffer23534/A`, 82.1 ps at SS), which its sign-off passed;
+the 88.3 ps of its record's figure table is that clock pin, and its worst
+data transition is 80.4 ps. Run 20 is the code-clip revision laid out
+again with the clock split stage changed so that every clock pin is within
+the limit, and signed off whole on the layout of commit d4508af (SIGNOFF
+PASS, 30 passed, +10.1 ps at 833 ps, 42.01 mW on the workload). Its record
+gives the stage's change, the clock-path check that stands in for that
+part of sign-off's electrical check with its result on every revision's
+layout, the figures beside runs 16 and 19 and the own steps, and its other
+files the verdict lines, step times, clock-path transitions, clock
+structure, worst paths and hand-off timing.

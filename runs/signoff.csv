@@ -25,14 +25,14 @@ gummite_dde_codeclip,core_area_um2,28606.6
 gummite_dde_codeclip,die_area_um2,30175.2
 gummite_dde_codeclip,excepted_endpoints,2
 gummite_dde_codeclip,exceptions,5
-gummite_dde_codeclip,hold_slack_ns,0.007938
+gummite_dde_codeclip,hold_slack_ns,0.008682
 gummite_dde_codeclip,max_delays_ns,0.833
 gummite_dde_codeclip,period_ns,0.833
 gummite_dde_codeclip,power_mw,42.013
-gummite_dde_codeclip,setup_slack_ns,0.012755
+gummite_dde_codeclip,setup_slack_ns,0.010116
 gummite_dde_codeclip,synth_cells,48088
 gummite_dde_codeclip,timed_endpoints,43077
-gummite_dde_codeclip,wire_length_um,333873
+gummite_dde_codeclip,wire_length_um,333886
 gummite_dde_eco,bench_cycles,5.90472e+06
 gummite_dde_eco,bench_frame_rate_fps,338.53
 gummite_dde_eco,bench_holdoff_cycles,3864

@@ -22,8 +22,8 @@ laid out afresh to serve both bins from release 1.4.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of the code-clip revision, run 19
-(layout of commit 197ce8b, made by `make codeclip` and scaled by `make
+The picture shows the routed layout of the code-clip revision, run 20
+(layout of commit d4508af, made by `make codeclip` and scaled by `make
 readme_picture`), with the supply straps and fill hidden. Its floorplan is the grade's: eight splat register files north-west in two rows around their
 accumulate channels, four slice SRAMs north-east, and the stream pins on the
 south edge, as in the other revisions, whose floorplan it keeps. The base
@@ -52,7 +52,7 @@ grade's flow and constraints:
 | edge-fix | production in release 1.1 | run 11, commit 73753d7, figures recorded; tests extended in run 12; release runs 13 (210dc55), 15 (83875f8) and 17 (78c7c8f) | SIGNOFF PASS, 29 passed (run 11, figures recorded) and 30 passed (runs 13, 15 and 17) |
 | low-power | production from release 1.2, the 1.0 GHz bin | run 14, commit ef8ee42 (faults check with the gating check of 2b85e16), figures recorded; release runs 15 (83875f8) and 17 (78c7c8f) | SIGNOFF PASS, 30 passed (run 14, figures recorded) and 31 passed (runs 15 and 17) |
 | 1.2 GHz grade | the 1.2 GHz bin from release 1.3 | run 16, layout and configuration of commit df17e8f, figures recorded; release run 17 (78c7c8f) | SIGNOFF PASS, 30 passed (run 16, figures recorded) and 31 passed (run 17) |
-| code-clip | both bins from release 1.4 (not yet released) | run 19, layout and configuration of commit 197ce8b, figures recorded | SIGNOFF PASS, 30 passed (run 19, figures recorded) |
+| code-clip | both bins from release 1.4 (not yet released) | run 20, layout and configuration of commit d4508af, figures recorded | SIGNOFF PASS, 30 passed (run 20, figures recorded); every clock pin within the SDC's clock-path limit (`make clock_slew`, run 20) |
 
 Releases are named by their commit, as given in the following table.
 
@@ -164,11 +164,13 @@ but fails the sign-off command's crossings check, and a gate made in metal
 alone on the earlier layout missed setup at the ports by 222 ps, so the
 revision is laid out afresh with the grade's flow, settings, constraints
 and spare cells, in the grade's outline and pins, plus one stage of its
-own that splits a long memory clock tap. Run 19 signed it off (SIGNOFF
-PASS, 30 passed) with +12.8 ps of setup at SS, +7.9 ps of hold at FF,
-406.40 frames/s and 42.01 mW on the workload; an RTL sweep against the
-grade finds only the four bit 0 registers and the three gated ports
-differing. Release 1.4, in which it serves both bins, has not been run.
+own that gives the memory clock buffers of a long tree net a copy of the
+net's driver beside it. Run 20 signed it off (SIGNOFF PASS, 30 passed)
+with +10.1 ps of setup at SS, +8.7 ps of hold at FF, 406.40 frames/s and
+42.01 mW on the workload, and every clock pin is within the SDC's 80 ps
+clock-path limit in both modes at SS, TT and FF (worst 66.6 ps at SS,
+`make clock_slew`); an RTL sweep against the grade finds only the four bit
+0 registers and the three gated ports differing. Release 1.4, in which it serves both bins, has not been run.
 
 The revision's first layout, the code rule laid into the grade's routed
 database in the metal layers alone with 32 spare cells (run 18), is
@@ -194,20 +196,22 @@ in `runs/README.rst`. Base figures are from run 5 (commit 4f76a67), ECO
 figures from run 7 (commit 77395c3), edge-fix figures from run 11
 (commit 73753d7), low-power figures from run 14 (layout of commit
 ef8ee42), the grade's from run 16 (layout of commit df17e8f) and the
-code-clip revision's from run 19 (layout of commit 197ce8b), unless the row
-says otherwise. The release runs 8 (commit
+code-clip revision's from run 20 (layout of commit d4508af), unless the row
+says otherwise. The clock-path transitions of every revision are from
+`make clock_slew` on the layouts of those runs, rebuilt to their digests
+beside run 20. The release runs 8 (commit
 40aaf2f) and 9 (commit fb3eadf) compared all their figures with the base
 and ECO ones, release run 13 (commit 210dc55) with those of all three
 revisions, release run 15 (commit 83875f8) with those of all four, and
 release run 17 (commit 78c7c8f) with those of all five, and found them
 equal.
 
-| Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | Low-power (run 14) | Grade (run 16) | Code-clip (run 19) | State |
+| Target | Specification | Base (run 5) | ECO (run 7) | Edge-fix (run 11) | Low-power (run 14) | Grade (run 16) | Code-clip (run 20) | State |
 |---|---|---|---|---|---|---|---|---|
-| Setup | `clk_core` 1.0 GHz (grade 1.2 GHz) at SS, 5% OCV, 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst over both modes and SS, TT, FF | +17.9 ps | +23.3 ps (TT +231.2, FF +322.7) | +25.3 ps (TT +211.5, FF +310.8) | +13.4 ps at 833 ps (TT +132.0, FF +192.2) | +12.8 ps at 833 ps (TT +134.3, FF +195.2); the gated ports within the worst output slack of +66.4 ps | met |
-| Hold | every corner; uncertainty 5 ps (base), 10 ps (ECO) | +13.1 ps at FF | +8.1 ps at FF | +7.6 ps at FF | +10.2 ps at FF (SS +38.8, TT +23.4) | +10.2 ps at FF (SS +36.2, TT +23.1) | +7.9 ps at FF (SS +39.2, TT +21.4) | met |
+| Setup | `clk_core` 1.0 GHz (grade 1.2 GHz) at SS, 5% OCV, 30 ps uncertainty, modes `func` and `shift` | +17.9 ps worst over both modes and SS, TT, FF | +17.9 ps | +23.3 ps (TT +231.2, FF +322.7) | +25.3 ps (TT +211.5, FF +310.8) | +13.4 ps at 833 ps (TT +132.0, FF +192.2) | +10.1 ps at 833 ps (TT +133.5, FF +193.3); the gated ports within the worst output slack of +65.5 ps | met |
+| Hold | every corner; uncertainty 5 ps (base), 10 ps (ECO) | +13.1 ps at FF | +8.1 ps at FF | +7.6 ps at FF | +10.2 ps at FF (SS +38.8, TT +23.4) | +10.2 ps at FF (SS +36.2, TT +23.1) | +8.7 ps at FF (SS +37.5, TT +20.9) | met |
 | Scan shift | `scan_clk` 100 MHz | +5.52 ns setup slack | +5.52 ns | +5.52 ns | +5.46 ns | +5.58 ns | +5.58 ns | met |
-| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF | sdc check passed; port skew 10.7 ps | same | sdc check passed; port skew 10.4 ps | sdc check passed; port skew 21.1 ps | sdc check passed, budgets kept in ps; port skew 19.2 ps | sdc check passed; port skew 10.4 ps | met |
+| Port budgets | input 400 ps, output 450 ps, BUFx4 driver, 10 fF | sdc check passed; port skew 10.7 ps | same | sdc check passed; port skew 10.4 ps | sdc check passed; port skew 21.1 ps | sdc check passed, budgets kept in ps; port skew 19.2 ps | sdc check passed; port skew 7.7 ps | met |
 | Throughput | at least 240 frames/s (grade 400 at 833 ps) | 338.53 frames/s (bench `workload`) | 338.53 | 338.53 | 338.53 | 406.40 frames/s at 833 ps, against at least 400 | 406.40 frames/s at 833 ps | met |
 | Latency | at most 24 cycles | 23 cycles | 23 | 23 | 23 | 23 | 23 | met |
 | Outline | about 2:1 at 54% starting utilization, fixed at RTL freeze | die 30,175 um2 (goal passed), core 2.00:1, 53.91% | same | same | same (frozen check against the edge-fix layout) | same (frozen check against the low-power layout) | same (frozen check against the grade) | met |
@@ -216,8 +220,8 @@ equal.
 | Static drop | at most 2% a rail | VDD 1.92%, VSS 1.54% (estimate) | 1.92%, 1.54% | 1.92%, 1.54% | 0.67%, 0.66% | 0.94%, 1.03% (memories at 2.4 and 1.44 mW) | 0.79%, 0.79% | met |
 | Workload power | at most 50 mW at TT (low-power revision and grade) | 87.70 mW (estimate) | 87.70 mW | 87.73 mW | 34.93 mW (goal passed; 34.6 expected) | 42.05 mW at 1.2 GHz (goal passed) | 42.01 mW at 1.2 GHz (goal passed); 35.3 mW at 1.0 GHz scaled, not run | met |
 | SLVT share | at most 28% of cells | 7.0% | 7.0% | 7.4% | 3.6% | 14.4% | 11.9% | met |
-| Data transition | 120 ps (base), 90 ps (ECO) | worst 95.5 ps at SS | worst 79.9 ps at SS, none over 90 | worst 77.9 ps at SS, none over 90 | worst 78.2 ps at SS, none over 90 | worst 79.6 ps at SS, none over 90 | worst 88.3 ps at SS (input of the split clock copy), none over 90 | met |
-| Clock transition | 80 ps | clock pin slew 42.1 ps at TT; worst clock net 69.5 ps at SS (flow census) | same | clock pin slew 42.1 ps at TT | clock pin slew 41.9 ps at TT | clock pin slew 41.6 ps at TT | clock pin slew 39.8 ps at TT; register skew 26.1 ps at SS | met |
+| Data transition | 120 ps (base), 90 ps (ECO) | worst 95.5 ps at SS | worst 79.9 ps at SS, none over 90 | worst 77.9 ps at SS, none over 90 | worst 78.2 ps at SS, none over 90 | worst 79.6 ps at SS, none over 90 | worst 80.4 ps at SS, none over 90 | met |
+| Clock transition | 80 ps on every clock pin (`set_max_transition -clock_path`) | worst clock pin 71.8 ps at SS, none over 80 in either mode at SS, TT and FF (`make clock_slew`); clock pin slew 42.1 ps at TT | worst 71.8 ps at SS, none over 80; clock pin slew 42.1 ps at TT | worst 71.7 ps at SS, none over 80; clock pin slew 42.1 ps at TT | worst 63.7 ps at SS, none over 80; clock pin slew 41.9 ps at TT | worst 76.9 ps at SS, none over 80; clock pin slew 41.6 ps at TT | worst 66.6 ps at SS, none over 80; clock pin slew 39.8 ps at TT; register skew 21.6 ps at SS | met |
 | Hold buffers | under 10% of cell area (ECO) | 1.64% | 1.64% (1,846 cells) | 1.61% (1,846 cells) | 1.97% (2,407 cells) | 1.88% (2,288 cells) | 2.29% (2,832 cells) | met |
 | Instances moved | at most 3% (ECO) | n/a | 0 of 61,551 (`cells_moved` 0) | 82 of 61,572 (`cells_moved` 82, own count 82) | n/a (laid out afresh) | n/a (laid out afresh) | n/a (laid out afresh) | met |
 | Frozen design | clock tree, flops, macros, pins, outline, logic (ECO) | n/a | frozen check: no change; proved equal to the base netlist | frozen check passed on ports, clock tree, pins, pin order and outline; flops and macros unchanged (own check); proved equal to the patched RTL's synthesis | frozen check passed on ports, pins, pin order and outline; clock tree, logic and placement built afresh | frozen check passed on ports, pins, pin order and outline against the low-power layout; 42 spare cell groups, every cell within 25.24 um of one | frozen check passed on ports, pins, pin order and outline against the grade; 42 spare cell groups, every cell within 25.27 um of one | met |
@@ -226,7 +230,7 @@ equal.
 | Gate level | every run on both netlists, random and all-ones starts | 20 of 20 | 20 of 20 | 22 of 22, with `flatedge` (runs 11 and 12) | 22 of 22 | 22 of 22 at 833 ps; scan shift and frame run passed | 24 of 24 with `codes` and the reset entry sequence at 833 ps; scan frame runs with seeds 1 to 4 passed | met |
 | Equivalence | final netlist against its reference and the RTL | both passed, scan held off | both passed | both passed; 810 rtl points on random cycles | both passed; 804 rtl points on random cycles; RTL sweep against the edge-fix revision: only the 20 memory clock pins differ | both passed; 811 rtl points on random cycles; RTL sweep against the low-power revision: every point equal | both passed; 813 rtl points on random cycles; RTL sweep against the grade: exactly the 4 bit 0 registers and the 3 gated ports differ | met |
 | DRC, LVS | no class of error beyond a stock block's | passed (DRC on 65 of 325 windows, as the command samples) | passed | passed | passed | passed | passed (DRC on 65 of 325 windows) | met |
-| Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | 16 of 16 chains, no unknown control output, targets passed with the allowed-change list (run 11 layout) | 16 of 16 chains, no unknown control output, targets passed (run 14 layout) | 16 of 16 chains, no unknown control output, targets passed, spare cells in place (run 16 layout) | 16 of 16 chains, no unknown control output, targets passed, spare cells in place (run 19 layout) | met |
+| Own checks | scan flush, four-state reset run, target figures | 16 of 16 chains, no unknown control output, targets passed (run 5 layout) | 16 of 16 chains, no unknown control output, targets passed: 0 moved, flops, clock tree, macros and pins as in the base (run 6 layout) | 16 of 16 chains, no unknown control output, targets passed with the allowed-change list (run 11 layout) | 16 of 16 chains, no unknown control output, targets passed (run 14 layout) | 16 of 16 chains, no unknown control output, targets passed, spare cells in place (run 16 layout) | 16 of 16 chains, no unknown control output, targets passed, spare cells in place (run 20 layout) | met |
 
 ## Open items
 
@@ -236,10 +240,11 @@ and are listed so that they are not taken as closed.
 
 | Item | State |
 |---|---|
-| Release 1.4 | not run. The code-clip revision is signed off (run 19), and release 1.4, one `make signoff SIGNOFF_FLAGS=--release` of all six configurations from a clean clone started by `scripts/launch_signoff.sh`, which records make's exit status, is still to run. Until then the low-power revision serves the 1.0 GHz bin and the grade the 1.2 GHz bin, as in release 1.3. No `--release` run of the code-clip configuration was made on the layout of run 19 |
-| Code-clip power at 1.0 GHz | 35.3 mW at TT is scaled from run 19's 42.01 mW at 833 ps (dynamic power times 0.833, leakage of 1.64 mW kept), not measured by a run at 1.0 GHz |
+| Release 1.4 | not run. The code-clip revision is signed off (run 20), and release 1.4, one `make signoff SIGNOFF_FLAGS=--release` of all six configurations from a clean clone started by `scripts/launch_signoff.sh`, which records make's exit status, is still to run. Until then the low-power revision serves the 1.0 GHz bin and the grade the 1.2 GHz bin, as in release 1.3. No `--release` run of the code-clip configuration was made on the layout of run 20 |
+| Code-clip power at 1.0 GHz | 35.3 mW at TT is scaled from run 20's 42.01 mW at 833 ps (dynamic power times 0.833, leakage of 1.64 mW kept), not measured by a run at 1.0 GHz |
 | Code-clip ports in reset | `s_axis_tready`, `m_axis_tvalid` and `frame_error` are each a register ANDed with the complement of the synchronized reset, so they are no longer driven by a register alone, and where the register and the reset switch at the first edge of the reset a port can pulse within that cycle; it is low at every rising edge. Clearing the registers from the synchronizer's first stage would avoid both, but fails the crossings check (design review, row 33). The reset entry sequence was run on the code-clip revision and the grade; the base, ECO, edge-fix and low-power revisions have the grade's port registers and were not run with it |
-| Code-clip margins | the new layout has +7.9 ps of hold at FF (grade +10.2) and its worst data transition is 88.3 ps at SS against the 90 ps limit, at the input of the copy that the clock split stage adds on a level-3 tree net |
+| Code-clip margins | the layout of run 20 has +8.7 ps of hold at FF and +10.1 ps of setup at SS (grade +10.2 and +13.4) |
+| Clock-path transition check | both SDCs hold clock pins to 80 ps with `set_max_transition -clock_path`, but the sign-off command's electrical check here judges clock pins against the design-wide limit alone (90 ps, 120 ps in the base revision; its max_slew report gives 0.09 ns as the limit at a clock buffer's input), so it passed run 19's layout with two clock pins over 80 ps. `make clock_slew` stands in for that part of the check: it is not run by the sign-off command, runs among the code-clip revision's own steps in `make signoff`, and was run by hand on the other five revisions' layouts for run 20 (`runs/20_clock_slew.txt`); `make test_clock_slew` shows it failing on a lowered limit and on an SDC without one |
 | CI of the frozen revisions | CI runs a revision's bench, coverage and mutants only when an input file or the version of the sign-off command, Poppy or Verilator differs from `tests/frozen_runs.txt`; a change of another tool or library that the command uses without a file of the project is not seen, and the record must be written again (`make ci_mutants frozen_record`) after any change of those inputs |
 | Memory views | the two memories have typical-only views, so every path through them, the power (87.7 mW in the released revisions, 73.1 mW of it in the memories; 34.9 mW in the low-power revision, 19.9 mW of it in the memories) and the drop are estimates; the memory power is each view's own plus the specification's per-macro figure, which alone adds 0.32 points of the VDD drop (specification, section 11.1) |
 | Drop share | the layout tool's own drop analysis reproduces sign-off's VDD drop but reads VSS 0.30 points higher, so its VSS split is its own estimate |
@@ -258,7 +263,7 @@ and are listed so that they are not taken as closed.
 | Edge-fix tests | run 11 left one mutant of the new fill alive (the range neighbour above, at range 2); the `flatedge` case was extended with last rows empty at every range index, and run 12 repeated bench, coverage, mutants and gate-level runs on it and caught it. Run 11's other checks were not repeated on the extended case, which changes no RTL, netlist or layout |
 | Edge-fix proof | 810 of 32,012 rtl compare points rest on random cycles, as in release 1.0; the cone was found by structure and by values over random patterns, which the equivalence proof of the routed netlist then decided; the range step reads the window's left flags again at the last column, shown by bench and gate-level runs, not proved |
 | Edge-fix layout | the repairs see no wiring on nets that they or the patch make, so both aim 20 ps and 20% further from the limits and run twice; their legalisation moved 82 cells of the ECO revision (0.13%), none of them a flip-flop, clock tree cell or macro |
-| Grade clock tree | the grade keeps the low-power revision's LVT tree and memory taps: register skew 34.8 ps at SS against the tree builder's 30 ps target, memory leads from 32.9 ps late to 67.0 ps early at SS, inside every loop endpoint's window (specification, section 16.4); the code-clip revision's own tree has 26.1 ps of register skew at SS |
+| Grade clock tree | the grade keeps the low-power revision's LVT tree and memory taps: register skew 34.8 ps at SS against the tree builder's 30 ps target, memory leads from 32.9 ps late to 67.0 ps early at SS, inside every loop endpoint's window (specification, section 16.4); the code-clip revision's own tree has 21.6 ps of register skew at SS (run 20) |
 | Spare cells | the 42 spare groups of the grade and of the code-clip revision hold no flip-flop, so a later metal-only change can add no state; a change that needs more than one group's twelve logic cells takes cells from neighbouring groups, which can lie 50 um and more away (specification, section 16.5) |
 | Write mask | the register file's mask is tied to all ones, taken as active high; the kit's views do not state its polarity |
 | Hand-off shift timing | the kit's clock gate Liberty stops OpenSTA from timing mode `shift` with `scan_en` at 1; the hand-off check reads a corrected copy (integration notes, section 6) |
@@ -296,11 +301,12 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 | `make fast`, `make fast_clock_report`, `make fast_worst_paths` | the 1.2 GHz grade: its constraints, synthesis for 833 ps, the base stages with spare cells, the ECO repair and routing stages, GDS and the routed picture; its clock structure and worst-path records |
 | `make gating_check_fast`, `make fast_points`, `make check_spares` | the gating check on the grade's RTL; the RTL sweep against the low-power revision; the spare cells of a routed DEF and their dont_touch flags in its database against their list |
 | `make codeclip`, `make codeclip_points`, `make codeclip_clock_report`, `make codeclip_worst_paths`, `make test_codes_grade`, `make test_reset_entry_grade` | the code-clip revision: patched RTL, its synthesis, the grade's stages with spare cells, the ECO repair and routing stages and the clock split stage, GDS and picture; the RTL sweep against the grade (`test_codeclip_points` shows its judgement failing on an output off the list and on an undecided point), the clock structure and worst-path records, and the `codes` case and the reset entry sequence failing on the grade's RTL and final netlist |
+| `make clock_slew`, `make test_clock_slew` | every clock pin's slew against the SDC's clock-path limit in both modes at SS, TT and FF, on the hand-off extraction of a revision's routed layout (`CLOCK_SLEW_REVISION=codeclip` by default, or `base`, `eco`, `edgefix`, `lp`, `fast`); the check failing on a lowered limit and on an SDC without one |
 | `make ci_mutants`, `make frozen_record` | the bench, coverage and mutants of the revisions whose inputs differ from `tests/frozen_runs.txt`; the record written again from this checkout's passing runs |
 | `make path_families` | the worst path of each path family, split into memory access, clock-to-output, cells, wires, skew and setup, at placement or on a routed layout |
 | `make scan_frame` | random data shifted through every chain of a final netlist, a reset and a checked testbench run |
 | `make sweep_flat` | flat frames over 8,977 sizes in both model revisions (about 15 minutes) |
-| `make signoff` | all six revisions from committed files, the sign-off command on each configuration (two at a time at seven threads each, the short one starting 18 minutes after the long one to keep their memory peaks apart: the grade beside the base, the low-power revision beside the ECO revision, the code-clip revision beside the edge-fix revision), the code-clip revision's own steps (compare points, spares, codes case and reset entry sequence on the grade), the long steps' times against their time-outs, the own checks on each layout, the edge-fix compare points, the scan frame runs, the gating checks, the spare cells and the RTL sweeps; each step's wall time goes to its log; fails on any failure (`SIGNOFF_FLAGS=--release` for a release; 200 minutes for release 1.3, run 17) |
+| `make signoff` | all six revisions from committed files, the sign-off command on each configuration (two at a time at seven threads each, the short one starting 18 minutes after the long one to keep their memory peaks apart: the grade beside the base, the low-power revision beside the ECO revision, the code-clip revision beside the edge-fix revision), the code-clip revision's own steps (compare points, spares, clock-path transitions, codes case and reset entry sequence on the grade), the long steps' times against their time-outs, the own checks on each layout, the edge-fix compare points, the scan frame runs, the gating checks, the spare cells and the RTL sweeps; each step's wall time goes to its log; fails on any failure (`SIGNOFF_FLAGS=--release` for a release; 200 minutes for release 1.3, run 17) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of all six revisions, and their LEF pins compared with the base's |
 | `make clock_report`, `make worst_paths`, `make channel_usage`, `make drop_share` | the measurement records in `runs/` |
 | `make cases` | regenerates `tests/cases/`, `tests/cases_edgefix/` and `tests/cases_codeclip/` from the reference model |
