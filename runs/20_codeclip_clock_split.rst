@@ -37,7 +37,11 @@ synthesis netlist              fae93578318a1ef5
 
 The netlist is byte for byte run 19's: the stage adds the same copy,
 `clock_split_0`, with the same connections, and only its place and the
-routing of its three nets differ.
+routing of its three nets differ. After the run, `make codeclip` in a fresh clone of
+commit c263126 with an empty build folder rebuilt the odb, DEF, SPEF and
+netlist above byte for byte in 132 s; its GDS differed from this one only
+in the time stamps of its library and structure records (264 of
+10,078,375 records).
 
 `make signoff_codeclip SIGNOFF_FLAGS=--record` ran the sign-off command,
 `signoff run signoff/gummite_dde_codeclip.toml -j 8 --record`, from 04:17
