@@ -290,7 +290,7 @@ hand-off extraction and timing and the GDS, the ASAP7 platform under
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` (6.5 minutes in a fresh clone of commit 69921f6 with an empty HOME, in which `tests/frozen_runs.txt` matched every input and left the four bench and mutant runs out; with all four due after the testbench changed, `make ci_mutants` ran them side by side at three threads each in about 11 minutes in this build, 04:22 to 04:33 on 2026-12-23): model self-checks of all three model revisions, the bench with coverage and mutants of release 1.0, of the edge-fix, low-power and code-clip revisions where their inputs changed since the record, the record's test, the flat edge run failing on release 1.0, the gating checks of the low-power and code-clip RTL and the hazard assertions' bad inputs, the grade's RTL checks where its RTL differs from the low-power revision's, the RTL sweep against the edge-fix revision and its bad inputs, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
+| `make ci` | the test command, run by `.ci/run` (7.7 minutes in a fresh clone of commit e60f2ff with an empty HOME, in which `tests/frozen_runs.txt` matched every input and left the four bench and mutant runs out; with all four due after the testbench changed, `make ci_mutants` ran them side by side at three threads each in about 11 minutes in this build, 04:22 to 04:33 on 2026-12-23): model self-checks of all three model revisions, the bench with coverage and mutants of release 1.0, of the edge-fix, low-power and code-clip revisions where their inputs changed since the record, the record's test, the flat edge run failing on release 1.0, the gating checks of the low-power and code-clip RTL and the hazard assertions' bad inputs, the grade's RTL checks where its RTL differs from the low-power revision's, the RTL sweep against the edge-fix revision and its bad inputs, flow through detailed placement, proof of the placed netlist, early constraint check, floorplan check, own checks and their bad inputs |
 | `make synth`, `make place` | synthesis; layout through detailed placement |
 | `make layout` | the base revision: clock tree, routing, hold repair, fill, GDS and the routed picture |
 | `make eco` | the ECO revision on the routed base: repair, routing, GDS |
